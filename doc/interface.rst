@@ -1,0 +1,209 @@
+=========================================
+Arucast-CFR interface specification
+=========================================
+
+1 Ports
+=======
+
+cfr_top has the ports below. Every port budget applies in mode func and counts
+from the mean clock arrival at the registers. External drivers are
+BUFx4_ASAP7_75t_L and output loads are 10 fF.
+
+===================== ====== ==== ======== ======== ==================================
+Port                  Dir    Bits Edge     Clock    Budget and function
+===================== ====== ==== ======== ======== ==================================
+s_axis_tdata          in     64   west     clk_dsp  330 ps input delay, samples in
+s_axis_tvalid         in     1    west     clk_dsp  330 ps input delay, word present
+m_axis_tdata          out    64   east     clk_dsp  380 ps output delay, samples out
+m_axis_tvalid         out    1    east     clk_dsp  380 ps output delay
+m_axis_tlast          out    1    east     clk_dsp  380 ps output delay, word 127 of a block
+peak_count            out    8    north    clk_dsp  420 ps output delay
+peak_valid            out    1    north    clk_dsp  420 ps output delay
+ahb_hsel              in     1    south    hclk     1.0 ns input delay
+ahb_haddr             in     12   south    hclk     1.0 ns input delay
+ahb_htrans            in     2    south    hclk     1.0 ns input delay
+ahb_hwrite            in     1    south    hclk     1.0 ns input delay
+ahb_hsize             in     3    south    hclk     1.0 ns input delay
+ahb_hburst            in     3    south    hclk     1.0 ns input delay, not used
+ahb_hprot             in     4    south    hclk     1.0 ns input delay, not used
+ahb_hwdata            in     32   south    hclk     1.0 ns input delay
+ahb_hready            in     1    south    hclk     1.0 ns input delay
+ahb_hreadyout         out    1    south    hclk     1.0 ns output delay
+ahb_hrdata            out    32   south    hclk     1.0 ns output delay
+ahb_hresp             out    1    south    hclk     1.0 ns output delay
+clk_dsp               in     1    south             941 ps
+rst_dsp_n             in     1    south             asynchronous assert, low active
+hclk                  in     1    south             2.0 ns
+hresetn               in     1    south             low active, released on hclk
+scan_en               in     1    south             scan shift enable
+test_mode             in     1    south             test mode
+scan_in               in     48   south             scan chain inputs
+scan_out              out    48   south             scan chain outputs
+===================== ====== ==== ======== ======== ==================================
+
+The stream has no tready. m_axis_tdata, m_axis_tlast, peak_count and
+ahb_hrdata are zero whenever they carry nothing (tvalid low, peak_valid low,
+no read completing).
+
+2 Stream
+========
+
+A word is accepted in every cycle in which s_axis_tvalid is high and the DSP
+domain is out of reset. The output repeats the input's valid pattern exactly
+L = 1,000 cycles later: m_axis_tvalid at edge t + L equals s_axis_tvalid at
+edge t. Bits 15:0 carry the I of the earlier sample. m_axis_tlast is high on
+word 127 of each block, counted from the first word of a sequence.
+
+A sequence begins with the first word after rst_dsp_n is released, and with
+the first word after a pause of L cycles or more. Samples before a sequence
+are zero for the algorithm. The input contract and the behaviour outside it
+are given in the specification, section 4.2.
+
+peak_valid is high for one cycle with each m_axis_tlast beat, and peak_count
+then carries the number of pulses cancelled in that block.
+
+3 Registers
+===========
+
+The register map is below. Addresses are byte addresses on ahb_haddr. Every
+register is 32 bits wide. A DSP register is held or counted in the clk_dsp
+domain, and an access to it crosses the clock domains (section 5).
+
+========= =============== ====== ===== ====================================================
+Address   Name            Access Side  Content
+========= =============== ====== ===== ====================================================
+0x000     CTRL            RW     DSP   bit 0 ENABLE (reset 0)
+0x004     THRESHOLD       RW     DSP   bits 15:0 T (reset 0x4000)
+0x008     STATUS          RO     DSP   see below
+0x00C     STATUS_CLEAR    WO     DSP   write 1 to clear a sticky STATUS bit
+0x010     BLOCK_COUNT     RO     DSP   blocks that have left, 32 bits, wraps
+0x014     PEAK_COUNT      RO     DSP   sum of the blocks' peak counts, 32 bits, wraps
+0x018     LATENCY         RO     host  constant 1000
+0x100 +   PULSE[k]        RW     DSP   tap k = 0..63: bits 13:0 I, bits 27:14 Q
+4k
+========= =============== ====== ===== ====================================================
+
+Reads of CTRL and THRESHOLD return the host's copy, which always equals what
+the DSP domain uses once a write has completed. Bits that the table does not
+name read as zero and are ignored on write.
+
+STATUS has the bits below.
+
+===== ============ ==============================================================
+Bit   Name         Meaning
+===== ============ ==============================================================
+0     IDLE         the datapath is idle (specification, section 5.4)
+1     BLOCK_LATE   sticky: an engine abandoned a block
+2     EDGE_LATE    sticky: a stitcher pulse lost taps
+===== ============ ==============================================================
+
+A reset of the DSP domain clears both sticky bits. Reads of PULSE[k] return
+the stitcher's copy of tap k.
+
+4 AHB-Lite transfers
+====================
+
+The slave accepts a transfer in the address phase when ahb_hsel, ahb_hready
+and ahb_htrans[1] are high. IDLE and BUSY transfers get a zero-wait OKAY.
+ahb_hburst and ahb_hprot are ignored, so bursts behave as single transfers.
+
+A transfer gets an ERROR response (two cycles, the first with ahb_hreadyout
+low) when
+
+* ahb_hsize is not 2 (word) or ahb_haddr[1:0] is not 0,
+* the address is not in the map,
+* it writes a read-only register or reads STATUS_CLEAR,
+* it accesses a DSP register while the DSP domain is in reset, or
+* it writes PULSE[k] while the datapath is not idle.
+
+Host registers answer with no wait state. A DSP register inserts wait states
+(ahb_hreadyout low) until the access has completed in the clk_dsp domain and
+its answer has returned, typically 8 to 12 hclk cycles. A write to CTRL or
+THRESHOLD updates the host copy only when its response is OKAY.
+
+5 Crossings
+===========
+
+Writes reach the DSP domain through a request and acknowledge handshake with
+held address and data. The DSP domain decides the response (OKAY, or ERROR
+for a pulse write while not idle) when it takes the request, and returns it
+with the acknowledge. Reads use a second handshake whose return data is held.
+The held registers have no reset and change only while their handshake is
+idle in both domains.
+
+A control set write takes effect at the splitter at most 40 clk_dsp cycles
+after its AHB response. The first block whose first word enters after that
+uses the new set. A block whose first word enters earlier uses the old set,
+whatever the later words of the block.
+
+6 Resets
+========
+
+6.1 Host reset alone
+--------------------
+
+While hresetn is low the host registers are at their reset values and
+ahb_hreadyout is high with OKAY. The DSP domain goes on with the control set
+that it had. When hresetn has been released and the DSP domain is out of
+reset, the host interface sends its register values (the reset values) to
+the DSP domain again, so cancellation stops at the next block.
+
+The address-phase registers are reset directly by hresetn, whose release is
+synchronous to hclk as AHB requires. A transfer in the first cycle after the
+release is therefore captured. Its data phase keeps ahb_hreadyout low until
+the rest of the host interface has left reset and, for a DSP register, until
+the re-send has completed, and then completes normally.
+
+6.2 DSP reset alone
+-------------------
+
+While rst_dsp_n is low, or until its release has passed the synchronizer,
+s_axis is ignored, m_axis_tvalid and peak_valid are low, and every access to
+a DSP register gets ERROR. Host registers keep answering. The pending control
+set returns to enable 0 and threshold 0x4000, and the sticky status bits and
+counters clear. The SRAM contents and the stitcher's pulse copy keep their
+values.
+
+The DSP reset state reaches the host through a synchronizer after being
+stretched to at least 3 hclk cycles, so even a short reset is seen. When the
+DSP domain has left reset, the host interface sends its CTRL and THRESHOLD
+values again. Until that has completed, accesses to DSP registers are held
+with wait states, so register readback and the datapath always agree. A
+request that was already pending when the DSP domain left reset is ignored
+by it, and the host then repeats nothing: the access gets ERROR, as it was
+made while the DSP domain was in reset.
+
+6.3 Both resets
+---------------
+
+Either release order ends in the same state: host registers at their reset
+values, sent to the DSP domain once both are out of reset.
+
+7 Requests that meet
+====================
+
+The outcomes below are fixed wherever two requests meet on one resource.
+
+=========================================== ==============================================
+Case                                        Outcome
+=========================================== ==============================================
+PULSE write while the datapath is not idle  ERROR, no tap changes anywhere
+PULSE write while idle                      OKAY, every engine store and the stitcher copy
+                                            hold the tap before the response
+CTRL write clearing ENABLE, then PULSE      ERROR until IDLE reads 1 (at least L cycles
+write at once                               after the last enabled word entered)
+Access to a DSP register during DSP reset   ERROR, nothing changes
+Access in the first cycle after hresetn     captured, waits, then completes normally
+release
+Access in the first cycle after the DSP     waits for the re-send, then completes normally
+reset is seen released
+Counter read in a cycle that increments     returns the value before that cycle's increment
+the counter
+STATUS_CLEAR in a cycle that sets a bit     the bit stays set
+Control write while blocks are in flight    blocks already entered keep their set; the
+                                            first block entering after the write has taken
+                                            effect (section 5) uses the new one
+Two control writes within one latency       each block uses the set latched at its first
+                                            word; blocks never mix sets
+Input pause of L cycles or more             a new sequence starts, with the pending set
+=========================================== ==============================================

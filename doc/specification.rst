@@ -1,0 +1,663 @@
+==========================================
+Arucast-CFR crest-factor reduction block
+==========================================
+
+1 Design
+========
+
+Arucast-CFR lowers the peak-to-average ratio of one transmit chain of the
+radio unit. It sits between the channel filter and the digital predistortion
+(DPD) block. Samples are 16-bit I/Q, two per cycle, on a 64-bit AXI4-Stream
+without backpressure. The block returns the stream in the same format, with
+each peak above a programmable threshold cancelled by a scaled copy of a
+64-tap complex pulse, after a constant latency of L = 1,000 cycles of clk_dsp.
+
+The stream is cut into blocks of 256 samples (128 words). Each block is
+extended by 32 samples on both sides to a window of 320 samples (160 words)
+and dealt to one of eight identical engine partitions in turn, so that block
+b goes to engine b mod 8. An engine makes two passes over its window. A
+stitcher reads the engines' core blocks back in order, adds the parts of the
+pulses that cross each block edge, cancels the peaks that remain within 32
+samples of an edge, and drives the output. A per-block peak count goes north
+to DPD. An AHB-Lite port on hclk sets the threshold, loads the pulse and
+reads status and counters.
+
+The number of pulse generators per engine is G = 2 (section 12 gives the
+reason). G is the parameter ``GENERATORS`` of ``cfr_pkg`` and of cfr_engine.
+
+1.1 Sample format
+-----------------
+
+The format below applies at both stream ports and inside the datapath.
+
+=========== ========== ===================================================
+Word bits   Content    Format
+=========== ========== ===================================================
+15:0        I of 2k    two's complement, 16 bits
+31:16       Q of 2k    two's complement, 16 bits
+47:32       I of 2k+1  two's complement, 16 bits
+63:48       Q of 2k+1  two's complement, 16 bits
+=========== ========== ===================================================
+
+Sample 2k is the earlier of the two samples of word k.
+
+2 Algorithm
+===========
+
+This section defines the function bit for bit. The reference model
+(``model/cfr_model.py``) implements exactly this section, and the RTL must
+match it on every sample in every run that keeps the input contract of
+section 4.2.
+
+2.1 Numbers
+-----------
+
+The following quantities are used by every unit. All shifts right are
+arithmetic (floor), and all intermediate sums are exact.
+
+============ ============================================ ==================
+Symbol       Definition                                   Range
+============ ============================================ ==================
+x            sample, (I, Q)                               16-bit signed each
+m(x)         I*I + Q*Q                                    0 to 2^31
+T            threshold, register THRESHOLD                0 to 65535
+r            floor(sqrt(m))                               0 to 46341
+q            floor(T * 65536 / r)                         0 to 65536
+s            65536 - q                                    0 to 65536
+c            excess, (floor(I*s / 65536), floor(Q*s / 65536)) 16-bit signed each
+h(k)         pulse tap k, k = 0..63, register PULSE[k]    14-bit signed each
+p(c, k)      ((cI*hI(k) - cQ*hQ(k)) >> 12,
+             (cI*hQ(k) + cQ*hI(k)) >> 12)                 19-bit signed each
+sat(v)       v clipped to -32768..32767                   16-bit signed
+============ ============================================ ==================
+
+A tap holds 1.0 as 4096, so a pulse whose tap 32 is 4096 + 0j removes the
+excess exactly at the peak. The excess c is only computed for a sample with
+m > T*T, so r >= T and r >= 1.
+
+2.2 Peaks
+---------
+
+Within a sequence of samples, sample n is a peak when all of the following
+hold:
+
+* m(x(n)) > T*T,
+* m(x(n)) > m(x(n-1)),
+* m(x(n)) >= m(x(n+1)).
+
+Two neighbouring samples can never both be peaks. A pulse placed for a peak at
+n applies tap k to sample n - 32 + k, for k = 0..63, and subtracts p(c, k)
+from it.
+
+2.3 Engine passes
+-----------------
+
+Block b covers global samples 256b to 256b+255. Its window holds samples
+256b-32 to 256b+287, numbered w = 0..319, so that the core is w = 32..287.
+Samples before the first sample of a sequence (section 5.3) are zero.
+
+The engine makes pass 1 and then pass 2 over the window. Each pass reads the
+window as it stands at the start of the pass (x), decides peaks on those
+values, and writes back
+
+    y(w) = sat(x(w) - sum of p(c_g, w - n_g + 32) over the pulses g that cover w)
+
+for every w of the window, overlap included. A peak qualifies in a pass when
+it lies in the core (32 <= w <= 287) and the block is enabled. Its excess is
+computed from x(w) of that pass with the block's threshold. The neighbours of
+w = 0 and w = 319 are never needed, since only the core qualifies.
+
+Generators are claimed in the order of w within the pass. A qualified peak at
+w claims the generator of lowest index whose last claimed peak w' in this
+pass satisfies w >= w' + 64, or that has no claim yet in this pass. If there
+is none, the peak is not cancelled in this pass (pass 2 may take it). Every
+generator is free at the start of each pass. All pulses of a pass are
+summed before the single saturation of that pass.
+
+The block's engine peak count is the number of claims over both passes.
+
+2.4 Edge records
+----------------
+
+A claim at core position p = w - 32 with p <= 31 is a left record (p, c),
+and one with p >= 224 is a right record (p, c). With G generators there are
+at most 2G records on each side of a block, one for each generator and pass.
+
+A left record of block b+1 at p adds its taps k = 0..31-p to samples
+224+p+k of block b. A right record of block b at p adds its taps
+k = 288-p..63 to samples p+k-288 of block b+1. These are the taps that
+engine b+1, or engine b, applied to its overlap and that the drain
+discards.
+
+2.5 Stitcher
+------------
+
+The stitcher works on the merged sequence of core samples, block after block.
+
+1. Edge correction. For every sample z of block b,
+   ``u = sat(z - e)``, where e is the sum of p(c, k) over all taps that the
+   left records of block b+1 and the right records of block b-1 place on z
+   (section 2.4). A block whose neighbour is not in the sequence gets nothing
+   from that side.
+2. Detection. A sample of u is a stitcher peak (section 2.2, with the
+   threshold of the sample's block) when it lies within 32 samples of an
+   edge, that is at core position 0..31 or 224..255, and its block is
+   enabled. Core positions 0..31 of the first block of a sequence have no
+   edge before them and do not qualify.
+3. Cancellation. The stitcher has one generator. A stitcher peak at n claims
+   it when n >= n' + 64, where n' is the previous stitcher claim in the
+   sequence, or when there is none. The output is
+   ``v = sat(u - p(c, n - n_g + 32))`` for the one pulse g that covers the
+   sample, if any, and v = u otherwise. The excess comes from u(n).
+4. A sample of a block that is not enabled leaves the stitcher unchanged
+   (v = z).
+
+The peak count of a block is its engine count plus the stitcher claims at its
+core positions. The count is reported as 8 bits; it cannot exceed
+4G*ceil(256/64) + 2, well under 255.
+
+2.6 Control set
+---------------
+
+The control set is the pair (enable, threshold). Each block is processed with
+exactly one control set, the one that the splitter latches at the block's
+first word (section 5.2). This holds in the engines, in the stitcher and in
+the edge records, so a change of the registers never splits a block.
+
+3 Interfaces
+============
+
+The ports, the register map and every outcome visible at the ports are
+specified in the interface specification (Arucast-CFR interface
+specification). This section gives the internal interfaces that the
+partitioning fixes.
+
+3.1 Units
+---------
+
+The top contains the units below, from west to east.
+
+====================== ============================ =============================================
+Unit                   Module                       Function
+====================== ============================ =============================================
+Input stage            cfr_input_stage              registers s_axis at the west edge
+Splitter               cfr_splitter                 tags, control set, drain strobe, idle status
+Spine                  cfr_spine_stage (x8)         forward, return and configuration chains
+Stitcher               cfr_stitcher                 edge correction, re-detection, cancellation
+Output stage           cfr_output_stage             registers m_axis and peak_count
+DSP control            cfr_dsp_control              DSP side of the host crossings, counters
+Host interface         cfr_host                     AHB-Lite slave, host registers, crossings
+====================== ============================ =============================================
+
+An engine contains the units below.
+
+====================== ============================ =============================================
+Unit                   Module                       Function
+====================== ============================ =============================================
+Capture                cfr_capture                  selects the window, writes the fill buffer
+Block buffers          cfr_sram_256x64 (x2)         ping-pong window store, one word per address
+Pass sequencer         cfr_pass_sequencer           two passes, read and write-back slots
+Peak detector          cfr_peak_detector            m, threshold, local maximum, core qualify
+Scale unit             cfr_scale                    excess c of a claimed peak, one per cycle
+Pulse generators       cfr_pulse_generator (xG)     pulse store cfr_sram_64x28, one tap per cycle
+Delay line             cfr_delay_line               holds samples until the pulse sum is ready
+Drain                  cfr_drain                    core words, edge records, peak count
+====================== ============================ =============================================
+
+The wrappers are cfr_sram_256x64, cfr_sram_64x28 (each with its own clock
+gate), cfr_clock_gate (ICGx1 with its test enable), cfr_sync (two-stage
+synchronizer) and cfr_reset_sync (reset synchronizer with test bypass).
+Constants shared by both levels are in ``cfr_pkg``.
+
+3.2 Forward chain
+-----------------
+
+The forward chain runs east along the spine. Stage e is under engine e, and
+engine e reads the output of stage e. Every field is registered at every
+stage.
+
+=================== ======= ===================================================
+Field               Bits    Meaning
+=================== ======= ===================================================
+fwd_valid           1       a word is present
+fwd_data            64      the word, as received
+fwd_block           3       block number mod 8
+fwd_word            7       word index in the block, 0..127
+fwd_first           1       block 0 of a sequence (section 5.3)
+fwd_enable          1       control set of this word's block
+fwd_threshold       16      control set of this word's block
+drain_valid         1       drain strobe
+drain_block         3       block number mod 8 of the word to drain
+drain_word          7       word index of the word to drain
+=================== ======= ===================================================
+
+The drain strobe for a word is the word's own fwd_valid delayed by exactly
+D = 922 cycles at the splitter, with the same block and word tags. fwd_data,
+fwd_enable and fwd_threshold are zero when fwd_valid is low.
+
+3.3 Return chain
+----------------
+
+The return chain also runs east. Stage e registers the OR of stage e-1 and
+the outputs of engine e, so that the chain carries whatever the one driving
+engine puts out. Every engine drives zero on every return field outside its
+own slots. An engine answers a drain strobe seen at its forward input in
+cycle t with its return outputs in cycle t+4, so every engine's round trip
+to the stitcher is the same 13 cycles.
+
+=================== ======= =============================================================
+Field               Bits    Meaning
+=================== ======= =============================================================
+ret_data            64      core word of the drained block
+ret_enable          1       control set of the drained block
+ret_threshold       16      control set of the drained block
+ret_rec_valid       1       an edge record is present in this slot
+ret_rec_offset      5       p for a left record, p - 224 for a right record
+ret_rec_excess      32      c, I in bits 15:0 and Q in bits 31:16
+ret_count           8       engine peak count of the drained block
+ret_late            1       the drained block was abandoned (section 6.4)
+=================== ======= =============================================================
+
+Records and counts travel in fixed slots, named by the drain strobe that
+occupies the same cycle. For drain strobe (block b, word 32+i):
+
+================ ================ ======================================================
+Slot i           Driven by        Content
+================ ================ ======================================================
+0 .. 2G-1        engine (b+1)%8   left record i of block b+1
+2G .. 4G-1       engine b%8       right record i-2G of block b
+4G               engine b%8       ret_count and ret_late of block b
+================ ================ ======================================================
+
+The top knows which slot each return cycle holds from the drain tags, which
+it carries to the stitcher in a pipe of its own.
+
+3.4 Configuration chain
+-----------------------
+
+The configuration chain runs west, from the DSP control unit in the east
+region to the splitter, one stage under each engine.
+
+=================== ======= ===================================================
+Field               Bits    Meaning
+=================== ======= ===================================================
+cfg_valid           1       a write is present
+cfg_pulse           1       1: pulse tap write, 0: control set
+cfg_address         6       tap index for a pulse write
+cfg_data            28      tap (I in 13:0, Q in 27:14), or threshold in
+                            15:0 and enable in 16
+=================== ======= ===================================================
+
+Engine e takes pulse writes from the output of configuration stage e and
+writes the tap into every one of its G pulse stores. The stitcher writes its
+own copy when the write enters the chain. The splitter takes control sets
+from the west end as its pending set.
+
+3.5 Engine ports
+----------------
+
+cfr_engine has the ports below. All inputs and outputs are registered inside
+the engine. The engine number is an input port, tied at the top, so that the
+eight instances share one netlist.
+
+=================== ========= ====== ==============================================
+Port                Direction Bits   Function
+=================== ========= ====== ==============================================
+clk_dsp             in        1      functional clock
+rst_sync_n          in        1      synchronous reset, low active, from the spine
+engine_id           in        3      engine number e
+scan_en             in        1      scan shift enable
+test_mode           in        1      test mode
+scan_in             in        4      scan chain inputs
+scan_out            out       4      scan chain outputs
+fwd_*, drain_*      in        104    forward chain, section 3.2
+pulse_valid         in        1      pulse write (cfg_valid and cfg_pulse)
+pulse_address       in        6      tap index
+pulse_data          in        28     tap value
+ret_*               out       128    return fields, section 3.3
+=================== ========= ====== ==============================================
+
+4 Timing of the stream
+======================
+
+4.1 Latency
+-----------
+
+If s_axis_tvalid is sampled high at rising edge t, the same word is driven on
+m_axis with m_axis_tvalid high from rising edge t + L - 1 and sampled by the
+next stage at edge t + L, with L = 1,000. m_axis_tvalid is therefore exactly
+s_axis_tvalid delayed by L cycles, from the first word after reset. The table
+below gives the budget of a word at full input rate.
+
+========================================= ======= =====================================
+Step                                      Cycles  Note
+========================================= ======= =====================================
+Input stage and splitter                  2
+Drain delay D                             922     set so that L is exactly 1,000
+Forward chain, engine and return chain    13      the same for every engine
+Stitcher                                  62      correction, detection, cancellation
+Output stage                              1
+Total                                     1,000
+========================================= ======= =====================================
+
+The drain delay must cover the engine's work on the word's block. The word
+that must wait longest is word 0 of block b, whose window is complete only
+when word 15 of block b+1 has arrived, 143 words later. The passes then take
+at most 720 cycles (section 6.3). Under the input contract below 143 words
+take at most 167 cycles, so D >= 887 is needed and D = 922 leaves 35 cycles.
+
+4.2 Input contract
+------------------
+
+The contract is that every 32 consecutive cycles carry at least 28 valid
+words, counted from the first word of a sequence. The nominal input
+(1966.08 MS/s on a bus of 2.125 GS/s) has a word in 92.5% of the cycles
+(37 of every 40). Spread evenly it has at most 3 idle cycles in 32, so it
+keeps the contract.
+
+Outside the contract the latency stays exactly L and every valid output word
+carries its input word's samples, changed only by cancellation pulses.
+Cancellation may be incomplete. An engine that has not finished a block's
+passes when the block's first drain strobe arrives abandons the block
+(section 6.4) and sets the sticky status bit BLOCK_LATE. A stitcher pulse
+whose first samples have already left when the pulse is claimed loses those
+taps and sets the sticky status bit EDGE_LATE.
+
+4.3 Record timing
+-----------------
+
+Records of edge b travel in the slots of drain strobes (b, 32..32+4G-1). The
+left records of block b+1 come from pass 2 of that block near its start, and
+are final about 430 cycles after its window is complete. Its window completes
+239 words after word 32 of block b, which under the contract take at most
+275 cycles, so the records are final at least D - 275 - 430 = 217 cycles
+before their slot. The right records of block b are final about 650 cycles
+after its own window, at least D - 123 - 650 = 149 cycles before their slot.
+
+The stitcher turns the left records into the corrections for samples
+224..255 of block b, which reach it 80 words later, and the right records
+into corrections for samples 0..31 of block b+1, 92 words later. It does this
+with G correction lanes for each side, each lane taking at most 2 records of
+at most 32 taps each at one tap per cycle, so a side is complete 64 cycles
+after its last record, plus the lane's pipeline.
+
+4.4 Peak-count port
+-------------------
+
+peak_valid is high for one cycle, in the same cycle as the m_axis beat that
+carries word 127 of a block (m_axis_tlast high), and peak_count then holds
+that block's peak count. Both are zero otherwise.
+
+5 Splitter and sequences
+========================
+
+5.1 Word counting
+-----------------
+
+The splitter counts valid words from the first word of a sequence. Word n of
+the sequence is word n mod 128 of block n div 128, and the block tag is the
+block number mod 8.
+
+5.2 Control set
+---------------
+
+The splitter holds the pending control set, which is the last control set
+that arrived over the configuration chain (defaults after a DSP reset:
+enable 0, threshold 0x4000). At the first word of each block it copies the
+pending set into the latched set, and every word of the block carries the
+latched set on the forward chain. The engines take the block's set from its
+word 0 and return it with every drained word, and the stitcher uses the
+returned set.
+
+5.3 Sequences
+-------------
+
+A sequence starts with the first word after a DSP reset, and with the first
+word after an input pause of at least L cycles. At that point all words in
+flight have left the output. The first block of a sequence is flagged
+(fwd_first), its left overlap reads as zero in the engine, the stitcher treats
+the sample before it as zero, and every engine releases the buffers it still
+holds. A block that a pause leaves unfinished is abandoned by its engine like
+any late block.
+
+5.4 Idle status
+---------------
+
+The datapath is idle when the pending set has enable 0 and no word with
+enable 1 has entered in the last L cycles. Every engine pass and every
+stitcher pulse of an enabled word ends within L cycles of its entry, so while
+the datapath is idle nothing reads the pulse stores. The next word takes the
+pending set, because either it starts a new block or the latched set was
+already disabled, or it starts a new sequence after a pause of L cycles.
+
+6 Engine
+========
+
+6.1 Capture
+-----------
+
+Engine e captures the words of its window from the forward chain: words
+112..127 of block e-1 (mod 8) to addresses 0..15, the words of block e to
+addresses 16..143 and words 0..15 of block e+1 to addresses 144..159 of the
+fill buffer. A new window starts at word 112 of block e-1, or at word 0 of
+block e when that word is flagged first. In the second case addresses 0..15
+read as zero in pass 1. The engine keeps for each buffer the block tag, the
+control set from word 0, and a state (empty, filling, processing, done,
+draining).
+
+6.2 Block buffers
+-----------------
+
+Each engine has two 256x64 single-port SRAMs, used in turn for successive
+windows. Address a holds window samples 2a and 2a+1. Addresses 160..255 are
+not used. One buffer fills while the other is processed or drained. Port
+priority is drain, then capture, then the passes. Under the contract the
+drain and the passes never meet on one buffer, and capture never meets
+either.
+
+6.3 Passes
+----------
+
+The passes start when the window is complete and the datapath is free. The
+two passes run back to back as one stream of 640 samples. In each cycle pair
+the sequencer reads one word (even cycle) and writes one word back (odd
+cycle), so each pass moves one sample per cycle. A sample is written back
+after the delay line, whose length is 33 samples plus the latencies of the
+detector, the scale unit and the generators, so that tap 0 of a pulse meets
+the sample 32 before its peak. Pass 2 reads word a long after pass 1 wrote it,
+since the delay line is much shorter than a pass. Both passes, write-back
+included, end within 720 cycles of the window's last word being captured.
+
+A block with enable 0 is not processed. Its buffer is drained as captured.
+
+6.4 Abandoned blocks
+--------------------
+
+When a block's first drain strobe (word 0) arrives and its passes have not
+ended, the engine stops them, drops the write-backs still pending, and marks
+the block late. Its count slot then carries ret_late = 1. Its records are
+those claimed so far.
+
+6.5 Pulse generators
+--------------------
+
+Each generator holds the pulse in its own 64x28 SRAM, read one tap per cycle
+while it is active. A generator takes the excess of its next peak into a
+second register, so it can accept a claim while it still applies its
+current pulse, as long as the new first tap follows the current last tap.
+
+6.6 Drain
+---------
+
+On each drain strobe for a block that it holds, the engine reads core word
+(address word + 16) and returns it, with the block's control set. The drain
+has priority over every other access to that buffer. After word 127 the
+buffer is empty.
+
+7 Stitcher
+==========
+
+The stitcher takes 62 cycles from the return chain to the output stage, for
+every word. Correction, detection and cancellation advance only on valid
+words, and tap indices count samples, not cycles.
+
+The edge correction keeps one 32-sample correction buffer for the tail of
+block b (from the left records of block b+1) and one for the head of block
+b+1 (from the right records of block b). G lanes fill each of them, each
+lane with one complex multiplier, from the records as they arrive.
+
+Detection looks at the corrected samples. The excess then needs the scale
+unit's latency, and the first tap is due at the sample 32 samples before the
+peak, so the cancellation point lies far enough behind detection for 17
+words plus the idle cycles that the contract allows, plus the scale unit.
+The pulse copy is a flip-flop array of 64 taps without reset, clocked only
+when a pulse tap is written, and it is read two taps per cycle.
+
+8 Memories
+==========
+
+The design has 8 * (2 + G) = 32 SRAMs. Their Liberty views are typical only
+and are timed with a 10% derate. The platform's model of fakeram_256x64 ORs
+writes and it ships none for fakeram7_64x28, so the project's own models
+(``tb/models``) are used for simulation.
+
+================ ================== =============== ========= =====
+Memory           Macro              Size (um)       Per engine Total
+================ ================== =============== ========= =====
+Block buffer     fakeram_256x64     16.72 x 42.0    2         16
+Pulse store      fakeram7_64x28     14.63 x 6.0     G = 2     16
+================ ================== =============== ========= =====
+
+Each wrapper gates the macro's clock with its chip enable, so a macro is only
+clocked in cycles that access it. A read returns the word one clock after
+the address (clock-to-output 218 ps before derate). A write and a read never
+share a cycle.
+
+9 Clocks, resets and crossings
+==============================
+
+9.1 Clocks
+----------
+
+================ =========== ======================================================
+Clock            Period      Use
+================ =========== ======================================================
+clk_dsp          941 ps      datapath, engines, stitcher, DSP control
+hclk             2.0 ns      host interface only, asynchronous to clk_dsp
+================ =========== ======================================================
+
+In scan shift both clocks run at 10 ns.
+
+9.2 Resets
+----------
+
+rst_dsp_n and hresetn are asserted asynchronously and released through a
+two-stage synchronizer in their own domain. In test_mode the synchronizers
+are bypassed, so that the scan clocks can shift. The DSP reset is distributed
+as a synchronous reset (rst_sync_n) along the spine, one register stage per
+engine, so datapath flip-flops are scan flip-flops without asynchronous reset.
+Only the synchronizers and the host interface's address-phase registers see a
+raw reset.
+
+The SRAM contents and the stitcher's pulse copy are not reset.
+
+9.3 Crossings
+-------------
+
+Every crossing between hclk and clk_dsp is listed below.
+
+===================== ============== ====================================================
+Signal                Scheme         Note
+===================== ============== ====================================================
+write request         toggle, 2 flops held address and data, no reset, stable while pending
+write acknowledge     toggle, 2 flops carries OKAY or ERROR in held data
+read request          toggle, 2 flops held address
+read return           toggle, 2 flops held data, no reset
+DSP reset state       2 flops        stretched to at least 3 hclk cycles first
+host reset state      2 flops
+===================== ============== ====================================================
+
+The held registers change only while their handshake is idle in both
+domains, so a reset on one side can never change them while the other side
+captures. Section 6 of the interface specification gives the outcomes.
+
+10 Test
+=======
+
+The design is fully scanned. Flip-flops are mapped to cells with a scan twin
+(SDFHx*), swapped and stitched by the project's scan script in order of
+placement. Each chain holds flops of one clock domain only, at most 1,500 of
+them, and no chain ends on the first stage of a synchronizer.
+
+================ ========= ======== ==========================================
+Level            Domain    Chains   Ports
+================ ========= ======== ==========================================
+cfr_engine       clk_dsp   4        engine scan_in[3:0], scan_out[3:0]
+cfr_top, engines clk_dsp   32       scan_in[31:0] (chain 4e+c of engine e)
+cfr_top own      clk_dsp   15       scan_in[46:32]
+cfr_top own      hclk      1        scan_in[47]
+================ ========= ======== ==========================================
+
+Clock gates are ICG cells behind cfr_clock_gate, whose test enable is
+test_mode. In mode shift, scan_en = 1 and test_mode = 1, and both clocks run
+at 10 ns.
+
+11 Floorplan
+============
+
+The die is a row of eight engines over a spine, with a west region for the
+input stage and splitter and an east region for the stitcher, output stage
+and host interface. The estimates below are those of the plan, and section 12
+replaces them with the first synthesis.
+
+================== =================== =====================
+Item               Revision A          Revision B
+================== =================== =====================
+Die                824 x 118 um        824 x 109.7 um
+Engine outline     94 x 107 um         94 x 98.7 um
+Engine start util. 52%                 56%
+West region width  10 um               10 um
+East region width  48 um               48 um
+Spine height       10 um               10 um
+Channels           2 um, no cells      2 um, no cells
+================== =================== =====================
+
+Inside an engine the two block buffers face each other across a central
+datapath column, the west one mirrored so that both pin edges face the
+centre. The pulse stores sit beside the generators, and the engine pins sit
+at the centre of the south edge.
+
+Pins:
+
+================== ============ =========================================
+Interface          Edge         Place
+================== ============ =========================================
+s_axis_*           west         below 80 um
+m_axis_*           east         below 80 um
+peak_*             north        above the east region
+ahb_*, hclk,       south        below the east region
+hresetn
+clk_dsp, rst_dsp_n south        middle of the die
+scan_*, test_mode  south        under the engines
+================== ============ =========================================
+
+Engines route on M1 to M6, the top on M1 to M7 in its own regions and on M7
+over the engines. M8 and M9 carry power.
+
+12 Size
+=======
+
+The plan counts 26,000 cells per engine and 17,000 of the top's own, 225,000
+in all, with G = 2. Section 12 of the implementation records (runs/) gives the
+counts at the first synthesis and placement.
+
+13 Power
+========
+
+Each engine has M1 and M2 rails and M5 and M6 straps, with its supply pins on
+M6. The top adds straps on M7, M8 and M9 over the whole die, and is fed at
+points on the M9 straps under 16 um bump pads at a pitch of 50 um for each
+rail. The static IR-drop limit of 3% per rail is shared as 0.5% in the engine
+(fed over all its M6 pins) and 2.5% at the top. The SRAMs count 2.5 mW for
+each 256x64 and 0.6 mW for each 64x28, beside their Liberty clock energy of
+1.345 pJ per edge, which the wrapper's clock gate limits to accessed cycles.

@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// cfr_pkg.sv : constants shared by the engine and the top
+// ----------------------------------------------------------------------------
+package cfr_pkg;
+
+  // Sizing
+  localparam int GENERATORS      = 2;
+  localparam int ENGINES         = 8;
+
+  // Block geometry, in words of two samples
+  localparam int BLOCK_WORDS     = 128;
+  localparam int OVERLAP_WORDS   = 16;
+  localparam int WINDOW_WORDS    = 160;
+
+  // Stream timing, in clk_dsp cycles
+  localparam int LATENCY         = 1000;
+  localparam int DRAIN_DELAY     = 922;
+  localparam int STITCH_CYCLES   = 62;
+  localparam int ENGINE_CYCLES   = 4;
+  localparam int SCALE_LATENCY   = 20;
+
+  // Record slots follow the drain strobe of this word of a block
+  localparam int RECORD_WORD     = 32;
+
+  // Register defaults
+  localparam logic [15:0] THRESHOLD_RESET = 16'h4000;
+
+endpackage
