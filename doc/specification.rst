@@ -61,10 +61,11 @@ Symbol       Definition                                   Range
 x            sample, (I, Q)                               16-bit signed each
 m(x)         I*I + Q*Q                                    0 to 2^31
 T            threshold, register THRESHOLD                0 to 65535
-r            floor(sqrt(m))                               0 to 46341
+r            ceil(sqrt(m))                                1 to 46341
 q            floor(T * 65536 / r)                         0 to 65536
 s            65536 - q                                    0 to 65536
-c            excess, (floor(I*s / 65536), floor(Q*s / 65536)) 16-bit signed each
+c            excess, (I*s / 65536, Q*s / 65536), each     16-bit signed each
+             rounded away from zero
 h(k)         pulse tap k, k = 0..63, register PULSE[k]    14-bit signed each
 p(c, k)      ((cI*hI(k) - cQ*hQ(k)) >> 12,
              (cI*hQ(k) + cQ*hI(k)) >> 12)                 19-bit signed each
@@ -73,7 +74,12 @@ sat(v)       v clipped to -32768..32767                   16-bit signed
 
 A tap holds 1.0 as 4096, so a pulse whose tap 32 is 4096 + 0j removes the
 excess exactly at the peak. The excess c is only computed for a sample with
-m > T*T, so r >= T and r >= 1.
+m > T*T, so r > T and q < 65536.
+
+The root is rounded up and the excess away from zero, so that both
+roundings lower the sample at the peak: with tap 32 at 4096 + 0j the peak ends
+at or below T. Rounding towards zero would leave most cancelled peaks one or
+two steps above T, and pass 2 would spend generators on them again.
 
 2.2 Peaks
 ---------
@@ -127,7 +133,8 @@ A left record of block b+1 at p adds its taps k = 0..31-p to samples
 224+p+k of block b. A right record of block b at p adds its taps
 k = 288-p..63 to samples p+k-288 of block b+1. These are the taps that
 engine b+1, or engine b, applied to its overlap and that the drain
-discards.
+discards. The taps come from the pulse of the record's own block, which is
+the stitcher's pulse whenever pulses are loaded only while idle.
 
 2.5 Stitcher
 ------------
@@ -521,12 +528,12 @@ and are timed with a 10% derate. The platform's model of fakeram_256x64 ORs
 writes and it ships none for fakeram7_64x28, so the project's own models
 (``tb/models``) are used for simulation.
 
-================ ================== =============== ========= =====
+================ ================== =============== ========== =====
 Memory           Macro              Size (um)       Per engine Total
-================ ================== =============== ========= =====
-Block buffer     fakeram_256x64     16.72 x 42.0    2         16
-Pulse store      fakeram7_64x28     14.63 x 6.0     G = 2     16
-================ ================== =============== ========= =====
+================ ================== =============== ========== =====
+Block buffer     fakeram_256x64     16.72 x 42.0    2          16
+Pulse store      fakeram7_64x28     14.63 x 6.0     G = 2      16
+================ ================== =============== ========== =====
 
 Each wrapper gates the macro's clock with its chip enable, so a macro is only
 clocked in cycles that access it. A read returns the word one clock after
@@ -566,16 +573,16 @@ The SRAM contents and the stitcher's pulse copy are not reset.
 
 Every crossing between hclk and clk_dsp is listed below.
 
-===================== ============== ====================================================
-Signal                Scheme         Note
-===================== ============== ====================================================
+===================== =============== ====================================================
+Signal                Scheme          Note
+===================== =============== ====================================================
 write request         toggle, 2 flops held address and data, no reset, stable while pending
 write acknowledge     toggle, 2 flops carries OKAY or ERROR in held data
 read request          toggle, 2 flops held address
 read return           toggle, 2 flops held data, no reset
-DSP reset state       2 flops        stretched to at least 3 hclk cycles first
+DSP reset state       2 flops         stretched to at least 3 hclk cycles first
 host reset state      2 flops
-===================== ============== ====================================================
+===================== =============== ====================================================
 
 The held registers change only while their handshake is idle in both
 domains, so a reset on one side can never change them while the other side

@@ -1,0 +1,105 @@
+===============================
+Arucast-CFR design review table
+===============================
+
+1 Findings of the first review
+==============================
+
+The architecture plan was reviewed before any design work, from the
+requirements and the plan alone. Each finding below has the case that fails,
+its severity, the change made and the test or run that covers it. Runs are
+the testbench runs (``+test=NAME``) and the implementation runs recorded in
+runs/.
+
+==== ======== ========================================== ========================================== ==========================
+ID   Severity Failing case                               Fix                                        Covered by
+==== ======== ========================================== ========================================== ==========================
+R1   high     With one generator and peaks at 256n-75,   Every peak belongs to the block whose core edges: peaks at every
+              256n-40 and 256n-12, engine n-1 leaves the holds it. Engines qualify core peaks only  offset 1..32 on both sides
+              third peak, engine n cancels it across the and return edge records, and the stitcher  of an edge, against the
+              edge, and the stitcher cancels it again,   adds their cross-edge taps before it       model
+              so samples near the edge are cancelled     re-detects (specification 2.3 to 2.5).
+              twice.
+R2   high     A peak at pass sample 100 has its excess   The delay line is 33 samples plus the      dense: peaks exactly 64
+              some 28 cycles later, so a delay line of   detector, scale and generator latencies,   samples apart, all
+              32 plus detector and scale latency puts    and a generator is free when the new first cancelled in pass 1
+              every pulse 4 samples late, and a          tap follows its last tap, with a second
+              generator is busy about 91 cycles, not 64. excess register (specification 6.3, 6.5).
+R3   medium   After a threshold change the engines use   The control set travels with each block:   control: changes in
+              the new value some eight blocks before the latched at each block's first word,     mid-stream, the model
+              stitcher, so an edge is treated with two   used by the engine, returned with the      naming the first block
+              thresholds.                                drained words and used by the stitcher     with the new set
+                                                         (specification 2.6, 5.2).
+R4   medium   Block 0 after reset reads 16 unwritten     Samples before a sequence are zero in the  dsp_reset, and gate-level
+              buffer words as its left overlap, giving   engines, the stitcher and the model        simulation from random
+              phantom peaks in core samples 0 to 31.     (specification 5.3, 6.1).                  starts (gatesim)
+R5   medium   At 92.5% valid the stitcher, stepping per  Detection, tap index and subtraction       edges, with the nominal
+              cycle, shifts the rest of a pulse at each  follow valid words, and the stitcher's     valid pattern
+              idle cycle and loses taps 0 to 2 after     window is sized from the input contract
+              three idle cycles.                         (specification 4.2, 7).
+R6   high     A pulse write 20 ns after disabling meets  A pulse write is accepted only while the   pulse: ERROR just after
+              five engines still in their passes and a   datapath is idle, else it gets ERROR       disabling, OKAY after
+              stitcher in mid-pulse.                     (interface 4, 7; specification 5.4).       IDLE, new pulse used
+R7   high     After a DSP reset alone the host still     After either reset the host re-sends its   dsp_reset, host_reset,
+              reads ENABLE = 1 while the DSP side has    registers once both domains are out of     both_resets, each with an
+              its defaults; a short DSP reset can be     reset, and DSP accesses wait for it; the   access in the first cycle
+              missed by the host.                        DSP reset state is stretched to 3 hclk     after the reset ends
+                                                         cycles (interface 6).
+R8   medium   An idle run of 100 cycles inside a window  The drain always wins the buffer port, and contract: valid pattern
+              leaves the passes writing when the drain   a block whose passes have not ended at its and latency exact,
+              needs the port, so drained words are wrong first drain strobe is abandoned with a     BLOCK_LATE set
+              and the valid pattern breaks.              sticky status bit (specification 6.4).
+R9   high     An east region of 31 um starts the         The east region is 48 um wide              first top placement:
+              stitcher at 72 to 83% utilization.         (specification 11).                        utilization per region
+R10  medium   The SRAM clock energy and the per-macro    Each SRAM clock is gated by its chip       signoff ir and power at
+              figures add about 91 mW with ungated       enable, the top is fed at points under     both levels
+              clocks, and one feed point per bump drops  16 um pads at 50 um pitch, and the 3% is
+              3.0 to 3.6% at the top.                    shared 0.5% (engine) and 2.5% (top)
+                                                         (specification 8, 13).
+R11  medium   A 93 x 105 um engine starts at 53.5% and   Engines of 94 x 107 um in a die of 824 x   utilization check on the
+              revision B at 57.9%, and revision B's      118 um, revision B at 0.93 of the height   first engine floorplan
+              height reached into the removed strip.     rounded down to the row grid.
+R12  medium   G = 1 or 3 gives 24 or 40 SRAMs, and the   Cells are counted as placed, and G = 2     cell counts at synthesis
+              size rule compared synthesized cells with  stays unless it misses 225,000 placed      and placement in runs/
+              a placed size.                             cells by more than 15% and another value
+                                                         does not.
+R13  none     Locking the planned 26,000 and 17,000      Not adopted. The locked ceilings bound the cell counts of each level
+              cells was proposed as the size target.     synthesized netlist, and the size target   in runs/
+                                                         is judged as placed cells.
+==== ======== ========================================== ========================================== ==========================
+
+2 Cases of the second review
+============================
+
+A second reading of the plan and the requirements gave the cases below. Each
+was checked against the design as specified here.
+
+==== ======== ========================================== ========================================== ==========================
+ID   Severity Failing case                               Fix                                        Covered by
+==== ======== ========================================== ========================================== ==========================
+S1   high     Two control writes within one latency,     The control set travels with each block,   control: two writes within
+              with one "next" slot in the stitcher and a so no unit holds a next set and no epoch   one latency
+              one-bit epoch, leave engines and stitcher  can wrap (specification 2.6, 5.2).
+              on different sets, or on the old set
+              indefinitely.
+S2   high     One correction lane needs up to 188 tap    G lanes for each side of an edge, records  edges, dense
+              cycles per block against 128 word times,   sent in slots 80 and more words before
+              so taps at block edges are lost.           their samples (specification 4.3, 7).
+S3   medium   An input pause of about 836 cycles in a    Not fixed. The drain wins, the late words  long_pause, listed as a
+              block makes its capture meet its own       of the block are lost and BLOCK_LATE is    miss
+              drain; the drain wins and 64 words leave   set. Writing them into the other buffer
+              wrong.                                     meets the next window's capture when the
+                                                         drain delay exceeds 880 cycles.
+S4   medium   An AHB write in the first cycle after      The address-phase registers are reset by   host_reset, both_resets:
+              hresetn is accepted by the bus but missed  hresetn itself, and the data phase waits   access in the first cycle
+              by address-phase registers still held in   until the host interface is out of reset   after release
+              reset.                                     (interface 6.1).
+S5   medium   A host reset clears the held address and   The held registers have no reset and       host_reset: reset during a
+              data while the DSP side captures them.     change only while both sides of the        write
+                                                         handshake are idle (specification 9.3).
+S6   medium   With the stream stopped in mid-block, no   A pause of L cycles starts a new sequence  pulse: stream stopped,
+              block start latches the disable, so IDLE   with the pending set, and IDLE needs only  disable, IDLE, pulse load
+              never rises and the pulse can't be loaded. a disabled pending set and no enabled
+                                                         word within L cycles (specification 5.3,
+                                                         5.4).
+==== ======== ========================================== ========================================== ==========================
