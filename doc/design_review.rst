@@ -26,7 +26,7 @@ R2   high     A peak at pass sample 100 has its excess   The delay line is 33 sa
               every pulse 4 samples late, and a          tap follows its last tap, with a second
               generator is busy about 91 cycles, not 64. excess register (specification 6.3, 6.5).
 R3   medium   After a threshold change the engines use   The control set travels with each block:   control: changes in
-              the new value some eight blocks before the latched at each block's first word,     mid-stream, the model
+              the new value some eight blocks before the latched at each block's first word,        mid-stream, the model
               stitcher, so an edge is treated with two   used by the engine, returned with the      naming the first block
               thresholds.                                drained words and used by the stitcher     with the new set
                                                          (specification 2.6, 5.2).
