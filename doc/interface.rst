@@ -76,14 +76,16 @@ Address   Name            Access Side  Content
 0x004     THRESHOLD       RW     DSP   bits 15:0 T (reset 0x4000)
 0x008     STATUS          RO     DSP   see below
 0x00C     STATUS_CLEAR    WO     DSP   write 1 to clear a sticky STATUS bit
-0x010     BLOCK_COUNT     RO     DSP   blocks that have left, 32 bits, wraps
+0x010     BLOCK_COUNT     RO     DSP   blocks whose word 127 has left, 32 bits, wraps
 0x014     PEAK_COUNT      RO     DSP   sum of the blocks' peak counts, 32 bits, wraps
 0x018     LATENCY         RO     host  constant 1000
 0x100 +   PULSE[k]        RW     DSP   tap k = 0..63: bits 13:0 I, bits 27:14 Q
 4k
 ========= =============== ====== ===== ====================================================
 
-Reads of CTRL and THRESHOLD return the host's copy, which always equals what
+BLOCK_COUNT and PEAK_COUNT include a block from the edge at which its tlast
+beat leaves m_axis, and count from the last DSP reset. Reads of CTRL and
+THRESHOLD return the host's copy, which always equals what
 the DSP domain uses once a write has completed. Bits that the table does not
 name read as zero and are ignored on write.
 
@@ -118,8 +120,11 @@ low) when
 
 Host registers answer with no wait state. A DSP register inserts wait states
 (ahb_hreadyout low) until the access has completed in the clk_dsp domain and
-its answer has returned, typically 8 to 12 hclk cycles. A write to CTRL or
-THRESHOLD updates the host copy only when its response is OKAY.
+its answer has returned. Such an access ends within 24 hclk cycles of its
+address phase, except while a re-send after a reset is pending. A write to
+CTRL or THRESHOLD updates the host copy only when its response is OKAY.
+ahb_hreadyout is high and ahb_hresp low in every cycle that is not the data
+phase of a transfer to this slave.
 
 5 Crossings
 ===========
@@ -146,7 +151,9 @@ While hresetn is low the host registers are at their reset values and
 ahb_hreadyout is high with OKAY. The DSP domain goes on with the control set
 that it had. When hresetn has been released and the DSP domain is out of
 reset, the host interface sends its register values (the reset values) to
-the DSP domain again, so cancellation stops at the next block.
+the DSP domain again, so cancellation stops at the next block. Each re-sent
+write carries both fields of the control set, so every block uses either
+the old set or the defaults.
 
 The address-phase registers are reset directly by hresetn, whose release is
 synchronous to hclk as AHB requires. A transfer in the first cycle after the
@@ -159,7 +166,11 @@ the re-send has completed, and then completes normally.
 
 While rst_dsp_n is low, or until its release has passed the synchronizer,
 s_axis is ignored, m_axis_tvalid and peak_valid are low, and every access to
-a DSP register gets ERROR. Host registers keep answering. The pending control
+a DSP register gets ERROR. Words in flight when rst_dsp_n falls are lost, and
+m_axis_tvalid and peak_valid are low from the second clk_dsp edge after
+rst_dsp_n falls. s_axis is accepted from the third clk_dsp edge after
+rst_dsp_n rises. A DSP register access answers ERROR until at most 32 hclk
+cycles after the later of the two reset releases, and normally after that. Host registers keep answering. The pending control
 set returns to enable 0 and threshold 0x4000, and the sticky status bits and
 counters clear. The SRAM contents and the stitcher's pulse copy keep their
 values.

@@ -465,7 +465,8 @@ either.
 6.3 Passes
 ----------
 
-The passes start when the window is complete and the datapath is free. The
+The passes start one cycle after the window's last word is captured, when the
+datapath is free. The
 two passes run back to back as one stream of 640 samples. In each cycle pair
 the sequencer reads one word (even cycle) and writes one word back (odd
 cycle), so each pass moves one sample per cycle. A sample is written back
@@ -473,7 +474,9 @@ after the delay line, whose length is 33 samples plus the latencies of the
 detector, the scale unit and the generators, so that tap 0 of a pulse meets
 the sample 32 before its peak. Pass 2 reads word a long after pass 1 wrote it,
 since the delay line is much shorter than a pass. Both passes, write-back
-included, end within 720 cycles of the window's last word being captured.
+included, end within 720 cycles of the window's last word being captured
+(707 in the implementation: 640 read cycles, then the 62-stage delay line
+and the write-back of the last word).
 
 A block with enable 0 is not processed. Its buffer is drained as captured.
 
@@ -489,9 +492,17 @@ those claimed so far.
 --------------------
 
 Each generator holds the pulse in its own 64x28 SRAM, read one tap per cycle
-while it is active. A generator takes the excess of its next peak into a
-second register, so it can accept a claim while it still applies its
-current pulse, as long as the new first tap follows the current last tap.
+while it is active. A claim starts its tap reads 18 cycles later, so that
+tap 0 meets the excess as the scale unit delivers it, 20 cycles after the
+claim. A claim at least 64 samples after the previous one starts right after
+that pulse's last tap, so a generator accepts a claim while it still applies
+its current pulse and holds only the position of its next claim, not a
+second excess. The complex product uses three real multipliers,
+hI(cI+cQ), cQ(hI+hQ) and cI(hQ-hI), which give the products of section 2.1
+exactly.
+
+Record i of a side belongs to generator i mod G in pass i div G + 1. A slot
+with no such claim has ret_rec_valid = 0.
 
 6.6 Drain
 ---------
@@ -499,7 +510,15 @@ current pulse, as long as the new first tap follows the current last tap.
 On each drain strobe for a block that it holds, the engine reads core word
 (address word + 16) and returns it, with the block's control set. The drain
 has priority over every other access to that buffer. After word 127 the
-buffer is empty.
+buffer is empty. The return fields stay zero when the engine holds no buffer
+for the strobe's block, for example after a reset. Capture goes on into an
+abandoned block's buffer until its window ends, and a capture write that
+meets a drain read of that buffer in the same cycle is lost (case S3 of the
+review table, not fixed).
+
+The engine accepts a forward word, a drain strobe or a pulse write in the
+first cycle in which rst_sync_n is high. Outside the contract, when a new
+window needs a buffer while both are still held, it takes the older one.
 
 7 Stitcher
 ==========
