@@ -50,7 +50,7 @@ no read completing).
 
 A word is accepted in every cycle in which s_axis_tvalid is high and the DSP
 domain is out of reset. The output repeats the input's valid pattern exactly
-L = 1,000 cycles later: m_axis_tvalid at edge t + L equals s_axis_tvalid at
+L = 952 cycles later: m_axis_tvalid at edge t + L equals s_axis_tvalid at
 edge t. Bits 15:0 carry the I of the earlier sample. m_axis_tlast is high on
 word 127 of each block, counted from the first word of a sequence.
 
@@ -78,7 +78,7 @@ Address   Name            Access Side  Content
 0x00C     STATUS_CLEAR    WO     DSP   write 1 to clear a sticky STATUS bit
 0x010     BLOCK_COUNT     RO     DSP   blocks whose word 127 has left, 32 bits, wraps
 0x014     PEAK_COUNT      RO     DSP   sum of the blocks' peak counts, 32 bits, wraps
-0x018     LATENCY         RO     host  constant 1000
+0x018     LATENCY         RO     host  constant 952
 0x100 +   PULSE[k]        RW     DSP   tap k = 0..63: bits 13:0 I, bits 27:14 Q
 4k
 ========= =============== ====== ===== ====================================================
@@ -175,7 +175,8 @@ set returns to enable 0 and threshold 0x4000, and the sticky status bits and
 counters clear. The SRAM contents and the stitcher's pulse copy keep their
 values.
 
-The DSP reset state reaches the host through a synchronizer after being
+At power-up rst_dsp_n must be held low for at least 16 clk_dsp cycles with
+the clock running. The DSP reset state reaches the host through a synchronizer after being
 stretched to at least 3 hclk cycles, so even a short reset is seen. When the
 DSP domain has left reset, the host interface sends its CTRL and THRESHOLD
 values again. Until that has completed, accesses to DSP registers are held

@@ -10,7 +10,7 @@ radio unit. It sits between the channel filter and the digital predistortion
 (DPD) block. Samples are 16-bit I/Q, two per cycle, on a 64-bit AXI4-Stream
 without backpressure. The block returns the stream in the same format, with
 each peak above a programmable threshold cancelled by a scaled copy of a
-64-tap complex pulse, after a constant latency of L = 1,000 cycles of clk_dsp.
+64-tap complex pulse, after a constant latency of L = 952 cycles of clk_dsp.
 
 The stream is cut into blocks of 256 samples (128 words). Each block is
 extended by 32 samples on both sides to a window of 320 samples (160 words)
@@ -236,10 +236,15 @@ fwd_threshold       16      control set of this word's block
 drain_valid         1       drain strobe
 drain_block         3       block number mod 8 of the word to drain
 drain_word          7       word index of the word to drain
+drain_first         1       the word to drain is in block 0 of a sequence
+idle                1       idle status (section 5.4), for the DSP control
 =================== ======= ===================================================
 
+The last two fields are not read by the engines. They ride on the chain to
+reach the east region, where the tag pipe and the DSP control take them.
+
 The drain strobe for a word is the word's own fwd_valid delayed by exactly
-D = 922 cycles at the splitter, with the same block and word tags. fwd_data,
+D = 874 cycles at the splitter, with the same block and word tags. fwd_data,
 fwd_enable and fwd_threshold are zero when fwd_valid is low.
 
 3.3 Return chain
@@ -296,7 +301,9 @@ cfg_data            28      tap (I in 13:0, Q in 27:14), or threshold in
 =================== ======= ===================================================
 
 Engine e takes pulse writes from the output of configuration stage e and
-writes the tap into every one of its G pulse stores. The stitcher writes its
+writes the tap into every one of its G pulse stores. Each stage drops a
+write while its own copy of the DSP reset is asserted, so no write sent
+before a DSP reset arrives after it. The stitcher writes its
 own copy when the write enters the chain. The splitter takes control sets
 from the west end as its pending set.
 
@@ -332,7 +339,7 @@ ret_*               out       128    return fields, section 3.3
 
 If s_axis_tvalid is sampled high at rising edge t, the same word is driven on
 m_axis with m_axis_tvalid high from rising edge t + L - 1 and sampled by the
-next stage at edge t + L, with L = 1,000. m_axis_tvalid is therefore exactly
+next stage at edge t + L, with L = 952. m_axis_tvalid is therefore exactly
 s_axis_tvalid delayed by L cycles, from the first word after reset. The table
 below gives the budget of a word at full input rate.
 
@@ -340,23 +347,29 @@ below gives the budget of a word at full input rate.
 Step                                      Cycles  Note
 ========================================= ======= =====================================
 Input stage and splitter                  2
-Drain delay D                             922     set so that L is exactly 1,000
+Drain delay D                             874     bounded below and above
 Forward chain, engine and return chain    13      the same for every engine
 Stitcher                                  62      correction, detection, cancellation
 Output stage                              1
-Total                                     1,000
+Total                                     952
 ========================================= ======= =====================================
 
-The drain delay must cover the engine's work on the word's block. The word
-that must wait longest is word 0 of block b, whose window is complete only
-when word 15 of block b+1 has arrived, 143 words later. The passes then take
-at most 720 cycles (section 6.3). Under the input contract below 143 words
-take at most 167 cycles, so D >= 887 is needed and D = 922 leaves 35 cycles.
+The drain delay is bounded from both sides. From below, it must cover the
+engine's work on the word's block. The word that must wait longest is word 0
+of block b, whose window is complete only when word 15 of block b+1 has
+arrived, 143 words later. A block has finished both passes when its first
+drain strobe comes at least 708 cycles after its window's last word (section
+6.3). Under the input contract 143 words take at most 158 cycles, so
+D >= 866 is needed. From above, the engine's next window (block b+8) starts
+at the earliest 880 word times after word 127 of block b, and every drain of
+block b must be over by then, so that a block whose capture a pause has
+split over both buffers (section 6.4) never meets the next window in a
+buffer. D < 880 is needed, and D = 874 leaves 8 cycles below and 6 above.
 
 4.2 Input contract
 ------------------
 
-The contract is that every 32 consecutive cycles carry at least 28 valid
+The contract is that every 32 consecutive cycles carry at least 29 valid
 words, counted from the first word of a sequence. The nominal input
 (1966.08 MS/s on a bus of 2.125 GS/s) has a word in 92.5% of the cycles
 (37 of every 40). Spread evenly it has at most 3 idle cycles in 32, so it
@@ -375,11 +388,11 @@ taps and sets the sticky status bit EDGE_LATE.
 
 Records of edge b travel in the slots of drain strobes (b, 32..32+4G-1). The
 left records of block b+1 come from pass 2 of that block near its start, and
-are final about 430 cycles after its window is complete. Its window completes
+are final 414 cycles after its window is complete. Its window completes
 239 words after word 32 of block b, which under the contract take at most
-275 cycles, so the records are final at least D - 275 - 430 = 217 cycles
-before their slot. The right records of block b are final about 650 cycles
-after its own window, at least D - 123 - 650 = 149 cycles before their slot.
+266 cycles, so the records are final at least D - 266 - 414 = 194 cycles
+before their slot. The right records of block b are final 638 cycles after
+its own window, at least D - 119 - 638 = 117 cycles before their slot.
 
 The stitcher turns the left records into the corrections for samples
 224..255 of block b, which reach it 80 words later, and the right records
@@ -431,7 +444,8 @@ any late block.
 ---------------
 
 The datapath is idle when the pending set has enable 0 and no word with
-enable 1 has entered in the last L cycles. Every engine pass and every
+enable 1 has entered in the last L cycles. The idle bit reaches the DSP
+control L + 9 cycles after the last enabled word is sampled on s_axis. Every engine pass and every
 stitcher pulse of an enabled word ends within L cycles of its entry, so while
 the datapath is idle nothing reads the pulse stores. The next word takes the
 pending set, because either it starts a new block or the latched set was
@@ -474,9 +488,10 @@ after the delay line, whose length is 33 samples plus the latencies of the
 detector, the scale unit and the generators, so that tap 0 of a pulse meets
 the sample 32 before its peak. Pass 2 reads word a long after pass 1 wrote it,
 since the delay line is much shorter than a pass. Both passes, write-back
-included, end within 720 cycles of the window's last word being captured
-(707 in the implementation: 640 read cycles, then the 62-stage delay line
-and the write-back of the last word).
+included, end 707 cycles after the window's last word is captured (640 read
+cycles, then the 62-stage delay line and the write-back of the last word).
+Counted at the engine's forward input, a block has finished when its first
+drain strobe comes at least 708 cycles after its window's last word.
 
 A block with enable 0 is not processed. Its buffer is drained as captured.
 
@@ -582,6 +597,14 @@ two-stage synchronizer in their own domain. In test_mode the synchronizers
 are bypassed, so that the scan clocks can shift. The DSP reset is distributed
 as a synchronous reset (rst_sync_n) along the spine, one register stage per
 engine, so datapath flip-flops are scan flip-flops without asynchronous reset.
+The east region leaves reset with the copy from the last spine stage,
+registered once more, but enters it through a second synchronizer of its
+own, so that the output stops two edges after rst_dsp_n falls rather than
+after the spine's ten. The spine's copy always releases later than either
+synchronizer, so the release order is fixed. The spine's reset copies have
+no reset of their own, so at power-up rst_dsp_n must be held low for at
+least 16 cycles of a running clk_dsp. A later reset of any length reaches
+every stage.
 Only the synchronizers and the host interface's address-phase registers see a
 raw reset.
 

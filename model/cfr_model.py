@@ -16,20 +16,21 @@ TAPS            = 64
 CENTRE          = 32
 EDGE            = 32
 SPACING         = 64
-LATENCY         = 1000
-DRAIN_DELAY     = 922
+LATENCY         = 952
+DRAIN_DELAY     = 874
 THRESHOLD_RESET = 0x4000
 
 # Pass timing, as slack from a window's last word to the block's first drain
-# strobe, both counted at the input. The passes end at most 720 cycles after
-# the last capture, which follows the word by two cycles. They cannot end
-# within 690 cycles, because 640 reads are followed by the 33-sample delay
-# line and the scale unit's 20 cycles. Below 20 cycles nothing can have been
-# claimed or written back, so an abandoned block leaves as it was captured.
-# Slack between 690 and 726 cycles decides nothing and is refused.
+# strobe, both counted at the input. A block whose slack is at least 708
+# cycles has finished both passes (specification, section 6.3). The passes
+# cannot end within 690 cycles, because 640 reads are followed by the
+# 33-sample delay line and the scale unit's 20 cycles. Below 20 cycles nothing
+# can have been claimed or written back, so an abandoned block leaves as it
+# was captured. Slack between 690 and 708 cycles decides nothing and is
+# refused.
 ABANDON_SLACK   = 20
 LATE_SLACK      = 690
-ON_TIME_SLACK   = 726
+ON_TIME_SLACK   = 708
 
 ZERO = (0, 0)
 

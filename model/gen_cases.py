@@ -1234,7 +1234,7 @@ Op   Action
 
 Op 07 is not used, because input pauses are written into stim.hex. Expected
 word k belongs to the k-th stimulus line with valid 1 and must leave m_axis
-exactly 1000 cycles after that line, and m_axis_tvalid is low in every other
+exactly 952 cycles after that line, and m_axis_tvalid is low in every other
 cycle. Words that info.txt lists as skipped (lost in a reset, ignored while
 the DSP domain is in reset, or not decided by the specification) are not
 checked, and their beat may be present or absent. peak_valid comes with each

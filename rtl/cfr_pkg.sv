@@ -13,8 +13,8 @@ package cfr_pkg;
   localparam int WINDOW_WORDS    = 160;
 
   // Stream timing, in clk_dsp cycles
-  localparam int LATENCY         = 1000;
-  localparam int DRAIN_DELAY     = 922;
+  localparam int LATENCY         = 952;
+  localparam int DRAIN_DELAY     = 874;
   localparam int STITCH_CYCLES   = 62;
   localparam int ENGINE_CYCLES   = 4;
   localparam int SCALE_LATENCY   = 20;

@@ -7,7 +7,7 @@ module cfr_tb;
   // ---------------------------------------------------------------------------
   // Constants
   // ---------------------------------------------------------------------------
-  localparam int LATENCY           = 1000;
+  localparam int LATENCY           = 952;
   localparam int OPS_MAX           = 4096;
   localparam int ERRORS_MAX        = 20;
   localparam int TRANSFER_LIMIT    = 400;       // hclk cycles for one transfer

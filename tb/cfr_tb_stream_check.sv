@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 module cfr_tb_stream_check #(
-  parameter int LATENCY = 1000
+  parameter int LATENCY = 952
 ) (
   input  logic        clk_dsp,
   input  logic        rst_dsp_n,

@@ -1,0 +1,48 @@
+// ----------------------------------------------------------------------------
+// cfr_top_tag_pipe.sv : drain tags aligned with the return chain
+// ----------------------------------------------------------------------------
+module cfr_top_tag_pipe (
+  input  logic       clk_dsp,
+  input  logic       rst_sync_n,
+  input  logic       drain_valid,
+  input  logic [2:0] drain_block,
+  input  logic [6:0] drain_word,
+  input  logic       drain_first,
+  output logic       tag_valid,
+  output logic [2:0] tag_block,
+  output logic [6:0] tag_word,
+  output logic       tag_first
+);
+
+  // Engine answer plus the last return stage
+  localparam int DEPTH = cfr_pkg::ENGINE_CYCLES + 1;
+
+  logic [DEPTH-1:0] valid_pipe;
+  logic [2:0]       block_pipe [DEPTH];
+  logic [6:0]       word_pipe  [DEPTH];
+  logic [DEPTH-1:0] first_pipe;
+
+  always_ff @(posedge clk_dsp) begin
+    if (!rst_sync_n) begin
+      valid_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[DEPTH-2:0], drain_valid};
+    end
+  end
+
+  always_ff @(posedge clk_dsp) begin
+    block_pipe[0] <= drain_block;
+    word_pipe[0]  <= drain_word;
+    first_pipe    <= {first_pipe[DEPTH-2:0], drain_first};
+    for (int i = 1; i < DEPTH; i++) begin
+      block_pipe[i] <= block_pipe[i-1];
+      word_pipe[i]  <= word_pipe[i-1];
+    end
+  end
+
+  assign tag_valid = valid_pipe[DEPTH-1];
+  assign tag_block = block_pipe[DEPTH-1];
+  assign tag_word  = word_pipe[DEPTH-1];
+  assign tag_first = first_pipe[DEPTH-1];
+
+endmodule
