@@ -85,11 +85,12 @@ S1   high     Two control writes within one latency,     The control set travels
 S2   high     One correction lane needs up to 188 tap    G lanes for each side of an edge, records  edges, dense
               cycles per block against 128 word times,   sent in slots 80 and more words before
               so taps at block edges are lost.           their samples (specification 4.3, 7).
-S3   medium   An input pause of about 836 cycles in a    Not fixed. The drain wins, the late words  long_pause, listed as a
-              block makes its capture meet its own       of the block are lost and BLOCK_LATE is    miss
-              drain; the drain wins and 64 words leave   set. Writing them into the other buffer
-              wrong.                                     meets the next window's capture when the
-                                                         drain delay exceeds 880 cycles.
+S3   medium   An input pause of about 836 cycles in a    Capture moves to the other buffer when it  long_pause, and the
+              block makes its capture meet its own       would meet the drain, and the drain reads  engine's own pause runs
+              drain; the drain wins and 64 words leave   each word where it lies. The drain delay
+              wrong.                                     drops to 874 cycles, so every drain of a
+                                                         block ends before the next window starts
+                                                         (specification 4.1, 6.6).
 S4   medium   An AHB write in the first cycle after      The address-phase registers are reset by   host_reset, both_resets:
               hresetn is accepted by the bus but missed  hresetn itself, and the data phase waits   access in the first cycle
               by address-phase registers still held in   until the host interface is out of reset   after release

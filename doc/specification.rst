@@ -150,14 +150,16 @@ The stitcher works on the merged sequence of core samples, block after block.
    threshold of the sample's block) when it lies within 32 samples of an
    edge, that is at core position 0..31 or 224..255, and its block is
    enabled. Core positions 0..31 of the first block of a sequence have no
-   edge before them and do not qualify.
+   edge before them and do not qualify. The last sample of a sequence is
+   never a stitcher peak, because the sample after it never arrives.
 3. Cancellation. The stitcher has one generator. A stitcher peak at n claims
    it when n >= n' + 64, where n' is the previous stitcher claim in the
    sequence, or when there is none. The output is
    ``v = sat(u - p(c, n - n_g + 32))`` for the one pulse g that covers the
    sample, if any, and v = u otherwise. The excess comes from u(n).
 4. A sample of a block that is not enabled leaves the stitcher unchanged
-   (v = z).
+   (v = z). Its corrected value u is still formed, and serves as the
+   neighbour when an edge sample of an enabled block is detected.
 
 The peak count of a block is its engine count plus the stitcher claims at its
 core positions. The count is reported as 8 bits; it cannot exceed
@@ -364,7 +366,7 @@ D >= 866 is needed. From above, the engine's next window (block b+8) starts
 at the earliest 880 word times after word 127 of block b, and every drain of
 block b must be over by then, so that a block whose capture a pause has
 split over both buffers (section 6.4) never meets the next window in a
-buffer. D < 880 is needed, and D = 874 leaves 8 cycles below and 6 above.
+buffer. D <= 880 is needed, and D = 874 leaves 8 cycles below and 6 above.
 
 4.2 Input contract
 ------------------
@@ -440,6 +442,11 @@ the sample before it as zero, and every engine releases the buffers it still
 holds. A block that a pause leaves unfinished is abandoned by its engine like
 any late block.
 
+The windows of the last block of a sequence, and of the block before it when
+the last has fewer than 16 words, never complete. Such a block, if enabled,
+is abandoned at its first drain strobe and leaves as captured, apart from the
+stitcher's work, with no engine claims or records.
+
 5.4 Idle status
 ---------------
 
@@ -450,6 +457,7 @@ stitcher pulse of an enabled word ends within L cycles of its entry, so while
 the datapath is idle nothing reads the pulse stores. The next word takes the
 pending set, because either it starts a new block or the latched set was
 already disabled, or it starts a new sequence after a pause of L cycles.
+Words that entered before a DSP reset do not count after it.
 
 6 Engine
 ========
@@ -474,7 +482,8 @@ windows. Address a holds window samples 2a and 2a+1. Addresses 160..255 are
 not used. One buffer fills while the other is processed or drained. Port
 priority is drain, then capture, then the passes. Under the contract the
 drain and the passes never meet on one buffer, and capture never meets
-either.
+either. Outside the contract capture moves to the other buffer rather than
+meet the drain (section 6.6).
 
 6.3 Passes
 ----------
@@ -501,7 +510,11 @@ A block with enable 0 is not processed. Its buffer is drained as captured.
 When a block's first drain strobe (word 0) arrives and its passes have not
 ended, the engine stops them, drops the write-backs still pending, and marks
 the block late. Its count slot then carries ret_late = 1. Its records are
-those claimed so far.
+those claimed so far. A block whose window is still being captured at that
+strobe is never processed. Its capture goes on until the window ends, with
+its words split over both buffers (section 6.6), so every drained word
+carries its own input samples. A block with enable 0 has no passes, so it is
+never abandoned and never sets BLOCK_LATE.
 
 6.5 Pulse generators
 --------------------
@@ -526,10 +539,22 @@ On each drain strobe for a block that it holds, the engine reads core word
 (address word + 16) and returns it, with the block's control set. The drain
 has priority over every other access to that buffer. After word 127 the
 buffer is empty. The return fields stay zero when the engine holds no buffer
-for the strobe's block, for example after a reset. Capture goes on into an
-abandoned block's buffer until its window ends, and a capture write that
-meets a drain read of that buffer in the same cycle is lost (case S3 of the
-review table, not fixed).
+for the strobe's block, for example after a reset.
+
+Outside the contract the drain of a block can start while its window is
+still being captured, but a capture write never meets a drain read. Whenever
+the drain reads the buffer that capture is writing, that cycle's word and
+every later word of the window are written to the other buffer at their own
+addresses, and the address of the first word moved is kept as the split
+address. The drain reads words at or above the split address from the
+buffer that capture writes, and earlier words from the other one. Words
+arrive in order and the drain follows them, so it only needs these two
+runs, and a later meeting moves capture back with a new split address. The
+right overlap (addresses 144 to 159) follows the same rule and is never
+drained. The other buffer is free for these words. It held the engine's
+previous block, whose last drain strobe comes before this block's first
+one, and the next window starts 881 words after word 127 of this block,
+after this block's last drain read as long as D <= 880.
 
 The engine accepts a forward word, a drain strobe or a pulse write in the
 first cycle in which rst_sync_n is high. Outside the contract, when a new

@@ -19,6 +19,7 @@ module cfr_capture (
   // Events from the drain and the pass sequencer
   input  logic [1:0]  drain_take,
   input  logic [1:0]  drain_finish,
+  input  logic [1:0]  drain_read,
   input  logic [1:0]  pass_start,
   input  logic        pass_finish,
   input  logic        pass_busy,
@@ -39,7 +40,13 @@ module cfr_capture (
   // Fill port
   output logic [1:0]  write_request,
   output logic [7:0]  write_address,
-  output logic [63:0] write_data
+  output logic [63:0] write_data,
+
+  // Split fill of a block drained while filling
+  output logic        fill_buffer,
+  output logic        write_buffer,
+  output logic        split_pending,
+  output logic [7:0]  split_address
 );
 
   typedef enum logic [2:0] {
@@ -113,10 +120,11 @@ module cfr_capture (
   // ==========================================================================
   buffer_state_t state [2];
   logic          capturing;
-  logic          fill_buffer;
   logic          start_buffer;
   logic          target;
   logic          capture_word;
+  logic          redirect;
+  logic          write_target;
 
   logic [1:0] buffer_empty;
 
@@ -143,8 +151,14 @@ module cfr_capture (
   assign target       = window_start ? start_buffer : fill_buffer;
   assign capture_word = (left_word || core_word || right_word) && (window_start || (capturing && !restart));
 
+  // A capture write never waits for the drain. When the drain reads the
+  // buffer being written, this word and the rest of the window go to the
+  // other buffer at their own addresses.
+  assign redirect     = capturing && drain_read[write_buffer];
+  assign write_target = window_start ? start_buffer : write_buffer ^ redirect;
+
   for (genvar j = 0; j < 2; j++) begin : g_request
-    assign write_request[j] = capture_word && target == j;
+    assign write_request[j] = capture_word && write_target == j;
   end
 
   assign pass_abort = pass_busy && (restart || drain_take[pass_buffer] || (window_start && start_buffer == pass_buffer));
@@ -186,6 +200,32 @@ module cfr_capture (
       newest      <= start_buffer;
     end else if (restart || window_last || drain_finish[fill_buffer]) begin
       capturing   <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Split fill
+  // ==========================================================================
+  // Words from split_address on are in write_buffer and earlier ones in the
+  // other buffer, and the drain moves the fill on whenever it reaches the
+  // newer run. The other buffer is only free while DRAIN_DELAY < 880, since
+  // the next window here starts 881 words after this block's word 127.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_buffer  <= 1'b0;
+      split_pending <= 1'b0;
+      split_address <= '0;
+    end else if (window_start) begin
+      write_buffer  <= start_buffer;
+      split_pending <= 1'b0;
+      split_address <= write_address;
+    end else if (redirect) begin
+      write_buffer  <= !write_buffer;
+      split_pending <= !capture_word;
+      split_address <= write_address;
+    end else if (capture_word && split_pending) begin
+      split_pending <= 1'b0;
+      split_address <= write_address;
     end
   end
 

@@ -22,6 +22,10 @@ module cfr_drain #(
   input  logic [1:0]            buffer_enable,
   input  logic [15:0]           buffer_threshold [2],
   input  logic [1:0]            buffer_late,
+  input  logic                  fill_buffer,
+  input  logic                  write_buffer,
+  input  logic                  split_pending,
+  input  logic [7:0]            split_address,
   output logic [1:0]            take,
   output logic [1:0]            finish,
   output logic [1:0]            read_request,
@@ -75,6 +79,8 @@ module cfr_drain #(
   logic [1:0] candidates;
   logic       target_valid;
   logic       target;
+  logic       newer_run;
+  logic       source;
   logic [6:0] slot;
   logic [6:0] record_index;
 
@@ -93,13 +99,17 @@ module cfr_drain #(
   assign target_valid = own && candidates != 2'b00;
   assign target       = (candidates == 2'b11) ? !newest : candidates[1];
 
+  // The block being captured may lie in both buffers (cfr_capture). Any
+  // other block is read from its own buffer.
+  assign read_address = 8'(strobe_word) + 8'd16;
+  assign newer_run    = !split_pending && read_address >= split_address;
+  assign source       = (target != fill_buffer) ? target : newer_run ? write_buffer : !write_buffer;
+
   for (genvar j = 0; j < 2; j++) begin : g_events
     assign take[j]         = target_valid && first && target == j;
     assign finish[j]       = target_valid && last && target == j;
-    assign read_request[j] = target_valid && target == j;
+    assign read_request[j] = target_valid && source == j;
   end
-
-  assign read_address = 8'(strobe_word) + 8'd16;
 
   // ==========================================================================
   // Records and count of the last processed block
@@ -173,6 +183,7 @@ module cfr_drain #(
   // follows four cycles after the strobe at the ports.
   logic                  stage2_valid;
   logic                  stage2_buffer;
+  logic                  stage2_source;
   logic                  stage2_enable;
   logic [15:0]           stage2_threshold;
   logic                  stage2_left;
@@ -196,6 +207,7 @@ module cfr_drain #(
 
   always_ff @(posedge clk) begin
     stage2_buffer    <= target;
+    stage2_source    <= source;
     stage2_enable    <= buffer_enable[target];
     stage2_threshold <= buffer_threshold[target];
     stage2_index     <= INDEX_BITS'(record_index);
@@ -203,7 +215,7 @@ module cfr_drain #(
 
   logic        own_records;
   logic        stage3_valid;
-  logic        stage3_buffer;
+  logic        stage3_source;
   logic        stage3_enable;
   logic [15:0] stage3_threshold;
   logic        stage3_record_valid;
@@ -230,7 +242,7 @@ module cfr_drain #(
   end
 
   always_ff @(posedge clk) begin
-    stage3_buffer    <= stage2_buffer;
+    stage3_source    <= stage2_source;
     stage3_enable    <= stage2_enable;
     stage3_threshold <= stage2_threshold;
     if (stage2_left) begin
@@ -243,7 +255,7 @@ module cfr_drain #(
   end
 
   always_ff @(posedge clk) begin
-    ret_data       <= stage3_valid ? read_data[stage3_buffer] : 64'd0;
+    ret_data       <= stage3_valid ? read_data[stage3_source] : 64'd0;
     ret_enable     <= stage3_valid && stage3_enable;
     ret_threshold  <= stage3_valid ? stage3_threshold : 16'd0;
     ret_rec_valid  <= stage3_record_valid;

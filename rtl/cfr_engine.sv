@@ -88,6 +88,10 @@ module cfr_engine #(
   logic [1:0]  drain_finish;
   logic [1:0]  drain_request;
   logic [7:0]  drain_address;
+  logic        fill_buffer;
+  logic        write_buffer;
+  logic        split_pending;
+  logic [7:0]  split_address;
 
   logic [1:0]  pass_start;
   logic        pass_finish;
@@ -112,6 +116,7 @@ module cfr_engine #(
     .fwd_threshold    (fwd_threshold),
     .drain_take       (drain_take),
     .drain_finish     (drain_finish),
+    .drain_read       (drain_request),
     .pass_start       (pass_start),
     .pass_finish      (pass_finish),
     .pass_busy        (pass_busy),
@@ -128,7 +133,11 @@ module cfr_engine #(
     .pass_abort       (pass_abort),
     .write_request    (capture_request),
     .write_address    (capture_address),
-    .write_data       (capture_data)
+    .write_data       (capture_data),
+    .fill_buffer      (fill_buffer),
+    .write_buffer     (write_buffer),
+    .split_pending    (split_pending),
+    .split_address    (split_address)
   );
 
   // ==========================================================================
@@ -226,6 +235,10 @@ module cfr_engine #(
     .buffer_enable    (buffer_enable),
     .buffer_threshold (buffer_threshold),
     .buffer_late      (buffer_late),
+    .fill_buffer      (fill_buffer),
+    .write_buffer     (write_buffer),
+    .split_pending    (split_pending),
+    .split_address    (split_address),
     .take             (drain_take),
     .finish           (drain_finish),
     .read_request     (drain_request),
