@@ -85,7 +85,8 @@ Address   Name            Access Side  Content
 
 BLOCK_COUNT and PEAK_COUNT include a block from the edge at which its tlast
 beat leaves m_axis, and count from the last DSP reset. Reads of CTRL and
-THRESHOLD return the host's copy, which always equals what
+THRESHOLD wait for the handshake like any DSP register and return the
+host's copy, which always equals what
 the DSP domain uses once a write has completed. Bits that the table does not
 name read as zero and are ignored on write.
 
@@ -94,13 +95,17 @@ STATUS has the bits below.
 ===== ============ ==============================================================
 Bit   Name         Meaning
 ===== ============ ==============================================================
-0     IDLE         the datapath is idle (specification, section 5.4)
+0     IDLE         the datapath is idle (specification, section 5.4) and no
+                   control set was written in the last 32 clk_dsp cycles
 1     BLOCK_LATE   sticky: an engine abandoned a block
 2     EDGE_LATE    sticky: a stitcher pulse lost taps
 ===== ============ ==============================================================
 
 A reset of the DSP domain clears both sticky bits. Reads of PULSE[k] return
-the stitcher's copy of tap k.
+the stitcher's copy of tap k. A PULSE write is accepted exactly when IDLE
+would read 1, so a THRESHOLD write makes PULSE writes return ERROR for 32
+cycles even with ENABLE 0. PULSE bits 31:28 and STATUS_CLEAR bits other than
+1 and 2 are ignored on write.
 
 4 AHB-Lite transfers
 ====================
@@ -120,8 +125,11 @@ low) when
 
 Host registers answer with no wait state. A DSP register inserts wait states
 (ahb_hreadyout low) until the access has completed in the clk_dsp domain and
-its answer has returned. Such an access ends within 24 hclk cycles of its
-address phase, except while a re-send after a reset is pending. A write to
+its answer has returned. With no re-send pending, a read or a write of CTRL,
+THRESHOLD or STATUS_CLEAR holds ahb_hreadyout low for 5 to 7 hclk cycles,
+and a PULSE write for 16 to 18. A host-decided ERROR starts in the first
+cycle of the data phase, and a DSP register access while the host sees the
+DSP domain in reset gets ERROR after one wait state. A write to
 CTRL or THRESHOLD updates the host copy only when its response is OKAY.
 ahb_hreadyout is high and ahb_hresp low in every cycle that is not the data
 phase of a transfer to this slave.
@@ -157,9 +165,15 @@ the old set or the defaults.
 
 The address-phase registers are reset directly by hresetn, whose release is
 synchronous to hclk as AHB requires. A transfer in the first cycle after the
-release is therefore captured. Its data phase keeps ahb_hreadyout low until
-the rest of the host interface has left reset and, for a DSP register, until
-the re-send has completed, and then completes normally.
+release is therefore captured. The rest of the host interface stays in reset
+for 10 hclk cycles, and the captured transfer waits. A DSP register access
+that has waited is decided when the host interface takes it up: ERROR if the
+DSP domain is then seen in reset, otherwise it waits for the re-send and
+completes normally.
+
+A host reset in the middle of an access abandons it, and its write may or
+may not take effect in the DSP domain. The re-send then restores the control
+set to its reset values.
 
 6.2 DSP reset alone
 -------------------
@@ -176,7 +190,9 @@ counters clear. The SRAM contents and the stitcher's pulse copy keep their
 values.
 
 At power-up rst_dsp_n must be held low for at least 16 clk_dsp cycles with
-the clock running. The DSP reset state reaches the host through a synchronizer after being
+the clock running. After rst_dsp_n rises, the host sees the DSP domain in
+reset for the reset's way along the spine plus 16 clk_dsp cycles and 2 to 3
+hclk cycles, about 30 ns. The DSP reset state reaches the host through a synchronizer after being
 stretched to at least 3 hclk cycles, so even a short reset is seen. When the
 DSP domain has left reset, the host interface sends its CTRL and THRESHOLD
 values again. Until that has completed, accesses to DSP registers are held
@@ -202,6 +218,8 @@ Case                                        Outcome
 PULSE write while the datapath is not idle  ERROR, no tap changes anywhere
 PULSE write while idle                      OKAY, every engine store and the stitcher copy
                                             hold the tap before the response
+PULSE write met by a DSP reset              ERROR; tap k is undefined in the stores and
+                                            the stitcher copy until written again
 CTRL write clearing ENABLE, then PULSE      ERROR until IDLE reads 1 (at least L cycles
 write at once                               after the last enabled word entered)
 Access to a DSP register during DSP reset   ERROR, nothing changes

@@ -1030,9 +1030,12 @@ module cfr_top (
   );
 
   // DSP control
+  // The DSP control takes the spine's copy alone. The local synchronizer
+  // asserts asynchronously, and a pulse write taken in that cycle could be
+  // acknowledged without being sent.
   cfr_dsp_control u_dsp_control (
     .clk_dsp            (clk_dsp),
-    .rst_sync_n         (rst_east_n),
+    .rst_sync_n         (rst_east_copy_n),
     .test_mode          (test_mode),
     .host_write_toggle  (host_write_toggle),
     .host_read_toggle   (host_read_toggle),
