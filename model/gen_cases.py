@@ -45,16 +45,17 @@ PAUSE        = 0x07
 # ----------------------------------------------------------------------------
 # Bench timing, in clk_dsp cycles
 # ----------------------------------------------------------------------------
-DSP_ACCESS    = 36      # one DSP register access, 17 hclk cycles
-HOST_ACCESS   = 6
-HCLK_CYCLES   = 2.0 / 0.941
-WRITE_EFFECT  = 100     # control write to the first block that uses it
-RESEND_EFFECT = 250     # host release to the re-sent set at the splitter
-DSP_RESEND    = 300     # DSP release to the re-sent set at the splitter
-RESET_GUARD   = 8
-SENSE_BEFORE  = 10      # a read sees the DSP state within these bounds
-SENSE_AFTER   = DSP_ACCESS + 10
-LATE_FLAG     = 40
+DSP_ACCESS     = 36        # one DSP register access, 17 hclk cycles
+HOST_ACCESS    = 6
+HCLK_CYCLES    = 2.0 / 0.941
+WRITE_EFFECT   = 100       # control write to the first block that uses it
+RESEND_EFFECT  = 250       # host release to the re-sent set at the splitter
+DSP_RESEND     = 300       # DSP release to the re-sent set at the splitter
+RESET_GUARD    = 8
+SENSE_BEFORE   = 10        # a read sees the DSP state within these bounds
+SENSE_AFTER    = DSP_ACCESS + 10
+LATE_FLAG      = 40
+CONTROL_SETTLE = 40        # a control write keeps STATUS.IDLE low for 32 cycles
 
 
 class Op(NamedTuple):
@@ -650,6 +651,7 @@ class Run:
         self.skips = False
         self.intact = None
         self.required = None
+        self.stitched = None
 
     def pad(self, cycle):
         while len(self.stim) < cycle:
@@ -791,22 +793,40 @@ def run_edges():
               "Peaks at every offset from 1 to 32 samples on both sides of block edges, nominal "
               "input, threshold 20000. Edge i (between blocks i and i+1, i = 0..15) has peaks at "
               "offsets i+1 and i+17 before it and at offsets 16-i and 32-i after it, where offset 1"
-              " is the sample next to the edge.")
-    cycle = run.start_up(20000)
-    blocks = 18
+              " is the sample next to the edge. In blocks 16 and 17 four peaks at core positions "
+              "188 to 212 hold both generators in both passes (the first two are claimed twice), "
+              "so that a small peak at position 250 is left to the stitcher: m = T*T + 1 in block"
+              " 16, and m = T*T + 25, equal to that of the sample after it, in block 17.")
+    threshold = 20000
+    cycle = run.start_up(threshold)
+    blocks = 20
     size = model.BLOCK
     positions = []
     for i in range(16):
         edge = (i + 1) * size
         positions += [edge - (i + 17), edge - (i + 1), edge + (16 - i) - 1, edge + (32 - i) - 1]
     peaks = [(p, run.rng.randrange(24000, 30000)) for p in sorted(positions)]
+
+    # Generators held, so that the stitcher sees the peak at 250
+    busy = [b * size + p for b in (16, 17) for p in (188, 196, 204, 212)]
+    peaks += [(p, run.rng.randrange(26000, 29000)) for p in busy]
     samples = make_signal(run.rng, blocks * size, peaks, run.pulse)
+    small = (threshold // 4, threshold // 4)
+    stitched = []
+    for b, pair in ((16, [(threshold, 1)]), (17, [(threshold, 5), (5, threshold)])):
+        n = b * size + 250
+        samples[n - 1] = small
+        samples[n:n + len(pair)] = pair
+        samples[n + len(pair)] = small
+        stitched.append(n)
+
     segment = run.traffic(cycle, samples, nominal)
     run.write_for_block(segment, blocks - 1, CTRL, 0)
     run.op(segment.end + 20, WAIT_IDLE, STATUS, 1)
     end_reads(run, idle_cycle(segment.end))
     run.close()
-    run.required = ((1, 2), sorted(positions))
+    run.required = ((1, 2), sorted(positions + busy[0::4] + busy[1::4]))
+    run.stitched = stitched
     return run
 
 
@@ -1044,7 +1064,9 @@ def run_contract():
               "Input outside the contract: an idle run of 100 cycles after word 64 of block 4, in "
               "an otherwise nominal stream. Block 4's passes cannot end before its first drain "
               "strobe, so it is abandoned and STATUS.BLOCK_LATE is set. The output valid pattern "
-              "and the latency stay exact.",
+              "and the latency stay exact. BLOCK_LATE then stays set through STATUS_CLEAR 4, "
+              "writes of THRESHOLD 18002 and CTRL 2 (both with bit 1 set) and two host resets, "
+              "and clears with STATUS_CLEAR 2.",
               checks="output valid timing and STATUS.BLOCK_LATE only (the data are given, with the "
                      "undetermined words skipped, but are not part of this run's check)")
     run.skips = True
@@ -1057,6 +1079,17 @@ def run_contract():
     run.op(segment.end + 20, WAIT_IDLE, STATUS, 1)
     cycle = end_reads(run, idle_cycle(segment.end),
                       (STATUS, BLOCK_COUNT))
+
+    # BLOCK_LATE survives other writes with bit 1 set, and host resets
+    cycle = run.op(cycle, WRITE, STATUS_CLEAR, 4)
+    duration = 30
+    for _ in range(2):
+        cycle = run.op(cycle, WRITE, THRESHOLD, 18002)
+        cycle = run.op(cycle, WRITE, CTRL, 2)
+        cycle = run.op(cycle + CONTROL_SETTLE, READ, STATUS)
+        run.op(cycle + 4, HOST_RESET, 0, duration)
+        cycle += 4 + math.ceil(duration * HCLK_CYCLES) + 3 + RESEND_EFFECT + DSP_ACCESS
+        cycle = run.op(cycle, READ, STATUS)
     cycle = run.op(cycle, WRITE, STATUS_CLEAR, 2)
     run.op(cycle, READ, STATUS)
     run.close()
@@ -1069,7 +1102,13 @@ def run_long_pause():
               "sequence goes on). Block 3 is still filling at its first drain strobe, so its engine"
               " abandons it and its samples leave intact, with the peaks in its middle uncancelled."
               " The edges around block 3 carry no peaks, so nothing else touches it. The other "
-              "blocks are cancelled normally.")
+              "blocks are cancelled normally. The same pause after word 64 of blocks 9 to 15 "
+              "splits a capture in engines 1 to 7. Block 16 (engine 0) has two pauses of 850 "
+              "cycles, after words 32 and 96, so that its capture moves to the other buffer and "
+              "back. A "
+              "pause of 836 cycles after word 8 of block 19 meets the right overlap of block 18. "
+              "The sequence ends at word 120 of block 20, while engines 4 and 5 still hold "
+              "buffers, and a new sequence of four blocks starts after a pause of 1100 cycles.")
     cycle = run.start_up(18000)
     size = model.BLOCK
     blocks = 7
@@ -1079,10 +1118,29 @@ def run_long_pause():
     quiet = [(2 * size + 150, 3 * size + 60, 0.45), (3 * size + 200, 4 * size + 110, 0.45)]
     samples = make_signal(run.rng, blocks * size, sorted(peaks), run.pulse, quiet,
                           strict=(3 * size + 80, 3 * size + 128, 3 * size + 170))
-    segment = run.traffic(cycle, samples, nominal, {3 * WORDS + 64: 836})
-    run.write_for_block(segment, blocks - 1, CTRL, 0)
-    run.op(segment.end + 20, WAIT_IDLE, STATUS, 1)
-    end_reads(run, idle_cycle(segment.end))
+
+    # Split captures in every engine, then an end in mid-block. Records and
+    # stitcher pulses that a pause delays are undecided, so the signal is
+    # quiet where they could arise: the head of block 17, whose left records
+    # would come after their slot, and the edge of blocks 18 and 19.
+    more = 14
+    quiet = [(10 * size, 10 * size + 48, 0.45), (11 * size + 192, 12 * size + 64, 0.45)]
+    peaks = [p for p in random_peaks(run.rng, range(more - 1), 3)
+             if not any(low - 32 <= p[0] < high + 32 for low, high, _ in quiet)]
+    samples += make_signal(run.rng, more * size, peaks, run.pulse, quiet,
+                           strict=False)[:(more - 1) * size + 240]
+    pauses = {b * WORDS + 64: 836 for b in [3] + list(range(9, 16))}
+    pauses.update({16 * WORDS + 32: 850, 16 * WORDS + 96: 850, 19 * WORDS + 8: 836})
+    segment = run.traffic(cycle, samples, nominal, pauses)
+
+    blocks = 4
+    restart = run.traffic(segment.end + 1100,
+                          make_signal(run.rng, blocks * size,
+                                      random_peaks(run.rng, range(blocks), 3), run.pulse,
+                                      strict=False), nominal)
+    run.write_for_block(restart, blocks - 1, CTRL, 0)
+    run.op(restart.end + 20, WAIT_IDLE, STATUS, 1)
+    end_reads(run, idle_cycle(restart.end))
     run.close()
     run.intact = (3 * WORDS, 4 * WORDS)
     return run
@@ -1339,6 +1397,16 @@ def build(run):
         missing = [p for p in positions if p not in claimed]
         if missing:
             raise CaseError("run %s leaves inserted peaks unclaimed: %s" % (run.name, missing[:8]))
+
+    # Peaks meant for the stitcher alone
+    for n in run.stitched or ():
+        b, position = divmod(n, model.BLOCK)
+        block = next(r for r in derived.blocks if r.sequence == 0 and r.block == b)
+        word = derived.sequences[0].words[n // 2]
+        output = derived.words[valid[derived.sequences[0].cycles[n // 2]]][1]
+        changed = model.unpack_word(word)[n % 2] != model.unpack_word(output)[n % 2]
+        if any(c.position == position for c in block.engine.claims) or not changed:
+            raise CaseError("run %s: sample %d is not left to the stitcher" % (run.name, n))
     return derived
 
 

@@ -132,6 +132,26 @@ def test_stitcher_cancels_uncorrected_edge_peak():
     assert stitched.output == direct_cancel(samples, model.BLOCK + 3, threshold, PULSE)
 
 
+def test_stitcher_limit_is_exact():
+    threshold = 20000
+    samples = quiet_window(5, 2 * model.BLOCK, 1500)
+    samples[240] = (threshold, 0)
+    samples[250] = (threshold, 1)
+    samples[model.BLOCK + 240] = (threshold, 5)
+    samples[model.BLOCK + 241] = (5, threshold)
+    blocks = [model.CoreBlock(samples[:model.BLOCK], control(threshold), [], []),
+              model.CoreBlock(samples[model.BLOCK:], control(threshold), [], [])]
+    stitched = model.stitch(blocks)
+    assert [c.sample for c in stitched.claims] == [250, model.BLOCK + 240]
+
+
+def test_generator_rejects_a_peak_the_engine_takes():
+    run = gen_cases.run_edges()
+    run.stitched = [run.stitched[0] - 62]
+    with pytest.raises(gen_cases.CaseError, match="not left to the stitcher"):
+        gen_cases.build(run)
+
+
 def test_disabled_block_leaves_unchanged():
     samples = quiet_window(5, 2 * model.BLOCK, 1500)
     samples[model.BLOCK + 3] = (22000, 5000)
