@@ -1,0 +1,191 @@
+# ----------------------------------------------------------------------------
+# Makefile : Arucast-CFR implementation flow
+# ----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.DELETE_ON_ERROR:
+BUILD        := build
+ENGINE       := $(BUILD)/flow/cfr_engine
+TOP          := $(BUILD)/flow/cfr_top
+
+THREADS      := 4
+export QT_QPA_PLATFORM := offscreen
+OPENROAD     := openroad -threads $(THREADS) -no_init -exit
+YOSYS        := yosys -q
+PYTHON_ODB   := openroad -python -no_init -no_splash -exit
+
+RTL          := rtl/cfr_pkg.sv $(filter-out rtl/cfr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+KIT          := flow/lib/kit.tcl
+SESSION      := $(KIT) flow/lib/session.tcl flow/lib/layout.tcl flow/lib/report.tcl
+
+ENGINE_SDC   := constraints/cfr_engine.func.sdc
+TOP_SDC      := constraints/cfr_top.func.sdc
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: all synth-engine floorplan-engine place-engine views-engine clock-engine \
+        synth-top floorplan-top place-top clock-top clean FORCE
+
+all: place-top
+
+synth-engine:     $(ENGINE)/synth.v
+floorplan-engine: $(ENGINE)/floorplan.odb
+place-engine:     $(ENGINE)/place.odb
+views-engine:     $(ENGINE)/cfr_engine.lef
+clock-engine:     $(ENGINE)/clock.odb
+synth-top:        $(TOP)/synth.v
+floorplan-top:    $(TOP)/floorplan.odb
+place-top:        $(TOP)/place.odb
+clock-top:        $(TOP)/clock.odb
+
+clean:
+	rm -rf $(ENGINE) $(TOP)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage's .inputs file holds a hash of its inputs' contents and of its
+# settings. It is rewritten only when that hash changes, so a stage is redone
+# on a change of content and never on a date alone. The earlier stage that it
+# names is built first.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one tool with its log, and prints the log's tail when it fails
+define run
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	if ! $(3) > $(@D)/$(1).log 2>&1; then tail -30 $(@D)/$(1).log; exit 1; fi; \
+	echo "run time $$(( $$(date +%s) - start )) s" | tee -a $(@D)/$(1).log
+endef
+
+# ----------------------------------------------------------------------------
+# cfr_engine
+# ----------------------------------------------------------------------------
+
+ENGINE_ENV   := LEVEL=cfr_engine OUT_DIR=$(ENGINE) NETLIST=$(ENGINE)/synth.v SDC=$(ENGINE_SDC)
+
+$(ENGINE)/synth.inputs: FORCE
+	$(call stamp,$(RTL) flow/synth.tcl flow/abc.script $(KIT) flow/cfr_engine/setup.tcl)
+
+$(ENGINE)/synth.v: $(ENGINE)/synth.inputs
+	$(call run,synth,cfr_engine,$(ENGINE_ENV) $(YOSYS) -l $(ENGINE)/synth.yosys.log -c flow/synth.tcl)
+
+$(ENGINE)/floorplan.inputs: $(ENGINE)/synth.v FORCE
+	$(call stamp,$(ENGINE)/synth.v $(ENGINE_SDC) $(SESSION) flow/lib/floorplan.tcl flow/scan.tcl \
+	  flow/cfr_engine/setup.tcl flow/cfr_engine/floorplan.tcl)
+
+$(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.inputs
+	$(call run,floorplan,cfr_engine,$(ENGINE_ENV) $(OPENROAD) flow/lib/floorplan.tcl)
+
+$(ENGINE)/place.inputs: $(ENGINE)/floorplan.odb FORCE
+	$(call stamp,$(ENGINE)/floorplan.odb $(ENGINE)/synth.v $(ENGINE_SDC) $(SESSION) flow/lib/place.tcl \
+	  flow/scan.tcl flow/cfr_engine/setup.tcl)
+
+$(ENGINE)/place.odb: $(ENGINE)/place.inputs
+	$(call run,place,cfr_engine,$(ENGINE_ENV) $(OPENROAD) flow/lib/place.tcl)
+
+$(ENGINE)/clock.inputs: $(ENGINE)/place.odb FORCE
+	$(call stamp,$(ENGINE)/place.odb $(ENGINE_SDC) $(SESSION) flow/lib/clock.tcl \
+	  flow/cfr_engine/setup.tcl flow/cfr_engine/clock.tcl flow/cfr_engine/eco.tcl)
+
+$(ENGINE)/clock.odb: $(ENGINE)/clock.inputs
+	$(call run,clock,cfr_engine,$(ENGINE_ENV) $(OPENROAD) flow/lib/clock.tcl)
+
+# The top reads the placed engine through these views
+$(ENGINE)/views.inputs: $(ENGINE)/place.odb FORCE
+	$(call stamp,$(ENGINE)/place.odb $(ENGINE_SDC) $(SESSION) flow/lib/views.tcl flow/cfr_engine/setup.tcl)
+
+$(ENGINE)/cfr_engine.lef $(ENGINE)/cfr_engine_slow.lib $(ENGINE)/cfr_engine_fast.lib &: $(ENGINE)/views.inputs
+	$(call run,views_slow,cfr_engine,CORNER=slow $(ENGINE_ENV) $(OPENROAD) flow/lib/views.tcl)
+	$(call run,views_fast,cfr_engine,CORNER=fast $(ENGINE_ENV) $(OPENROAD) flow/lib/views.tcl)
+
+# ----------------------------------------------------------------------------
+# cfr_top
+# ----------------------------------------------------------------------------
+
+ENGINE_VIEWS := cfr_engine $(ENGINE)/cfr_engine.lef $(ENGINE)/cfr_engine_slow.lib $(ENGINE)/cfr_engine_fast.lib
+TOP_ENV      := LEVEL=cfr_top OUT_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) BLOCK_VIEWS="$(ENGINE_VIEWS)"
+
+$(TOP)/synth.inputs: FORCE
+	$(call stamp,$(RTL) flow/synth.tcl flow/abc.script $(KIT) flow/cfr_top/setup.tcl)
+
+$(TOP)/synth.v: $(TOP)/synth.inputs
+	$(call run,synth,cfr_top,$(TOP_ENV) $(YOSYS) -l $(TOP)/synth.yosys.log -c flow/synth.tcl)
+
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(ENGINE)/cfr_engine.lef FORCE
+	$(call stamp,$(TOP)/synth.v $(TOP_SDC) $(ENGINE)/cfr_engine.lef $(ENGINE)/cfr_engine_slow.lib \
+	  $(ENGINE)/cfr_engine_fast.lib $(SESSION) flow/lib/floorplan.tcl flow/scan.tcl \
+	  flow/cfr_top/setup.tcl flow/cfr_top/floorplan.tcl)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
+	$(call run,floorplan,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/floorplan.tcl)
+
+$(TOP)/place.inputs: $(TOP)/floorplan.odb FORCE
+	$(call stamp,$(TOP)/floorplan.odb $(TOP)/synth.v $(TOP_SDC) $(ENGINE)/cfr_engine_slow.lib \
+	  $(ENGINE)/cfr_engine_fast.lib $(SESSION) flow/lib/place.tcl flow/scan.tcl flow/cfr_top/setup.tcl)
+
+$(TOP)/place.odb: $(TOP)/place.inputs
+	$(call run,place,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl)
+
+$(TOP)/clock.inputs: $(TOP)/place.odb FORCE
+	$(call stamp,$(TOP)/place.odb $(TOP_SDC) $(ENGINE)/cfr_engine_slow.lib $(ENGINE)/cfr_engine_fast.lib \
+	  $(SESSION) flow/lib/clock.tcl \
+	  flow/cfr_top/setup.tcl flow/cfr_top/clock.tcl flow/cfr_top/eco.tcl)
+
+$(TOP)/clock.odb: $(TOP)/clock.inputs
+	$(call run,clock,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/clock.tcl)
+
+# ----------------------------------------------------------------------------
+# Placed-level checks
+# ----------------------------------------------------------------------------
+
+# The flow fails on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply
+$(ENGINE)/guard.rpt: $(ENGINE)/place.odb flow/lib/guard.tcl
+	$(call run,guard,cfr_engine,$(ENGINE_ENV) $(OPENROAD) flow/lib/guard.tcl)
+
+.PHONY: guard-engine check-engine
+guard-engine: $(ENGINE)/guard.rpt
+
+# Floorplan and scan targets, and one planted fault that the check must catch
+check-engine: $(ENGINE)/place.odb
+	$(PYTHON_ODB) scripts/check_floorplan.py cfr_engine --floorplan $(ENGINE)/floorplan.odb --placed $(ENGINE)/place.odb
+	$(PYTHON_ODB) scripts/check_floorplan.py cfr_engine --floorplan $(ENGINE)/floorplan.odb --placed $(ENGINE)/place.odb \
+	  --plant cell_in_keep_out --expect-fail placed/keep_out_cells > $(ENGINE)/check_planted.log
+	@tail -1 $(ENGINE)/check_planted.log
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF      := signoff run
+CI           := $(BUILD)/ci
+
+.PHONY: ci ci-model ci-top ci-engine ci-flow-engine ci-early-top
+
+# Runs side by side under make -j; each prints its own verdict
+ci: ci-model ci-top ci-engine ci-flow-engine ci-early-top
+	@echo "ci: all passed"
+
+ci-model:
+	python3 -m pytest -q model/test_model.py
+	python3 model/gen_cases.py --check
+
+ci-top:
+	$(SIGNOFF) signoff/cfr_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/top
+
+ci-engine:
+	$(SIGNOFF) signoff/cfr_engine.toml --only lock,design,bench,mutants --out $(CI)/engine
+
+ci-flow-engine: guard-engine check-engine
+	$(SIGNOFF) signoff/cfr_engine.toml --early $(ENGINE)/place.odb
+
+ci-early-top: $(TOP)/synth.v
+	$(SIGNOFF) signoff/cfr_top.toml --early $(TOP)/synth.v

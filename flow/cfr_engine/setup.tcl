@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : cfr_engine settings by stage
+# ----------------------------------------------------------------------------
+
+set level_name          cfr_engine
+set level_top           cfr_engine
+set level_rtl           [concat rtl/cfr_pkg.sv [lsearch -all -inline -not -exact [lsort [glob rtl/*.sv]] rtl/cfr_pkg.sv]]
+set level_black_boxes   {}
+set level_period_ps     941
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline in um. The scan netlist holds 5,737 um2 of cells and 1,580 um2 of
+# macros, so 52% start utilization needs a core of 14,071 um2. The height
+# keeps the whole die near 7:1 with eight engines in a row.
+set level_width         111.1
+set level_height        129.0
+set level_start_util    0.52
+
+set level_macro_halo    1.0
+set level_pin_layers    {M5 M3}
+set level_pin_span      40.0
+set level_tap_distance  25
+
+# Supply: M1 and M2 rails, M5 and M6 straps, pins on M6
+set level_pdn_top       M6
+set level_route_layers  {M1 M6}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set level_chains {
+  clk_dsp {scan_in[0] scan_out[0]}
+  clk_dsp {scan_in[1] scan_out[1]}
+  clk_dsp {scan_in[2] scan_out[2]}
+  clk_dsp {scan_in[3] scan_out[3]}
+}
+set level_chain_limit   1500
+set level_synchronizers {cfr_sync* cfr_reset_sync*}
+set level_static_inputs {scan_en test_mode}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set level_density       0.62
+set level_padding       1
+

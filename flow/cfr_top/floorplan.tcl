@@ -1,0 +1,178 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : cfr_top engines, regions, pins, taps and grid
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The east region is widened where its units' cells would start it above
+# their target utilization
+proc top_matches {patterns inst} {
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set core_height [expr {$level_height - 4 * $kit_row_height}]
+set east_area [flow_cell_area [list top_matches $level_east_units]]
+set east_width [expr {max($level_east_width, ceil($east_area / $level_east_util / $core_height))}]
+puts [format "east region: %.0f um2 of cells, %.0f um wide" $east_area $east_width]
+
+lassign [flow_master_size cfr_engine] engine_width engine_height
+set level_width [expr {$level_west_width + $level_engines * $engine_width \
+  + ($level_engines - 1) * $level_channel + $east_width}]
+
+set margin [expr {2 * $kit_row_height}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $level_width $level_height] \
+  -core_area [list $margin $margin [expr {$level_width - $margin}] [expr {$level_height - $margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+lassign [flow_core] core_x1 core_y1 core_x2 core_y2
+
+set east_x [expr {$level_width - $east_width}]
+
+# ----------------------------------------------------------------------------
+# Engines
+# ----------------------------------------------------------------------------
+
+# Engine e stands R0 on the spine at the west region's edge plus e pitches.
+# place_macro puts each on the routing grid, which moves it by a few nm.
+set engines {}
+for {set e 0} {$e < $level_engines} {incr e} {
+  lappend engines [[ord::get_db_block] findInst u_engine_$e]
+}
+set pitch [expr {$engine_width + $level_channel}]
+
+set e 0
+foreach engine $engines {
+  flow_place $engine [expr {$level_west_width + $e * $pitch}] $level_spine_height R0
+  incr e
+}
+
+# The channels between engines and the strip above them hold no rows once
+# the taps cut them (halo below), so no cell can be placed there. They carry
+# no placement blockage, because the global placer would count it inside
+# every fence.
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# Units are held in their regions; buffers that repair adds may go anywhere
+proc top_region {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {um $value}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[top_matches $patterns $inst]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "region $name: $count instances"
+}
+
+top_region west [list $core_x1 $core_y1 $level_west_width $core_y2] $level_west_units
+top_region east [list $east_x $core_y1 $core_x2 $core_y2] $level_east_units
+
+# Spine stage e lies under engine e, from channel centre to channel centre
+set e 0
+foreach engine $engines {
+  set box [$engine getBBox]
+  set x1 [expr {$e == 0 ? $level_west_width : [to_um [$box xMin]] - $level_channel / 2.0}]
+  set x2 [expr {$e == $level_engines - 1 ? $east_x : [to_um [$box xMax]] + $level_channel / 2.0}]
+  top_region spine_$e [list $x1 $core_y1 $x2 $level_spine_height] [list u_spine_$e/*]
+  incr e
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set engine_x [lmap engine $engines {to_um [[$engine getBBox] xMin]}]
+set middle [expr {$level_width / 2.0}]
+
+# Stream pins on the side edges, below the height that revision B keeps
+set_io_pin_constraint -region left:$level_spine_height-$level_side_pin_top -pin_names [flow_ports s_axis_*]
+set_io_pin_constraint -region right:$level_spine_height-$level_side_pin_top -pin_names [flow_ports m_axis_*]
+
+# Peak count above the east region, host port below it
+set_io_pin_constraint -region top:$east_x-$core_x2 -pin_names [flow_ports peak_*]
+set_io_pin_constraint -region bottom:$east_x-$core_x2 \
+  -pin_names [concat [flow_ports ahb_*] {hclk hresetn}]
+
+# Clock and reset at the middle of the south edge
+set_io_pin_constraint -region bottom:[expr {$middle - 2}]-[expr {$middle + 2}] -pin_names {clk_dsp rst_dsp_n}
+
+# Each engine's chains under that engine, and the test controls under the
+# middle engines
+for {set e 0} {$e < $level_engines} {incr e} {
+  set names {}
+  for {set c [expr {4 * $e}]} {$c < 4 * $e + 4} {incr c} {
+    lappend names "scan_in\[$c\]" "scan_out\[$c\]"
+  }
+  set x [lindex $engine_x $e]
+  set_io_pin_constraint -region bottom:[expr {$x + 20}]-[expr {$x + 40}] -pin_names $names
+}
+
+# The top's own chains in order along the engines, the hclk chain last
+set span [expr {$east_x - $level_west_width}]
+for {set k 0} {$k < 16} {incr k} {
+  set c [expr {32 + $k}]
+  set x [expr {$level_west_width + ($k + 0.5) * $span / 16.0}]
+  if {abs($x - $middle) < 6} {
+    set x [expr {$x + 8}]
+  }
+  set_io_pin_constraint -region bottom:[expr {$x - 2}]-[expr {$x + 2}] -pin_names [list "scan_in\[$c\]" "scan_out\[$c\]"]
+}
+set_io_pin_constraint -region bottom:[expr {$middle - 20}]-[expr {$middle - 10}] -pin_names {scan_en test_mode}
+
+place_pins -hor_layers M4 -ver_layers {M5 M3} -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance $level_tap_distance \
+  -tapcell_master $kit_tap -endcap_master $kit_tap \
+  -halo_width_x [expr {$level_channel / 2.0}] -halo_width_y 0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails and M5/M6 straps serve the top's own regions; the engines have their
+# own up to M6. M7, M8 and M9 cross the whole die.
+define_pdn_grid -name core -pins $level_pdn_top
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 25.0 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The kit's deck wants wider V6 and V8 spacing than pdngen's default arrays
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Each engine's M6 supply pins meet the M7 straps above it
+define_pdn_grid -name engines -macro -cells cfr_engine
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

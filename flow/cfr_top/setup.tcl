@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : cfr_top settings by stage
+# ----------------------------------------------------------------------------
+
+set level_name          cfr_top
+set level_top           cfr_top
+set level_rtl           [concat rtl/cfr_pkg.sv [lsearch -all -inline -not -exact [lsort [glob rtl/*.sv]] rtl/cfr_pkg.sv]]
+set level_black_boxes   {cfr_engine}
+set level_period_ps     941
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline in um: a row of eight engines over the spine, between the west
+# and east regions. The width follows from the engine's abstract.
+set level_height        140.0
+set level_engines       8
+set level_channel       2.0
+set level_west_width    10.0
+set level_east_width    48.0
+set level_east_util     0.60
+set level_spine_height  10.0
+
+# Units by region, as instance name patterns
+set level_west_units    {u_dsp_reset_sync/* u_input_stage/* u_splitter/*}
+set level_east_units    {u_east_reset_sync/* u_tag_pipe/* u_stitcher/* u_output_stage/* u_dsp_control/*
+                         u_host/* rst_east_copy_n_reg}
+
+# Stream pins stay below this height, so that a shorter outline keeps them
+set level_side_pin_top  78.0
+
+set level_tap_distance  25
+set level_pdn_top       M9
+set level_route_layers  {M1 M7}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The engines' chains 0 to 31 pass straight through to their own ports.
+# The top's own flops form 15 chains on clk_dsp and one on hclk.
+set level_chains {}
+for {set chain 32} {$chain < 47} {incr chain} {
+  lappend level_chains clk_dsp [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+lappend level_chains hclk {{scan_in[47]} {scan_out[47]}}
+set level_chain_limit   1500
+set level_synchronizers {cfr_sync* cfr_reset_sync*}
+set level_static_inputs {scan_en test_mode}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set level_density       0.78
+set level_padding       0
+
+# Glue between the units lives in the east region with the stitcher
+set level_loose_cells   east
+
