@@ -187,5 +187,6 @@ ci-engine:
 ci-flow-engine: guard-engine check-engine
 	$(SIGNOFF) signoff/cfr_engine.toml --early $(ENGINE)/place.odb
 
-ci-early-top: $(TOP)/synth.v
+# With the placed engine's views the top's paths through the engines are judged too
+ci-early-top: $(TOP)/synth.v $(ENGINE)/cfr_engine.lef
 	$(SIGNOFF) signoff/cfr_top.toml --early $(TOP)/synth.v

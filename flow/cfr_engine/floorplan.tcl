@@ -64,11 +64,12 @@ foreach macro [concat $buffers $stores] {
 # ----------------------------------------------------------------------------
 
 # All signal pins in one span at the centre of the south edge, where the
-# spine stage below connects to them
+# spine stage below connects to them. The spacing leaves barely more slots
+# than pins, so that the pins fill the span rather than crowd at one end.
 set pin_x1 [expr {$centre - $level_pin_span / 2.0}]
 set pin_x2 [expr {$centre + $level_pin_span / 2.0}]
 set_io_pin_constraint -region bottom:$pin_x1-$pin_x2 -pin_names [flow_signal_ports]
-place_pins -hor_layers M4 -ver_layers $level_pin_layers -min_distance 2 -min_distance_in_tracks \
+place_pins -hor_layers M4 -ver_layers $level_pin_layers -min_distance $level_pin_spacing \
   -exclude left:* -exclude right:* -exclude top:* \
   -exclude bottom:0-$pin_x1 -exclude bottom:$pin_x2-$level_width
 

@@ -21,7 +21,8 @@ set level_start_util    0.52
 
 set level_macro_halo    1.0
 set level_pin_layers    {M5 M3}
-set level_pin_span      40.0
+set level_pin_span      42.0
+set level_pin_spacing   0.27
 set level_tap_distance  25
 
 # Supply: M1 and M2 rails, M5 and M6 straps, pins on M6
