@@ -55,6 +55,9 @@ RESET_GUARD    = 8
 SENSE_BEFORE   = 10        # a read sees the DSP state within these bounds
 SENSE_AFTER    = DSP_ACCESS + 10
 LATE_FLAG      = 40
+EDGE_FLAG      = L - D + LATE_FLAG   # a late stitcher claim sets EDGE_LATE within this
+EDGE_ON_TIME   = 20        # first-tap word to detection, 17 words and 3 idle cycles
+EDGE_LATE_SPAN = 120       # past the stitcher's 62 cycles and the scale unit's 20
 CONTROL_SETTLE = 40        # a control write keeps STATUS.IDLE low for 32 cycles
 
 
@@ -279,7 +282,7 @@ def derive(stim, ops, generators=model.GENERATORS):
             source = source_at(cycle)
             return DEFAULT_SET if source is None else events[source][2]
 
-        outcome = {"words": {}, "undetermined": set(), "blocks": [], "late": [],
+        outcome = {"words": {}, "undetermined": set(), "blocks": [], "late": [], "edge late": [],
                    "tlast": [], "enabled": [], "control_at": control_at, "source_at": source_at}
         for number, sequence in enumerate(sequences):
             controls = []
@@ -311,6 +314,25 @@ def derive(stim, ops, generators=model.GENERATORS):
                     high = (b + 1) * WORDS + WORDS // 4
                     for i in range(max(0, low), min(high, len(sequence.words))):
                         outcome["undetermined"].add(sequence.cycles[i])
+
+            # A stitcher claim detected long after the word of its first tap
+            # has left loses taps and sets EDGE_LATE
+            for claim in result.stitcher.claims:
+                first_word = max(0, claim.sample - model.CENTRE) // 2
+                detect_word = (claim.sample + 1) // 2
+                span = sequence.cycles[detect_word] - sequence.cycles[first_word]
+                event = sequence.cycles[detect_word] + D
+                killed = sequence.reset is not None and event + EDGE_FLAG >= sequence.reset
+                if span <= EDGE_ON_TIME or killed:
+                    continue
+                if span < EDGE_LATE_SPAN:
+                    raise CaseError("stitcher claim at sample %d has %d cycles from its first tap "
+                                    "to detection, which decides nothing" % (claim.sample, span))
+                outcome["edge late"].append(event)
+                uncertain.add(claim.block)
+                last_word = min(len(sequence.words), (claim.sample + model.CENTRE) // 2 + 1)
+                for i in range(first_word, last_word):
+                    outcome["undetermined"].add(sequence.cycles[i])
 
             for i, t in enumerate(sequence.cycles):
                 outcome["words"][t] = (result.tlast[i], result.words[i])
@@ -389,16 +411,22 @@ def derive(stim, ops, generators=model.GENERATORS):
         entered = bisect.bisect_right(enabled, x) > bisect.bisect_right(enabled, since)
         return int(not enable and not entered)
 
-    def block_late(outcome, x):
+    def sticky(outcome, x, key, mask, flag):
         reset = last_dsp_reset(x)
         clears = [op.cycle + DSP_ACCESS // 2 for op in ops
-                  if op.code == WRITE and op.address == STATUS_CLEAR and op.data & 2
+                  if op.code == WRITE and op.address == STATUS_CLEAR and op.data & mask
                   and op.cycle + DSP_ACCESS // 2 <= x]
         since = max([reset] + clears)
-        if any(since - LATE_FLAG <= c <= since + SENSE_AFTER or x - LATE_FLAG <= c <= x
-               for c in outcome["late"]):
+        if any(since - flag <= c <= since + SENSE_AFTER or x - flag <= c <= x
+               for c in outcome[key]):
             return None
-        return int(any(since < c + LATE_FLAG <= x for c in outcome["late"]))
+        return int(any(since < c + flag <= x for c in outcome[key]))
+
+    def block_late(outcome, x):
+        return sticky(outcome, x, "late", 2, LATE_FLAG)
+
+    def edge_late(outcome, x):
+        return sticky(outcome, x, "edge late", 4, EDGE_FLAG)
 
     def counters(outcome, x):
         reset = last_dsp_reset(x)
@@ -469,7 +497,7 @@ def derive(stim, ops, generators=model.GENERATORS):
             elif op.address == STATUS:
                 if enable_moves(c):
                     raise CaseError("STATUS read at %d meets a control write" % c)
-                value = sense(idle, c) | sense(block_late, c) << 1
+                value = sense(idle, c) | sense(block_late, c) << 1 | sense(edge_late, c) << 2
             elif op.address in (BLOCK_COUNT, PEAK_COUNT):
                 field = 0 if op.address == BLOCK_COUNT else 1
                 value = sense(lambda r, x: (counters(r, x) or (None, None))[field], c)
@@ -1066,9 +1094,15 @@ def run_contract():
               "strobe, so it is abandoned and STATUS.BLOCK_LATE is set. The output valid pattern "
               "and the latency stay exact. BLOCK_LATE then stays set through STATUS_CLEAR 4, "
               "writes of THRESHOLD 18002 and CTRL 2 (both with bit 1 set) and two host resets, "
-              "and clears with STATUS_CLEAR 2.",
-              checks="output valid timing and STATUS.BLOCK_LATE only (the data are given, with the "
-                     "undetermined words skipped, but are not part of this run's check)")
+              "and clears with STATUS_CLEAR 2. A second sequence of four blocks has a peak at "
+              "sample 251 of block 1, in a quiet stretch, followed by an idle run of 836 cycles. "
+              "Block 1 is abandoned unprocessed, and the stitcher can only detect the peak once "
+              "sample 252 arrives, after the pulse's first samples have left, so the pulse loses "
+              "taps and STATUS.EDGE_LATE is set as well. EDGE_LATE then stays set through "
+              "STATUS_CLEAR 2 and clears with STATUS_CLEAR 4.",
+              checks="output valid timing, STATUS.BLOCK_LATE and STATUS.EDGE_LATE only (the data "
+                     "are given, with the undetermined words skipped, but are not part of this "
+                     "run's check)")
     run.skips = True
     cycle = run.start_up(18000)
     blocks = 9
@@ -1091,7 +1125,26 @@ def run_contract():
         cycle += 4 + math.ceil(duration * HCLK_CYCLES) + 3 + RESEND_EFFECT + DSP_ACCESS
         cycle = run.op(cycle, READ, STATUS)
     cycle = run.op(cycle, WRITE, STATUS_CLEAR, 2)
-    run.op(cycle, READ, STATUS)
+    cycle = run.op(cycle, READ, STATUS)
+
+    # Stitcher pulse that loses taps
+    cycle = run.op(cycle, WRITE, THRESHOLD, 18000)
+    cycle = run.op(cycle, WRITE, CTRL, 1)
+    size = model.BLOCK
+    blocks = 4
+    late = size + 251
+    quiet = [(size + 150, 2 * size + 64, 0.45)]
+    peaks = [p for p in random_peaks(run.rng, range(blocks), 2)
+             if not size + 150 - 32 <= p[0] < 2 * size + 64 + 32]
+    samples = make_signal(run.rng, blocks * size, sorted(peaks + [(late, 26000)]), run.pulse,
+                          quiet, strict=(late,))
+    second = run.traffic(cycle + WRITE_EFFECT + 40, samples, nominal, {late // 2 + 1: 836})
+    run.write_for_block(second, blocks - 1, CTRL, 0)
+    run.op(second.end + 20, WAIT_IDLE, STATUS, 1)
+    cycle = end_reads(run, idle_cycle(second.end), (STATUS,))
+    for mask in (2, 4):
+        cycle = run.op(cycle, WRITE, STATUS_CLEAR, mask)
+        cycle = run.op(cycle, READ, STATUS)
     run.close()
     return run
 

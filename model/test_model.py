@@ -221,3 +221,15 @@ def test_check_rejects_a_wrong_word(tmp_path):
     (copy / "expect.hex").write_text("\n".join(lines) + "\n")
     problems = gen_cases.check_case(copy)
     assert len(problems) == 1 and problems[0].startswith("word 700:")
+
+
+def test_check_rejects_a_wrong_status_read(tmp_path):
+    source = CASES / "contract"
+    copy = tmp_path / "contract"
+    shutil.copytree(source, copy)
+    lines = (copy / "host.hex").read_text().splitlines()
+    index = max(i for i, line in enumerate(lines) if line.endswith("02000800000007"))
+    lines[index] = lines[index][:-1] + "3"
+    (copy / "host.hex").write_text("\n".join(lines) + "\n")
+    problems = gen_cases.check_case(copy)
+    assert len(problems) == 1 and problems[0].endswith("reads 0x3 in the file, 0x7 in the model")
