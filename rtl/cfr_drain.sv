@@ -191,6 +191,8 @@ module cfr_drain #(
   logic                  stage2_count;
   logic [INDEX_BITS-1:0] stage2_index;
 
+  // Slots after the record word: the own block's right records, then the
+  // next block's left records, then the count
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stage2_valid <= 1'b0;
@@ -199,8 +201,8 @@ module cfr_drain #(
       stage2_count <= 1'b0;
     end else begin
       stage2_valid <= target_valid;
-      stage2_left  <= neighbour && slot < 7'(RECORDS);
-      stage2_right <= target_valid && slot >= 7'(RECORDS) && slot < 7'(2 * RECORDS);
+      stage2_right <= target_valid && slot < 7'(RECORDS);
+      stage2_left  <= neighbour && slot >= 7'(RECORDS) && slot < 7'(2 * RECORDS);
       stage2_count <= target_valid && slot == 7'(2 * RECORDS);
     end
   end

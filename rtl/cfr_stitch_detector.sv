@@ -12,80 +12,78 @@ module cfr_stitch_detector (
   input  logic        parity,
   input  logic [6:0]  word,
 
-  // Same word in the delay line, stage 3
+  // Same word in the delay line, stage 2
   input  logic        word_valid,
   input  logic        word_start,
   input  logic [63:0] word_data,
 
-  // Claim, stage 4
+  // Peak to the excess unit, stage 2
+  output logic        excess_start,
+  output logic [15:0] excess_i,
+  output logic [15:0] excess_q,
+  output logic [31:0] excess_magnitude,
+  output logic [15:0] excess_threshold,
+
+  // Claim, stage 3
   output logic        claim_valid,
   output logic [7:0]  claim_sample,
-  output logic        claim_parity,
-  output logic [15:0] claim_i,
-  output logic [15:0] claim_q,
-  output logic [31:0] claim_magnitude,
-  output logic [15:0] claim_threshold
+  output logic        claim_parity
 );
 
   // ==========================================================================
-  // Squares, stage 2
+  // Magnitudes and limit, stage 2
   // ==========================================================================
-  logic [30:0] square [4];
-  logic [30:0] square_2 [4];
-  logic [15:0] threshold_2;
-  logic        qualify_2;
-  logic        parity_2;
-  logic [6:0]  word_2;
+  // The magnitudes are registered in carry-save form and added with the
+  // decision that follows, which halves the longest path of both stages.
+  logic [1:0][31:0] magnitude_sum;
+  logic [1:0][31:0] magnitude_carry;
+  logic [31:0]      limit_sum;
+  logic [31:0]      limit_carry;
+  logic [1:0][31:0] magnitude_sum_2;
+  logic [1:0][31:0] magnitude_carry_2;
+  logic [31:0]      limit_2;
+  logic [15:0]      threshold_2;
+  logic             qualify_2;
+  logic             parity_2;
+  logic [6:0]       word_2;
 
-  for (genvar part = 0; part < 4; part++) begin : g_square
+  for (genvar sample = 0; sample < 2; sample++) begin : g_magnitude
     cfr_stitch_square #(
+      .VALUES (2),
       .WIDTH  (16),
       .SIGNED (1'b1)
     ) u_square (
-      .value  (sample_word[16*part +: 16]),
-      .square (square[part])
+      .value  (sample_word[32*sample +: 32]),
+      .sum    (magnitude_sum[sample]),
+      .carry  (magnitude_carry[sample])
     );
   end
 
-  always_ff @(posedge clk_dsp) begin
-    for (int part = 0; part < 4; part++) begin
-      square_2[part] <= square[part];
-    end
-    threshold_2 <= threshold;
-    qualify_2   <= qualify;
-    parity_2    <= parity;
-    word_2      <= word;
-  end
-
-  // ==========================================================================
-  // Magnitudes and limit, stage 3
-  // ==========================================================================
-  logic [31:0] limit;
-  logic [31:0] magnitude_first;
-  logic [31:0] magnitude_second;
-  logic [31:0] limit_3;
-  logic [15:0] threshold_3;
-  logic        qualify_3;
-  logic        parity_3;
-  logic [6:0]  word_3;
-
   cfr_stitch_square #(
+    .VALUES (1),
     .WIDTH  (16),
     .SIGNED (1'b0)
   ) u_limit (
-    .value  (threshold_2),
-    .square (limit)
+    .value  (threshold),
+    .sum    (limit_sum),
+    .carry  (limit_carry)
   );
 
   always_ff @(posedge clk_dsp) begin
-    magnitude_first  <= 32'(square_2[0]) + 32'(square_2[1]);
-    magnitude_second <= 32'(square_2[2]) + 32'(square_2[3]);
-    limit_3          <= limit;
-    threshold_3      <= threshold_2;
-    qualify_3        <= qualify_2;
-    parity_3         <= parity_2;
-    word_3           <= word_2;
+    magnitude_sum_2   <= magnitude_sum;
+    magnitude_carry_2 <= magnitude_carry;
+    limit_2           <= limit_sum + limit_carry;
+    threshold_2       <= threshold;
+    qualify_2         <= qualify;
+    parity_2          <= parity;
+    word_2            <= word;
   end
+
+  logic [31:0] magnitude_first_2;
+  logic [31:0] magnitude_second_2;
+
+  assign magnitude_first_2  = magnitude_sum_2[0] + magnitude_carry_2[0];
+  assign magnitude_second_2 = magnitude_sum_2[1] + magnitude_carry_2[1];
 
   // ==========================================================================
   // Decision
@@ -111,10 +109,10 @@ module cfr_stitch_detector (
   // Positions 0..31 of a sequence's first block never qualify, so neither
   // the sample before the sequence nor a claim left over from the last
   // sequence matters there.
-  assign rise_first   = magnitude_first > previous_magnitude;
-  assign rise_second  = magnitude_second > magnitude_first;
-  assign above_first  = magnitude_first > limit_3;
-  assign above_second = magnitude_second > limit_3;
+  assign rise_first   = magnitude_first_2 > previous_magnitude;
+  assign rise_second  = magnitude_second_2 > magnitude_first_2;
+  assign above_first  = magnitude_first_2 > limit_2;
+  assign above_second = magnitude_second_2 > limit_2;
 
   // Qualifying positions come in runs of at most 64 samples (224..255 and
   // the next block's 0..31), and two runs are at least 192 samples apart.
@@ -122,47 +120,42 @@ module cfr_stitch_detector (
   // generator until the first word that does not qualify.
   assign claim_previous = !word_start && previous_qualify && previous_above && previous_rise &&
                           !rise_first && !blocked;
-  assign claim_first    = qualify_3 && above_first && rise_first && !rise_second && !blocked;
+  assign claim_first    = qualify_2 && above_first && rise_first && !rise_second && !blocked;
 
   always_ff @(posedge clk_dsp) begin
     if (word_valid) begin
-      previous_magnitude <= magnitude_second;
+      previous_magnitude <= magnitude_second_2;
       previous_sample    <= word_data[63:32];
-      previous_threshold <= threshold_3;
+      previous_threshold <= threshold_2;
       previous_above     <= above_second;
       previous_rise      <= rise_second;
-      previous_qualify   <= qualify_3;
-      previous_parity    <= parity_3;
-      blocked            <= claim_previous || claim_first || (blocked && qualify_3);
+      previous_qualify   <= qualify_2;
+      previous_parity    <= parity_2;
+      blocked            <= claim_previous || claim_first || (blocked && qualify_2);
     end
   end
 
+  // The excess unit registers its own operands
+  assign excess_start     = word_valid && (claim_previous || claim_first);
+  assign excess_i         = claim_previous ? previous_sample[15:0] : word_data[15:0];
+  assign excess_q         = claim_previous ? previous_sample[31:16] : word_data[31:16];
+  assign excess_magnitude = claim_previous ? previous_magnitude : magnitude_first_2;
+  assign excess_threshold = claim_previous ? previous_threshold : threshold_2;
+
   // ==========================================================================
-  // Claim, stage 4
+  // Claim, stage 3
   // ==========================================================================
   always_ff @(posedge clk_dsp) begin
     if (!rst_sync_n) begin
       claim_valid <= 1'b0;
     end else begin
-      claim_valid <= word_valid && (claim_previous || claim_first);
+      claim_valid <= excess_start;
     end
   end
 
   always_ff @(posedge clk_dsp) begin
-    claim_sample <= {word_3, 1'b0} - 8'(claim_previous);
-    if (claim_previous) begin
-      claim_parity    <= previous_parity;
-      claim_i         <= previous_sample[15:0];
-      claim_q         <= previous_sample[31:16];
-      claim_magnitude <= previous_magnitude;
-      claim_threshold <= previous_threshold;
-    end else begin
-      claim_parity    <= parity_3;
-      claim_i         <= word_data[15:0];
-      claim_q         <= word_data[31:16];
-      claim_magnitude <= magnitude_first;
-      claim_threshold <= threshold_3;
-    end
+    claim_sample <= {word_2, 1'b0} - 8'(claim_previous);
+    claim_parity <= claim_previous ? previous_parity : parity_2;
   end
 
 endmodule

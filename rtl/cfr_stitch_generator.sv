@@ -2,53 +2,85 @@
 // cfr_stitch_generator.sv : stitcher pulse, two taps per word
 // ----------------------------------------------------------------------------
 module cfr_stitch_generator (
-  input  logic              clk_dsp,
-  input  logic              rst_sync_n,
+  input  logic        clk_dsp,
+  input  logic        rst_sync_n,
 
   // Claim and its excess
-  input  logic              claim_valid,
-  input  logic [7:0]        claim_sample,
-  input  logic              excess_valid,
-  input  logic [15:0]       excess_i,
-  input  logic [15:0]       excess_q,
+  input  logic        claim_valid,
+  input  logic [7:0]  claim_sample,
+  input  logic        excess_valid,
 
-  // Word at the tap stage
-  input  logic              word_valid,
-  input  logic              word_start,
-  input  logic              word_enable,
-  input  logic [6:0]        word_index,
-  input  logic [6:0]        next_index,
+  // Word one stage before the tap stage
+  input  logic        preview_valid,
+  input  logic        preview_start,
+  input  logic        preview_enable,
+  input  logic [6:0]  preview_index,
 
-  input  logic [63:0][27:0] taps,
+  // Taps to the product pair, at the tap stage
+  output logic        request,
+  output logic [4:0]  even_address,
+  output logic [4:0]  odd_address,
 
-  // Products, four stages after the tap stage
-  output logic [1:0]        apply,
-  output logic [37:0]       product_first,
-  output logic [37:0]       product_second,
-  output logic              late_event
+  // Cancellation, two stages after the tap stage
+  output logic [1:0]  apply,
+  output logic        swap,
+  output logic        late_event
 );
-
-  localparam int DELAY = 3;
 
   // ==========================================================================
   // Pulse
   // ==========================================================================
   // Claims are at least 193 samples apart, one per run of qualifying
   // positions. When a claim is made the pulse before it has passed the tap
-  // stage, so one position and one excess register serve every pulse.
-  logic        active;
-  logic [7:0]  first_sample;
-  logic [31:0] excess;
-  logic        done;
+  // stage, so one position serves every pulse, and the excess unit holds
+  // the excess until the next claim. The first word of a pulse is at most at
+  // the tap stage when its excess arrives, so the new position is in place
+  // before that word is prepared.
+  logic       active;
+  logic [7:0] first_sample;
+  logic       live;
+  logic       done;
 
   always_ff @(posedge clk_dsp) begin
     if (claim_valid) begin
       first_sample <= claim_sample - 8'd32;
     end
-    if (excess_valid) begin
-      excess <= {excess_q, excess_i};
-    end
   end
+
+  // ==========================================================================
+  // Tap stage, prepared one stage earlier
+  // ==========================================================================
+  // Tap indices count samples modulo 256. A tap below 64 is in the pulse.
+  // The two taps of a word are neighbours, one even and one odd.
+  logic [7:0] preview_tap;
+  logic       word_valid;
+  logic       word_start;
+  logic       word_enable;
+  logic [6:0] word_index;
+  logic       first_in;
+  logic       second_in;
+  logic       ending;
+  logic       first_odd;
+
+  assign preview_tap = {preview_index, 1'b0} - first_sample;
+
+  always_ff @(posedge clk_dsp) begin
+    word_valid   <= preview_valid;
+    word_start   <= preview_start;
+    word_enable  <= preview_enable;
+    word_index   <= preview_index;
+    first_in     <= preview_tap < 8'd64;
+    second_in    <= preview_tap < 8'd63 || preview_tap == 8'd255;
+    ending       <= preview_tap == 8'd62 || preview_tap == 8'd63;
+    first_odd    <= preview_tap[0];
+    even_address <= preview_tap[5:1] + 5'(preview_tap[0]);
+    odd_address  <= preview_tap[5:1];
+  end
+
+  // The pulse is live from the cycle in which its excess arrives
+  assign live    = (active || excess_valid) && !word_start;
+  assign done    = word_valid && live && ending;
+  assign request = word_valid && word_enable && live && (first_in || second_in);
 
   always_ff @(posedge clk_dsp) begin
     if (!rst_sync_n) begin
@@ -63,7 +95,7 @@ module cfr_stitch_generator (
   // A pulse whose first sample has already passed the tap stage loses taps
   logic [7:0] passed;
 
-  assign passed = {next_index, 1'b0} - first_sample;
+  assign passed = {word_index, 1'b0} - first_sample;
 
   always_ff @(posedge clk_dsp) begin
     if (!rst_sync_n) begin
@@ -74,63 +106,19 @@ module cfr_stitch_generator (
   end
 
   // ==========================================================================
-  // Tap stage
+  // Cancellation
   // ==========================================================================
-  // Tap indices count samples modulo 256. A tap below 64 is in the pulse.
-  logic       live;
-  logic [7:0] tap_first;
-  logic [7:0] tap_second;
-  logic       cover_first;
-  logic       cover_second;
-
-  assign live         = active && !word_start;
-  assign tap_first    = {word_index, 1'b0} - first_sample;
-  assign tap_second   = tap_first + 8'd1;
-  assign cover_first  = live && tap_first < 8'd64;
-  assign cover_second = live && tap_second < 8'd64;
-  assign done         = word_valid && live && (tap_first == 8'd63 || tap_second == 8'd63);
-
-  // The two taps of a word are neighbours, one even and one odd
-  logic [4:0]     even_address;
-  logic [4:0]     odd_address;
-  logic           first_odd;
-  logic [DELAY:0] apply_first;
-  logic [DELAY:0] apply_second;
+  logic [1:0] apply_first;
+  logic [1:0] apply_second;
+  logic [1:0] swap_pipe;
 
   always_ff @(posedge clk_dsp) begin
-    even_address <= tap_first[0] ? tap_second[5:1] : tap_first[5:1];
-    odd_address  <= tap_first[0] ? tap_first[5:1] : tap_second[5:1];
-    first_odd    <= tap_first[0];
+    apply_first  <= {apply_first[0], word_valid && word_enable && live && first_in};
+    apply_second <= {apply_second[0], word_valid && word_enable && live && second_in};
+    swap_pipe    <= {swap_pipe[0], first_odd};
   end
 
-  always_ff @(posedge clk_dsp) begin
-    apply_first  <= {apply_first[DELAY-1:0], word_valid && word_enable && cover_first};
-    apply_second <= {apply_second[DELAY-1:0], word_valid && word_enable && cover_second};
-  end
-
-  assign apply = {apply_second[DELAY], apply_first[DELAY]};
-
-  // ==========================================================================
-  // Products
-  // ==========================================================================
-  logic [27:0] even_tap;
-  logic [27:0] odd_tap;
-
-  assign even_tap = taps[{even_address, 1'b0}];
-  assign odd_tap  = taps[{odd_address, 1'b1}];
-
-  cfr_stitch_product u_product_first (
-    .clk_dsp (clk_dsp),
-    .excess  (excess),
-    .tap     (first_odd ? odd_tap : even_tap),
-    .product (product_first)
-  );
-
-  cfr_stitch_product u_product_second (
-    .clk_dsp (clk_dsp),
-    .excess  (excess),
-    .tap     (first_odd ? even_tap : odd_tap),
-    .product (product_second)
-  );
+  assign apply = {apply_second[1], apply_first[1]};
+  assign swap  = swap_pipe[1];
 
 endmodule

@@ -1,60 +1,135 @@
 // ----------------------------------------------------------------------------
-// cfr_stitch_product.sv : pulse tap times excess, three stages
+// cfr_stitch_product.sv : pulse tap times excess, one stage
 // ----------------------------------------------------------------------------
 module cfr_stitch_product (
   input  logic        clk_dsp,
   input  logic [31:0] excess,
-  input  logic [27:0] tap,
+  input  logic [35:0] excess_triple,
+  input  logic [49:0] digits,
   output logic [37:0] product
 );
 
   // ==========================================================================
-  // Operands and sums
+  // Rows
   // ==========================================================================
-  // Three multiplies instead of four:
-  //   real      = hI (cI + cQ) - cQ (hI + hQ)
-  //   imaginary = hI (cI + cQ) + cI (hQ - hI)
-  logic signed [13:0] tap_i;
-  logic signed [14:0] tap_difference;
-  logic signed [14:0] tap_sum;
-  logic signed [15:0] excess_i;
-  logic signed [15:0] excess_q;
-  logic signed [16:0] excess_sum;
+  // Each digit of the tap (cfr_stitch_recode) selects one of c, 2c, 3c and
+  // 4c and a sign, so both real products of one output share a single
+  // carry-save tree and one carry-propagate adder.
+  localparam int WIDTH = 31;
+  localparam int ROWS  = 11;
 
-  always_ff @(posedge clk_dsp) begin
-    tap_i          <= tap[13:0];
-    tap_difference <= 15'(signed'(tap[27:14])) - 15'(signed'(tap[13:0]));
-    tap_sum        <= 15'(signed'(tap[13:0])) + 15'(signed'(tap[27:14]));
-    excess_i       <= excess[15:0];
-    excess_q       <= excess[31:16];
-    excess_sum     <= 17'(signed'(excess[15:0])) + 17'(signed'(excess[31:16]));
+  typedef struct packed {
+    logic negative;
+    logic four;
+    logic three;
+    logic two;
+    logic one;
+  } digit_t;
+
+  // Magnitude digit times c, inverted for a negative digit; the missing +1
+  // goes into a spare bit of another row
+  function automatic logic [18:0] select(input digit_t digit, input logic [15:0] value,
+                                         input logic [17:0] triple, input logic invert);
+    logic [18:0] multiple;
+
+    multiple = ({19{digit.one}}   & 19'(signed'(value)))
+             | ({19{digit.two}}   & (19'(signed'(value)) << 1))
+             | ({19{digit.three}} & 19'(signed'(triple)))
+             | ({19{digit.four}}  & (19'(signed'(value)) << 2));
+    return (digit.negative ^ invert) ? ~multiple : multiple;
+  endfunction
+
+  // ==========================================================================
+  // Partial products
+  // ==========================================================================
+  //   real      = cI hI - cQ hQ
+  //   imaginary = cI hQ + cQ hI
+  // Every row keeps 19 bits with its sign bit inverted; the constant row
+  // takes the sign corrections.
+  logic [ROWS-1:0][WIDTH-1:0] rows_real;
+  logic [ROWS-1:0][WIDTH-1:0] rows_imaginary;
+
+  always_comb begin
+    digit_t [4:0]     digit_i;
+    digit_t [4:0]     digit_q;
+    logic [WIDTH-1:0] constant;
+
+    digit_i = digits[24:0];
+    digit_q = digits[49:25];
+
+    constant = '0;
+    for (int k = 0; k < 5; k++) begin
+      logic [18:0] ci_hi;
+      logic [18:0] cq_hq;
+      logic [18:0] ci_hq;
+      logic [18:0] cq_hi;
+
+      ci_hi = select(digit_i[k], excess[15:0],  excess_triple[17:0],  1'b0);
+      cq_hq = select(digit_q[k], excess[31:16], excess_triple[35:18], 1'b1);
+      ci_hq = select(digit_q[k], excess[15:0],  excess_triple[17:0],  1'b0);
+      cq_hi = select(digit_i[k], excess[31:16], excess_triple[35:18], 1'b0);
+
+      rows_real[2*k]          = WIDTH'({~ci_hi[18], ci_hi[17:0]}) << (3*k);
+      rows_real[2*k+1]        = WIDTH'({~cq_hq[18], cq_hq[17:0]}) << (3*k);
+      rows_imaginary[2*k]     = WIDTH'({~ci_hq[18], ci_hq[17:0]}) << (3*k);
+      rows_imaginary[2*k+1]   = WIDTH'({~cq_hi[18], cq_hi[17:0]}) << (3*k);
+      constant                = constant - (WIDTH'(2) << (18 + 3*k));
+    end
+
+    // The +1 of an inverted row of digit k sits in the free low bits of the
+    // next row pair, and for the last digit in the constant row
+    for (int k = 0; k < 4; k++) begin
+      rows_real[2*k+2]      |= WIDTH'(digit_i[k].negative) << (3*k);
+      rows_real[2*k+3]      |= WIDTH'(!digit_q[k].negative) << (3*k);
+      rows_imaginary[2*k+2] |= WIDTH'(digit_q[k].negative) << (3*k);
+      rows_imaginary[2*k+3] |= WIDTH'(digit_i[k].negative) << (3*k);
+    end
+    rows_real[10]      = constant + (WIDTH'(digit_i[4].negative) << 12) + (WIDTH'(!digit_q[4].negative) << 12);
+    rows_imaginary[10] = constant + (WIDTH'(digit_q[4].negative) << 12) + (WIDTH'(digit_i[4].negative) << 12);
   end
 
   // ==========================================================================
-  // Products
+  // Carry-save reduction and output
   // ==========================================================================
-  logic signed [30:0] common;
-  logic signed [30:0] part_i;
-  logic signed [30:0] part_q;
+  function automatic logic [WIDTH-1:0] reduce(input logic [ROWS-1:0][WIDTH-1:0] rows);
+    logic [ROWS-1:0][WIDTH-1:0] level;
+    int                         count;
+
+    level = rows;
+    count = ROWS;
+    while (count > 2) begin
+      int next;
+
+      next = 0;
+      for (int k = 0; k + 2 < count; k += 3) begin
+        logic [WIDTH-1:0] a;
+        logic [WIDTH-1:0] b;
+        logic [WIDTH-1:0] c;
+
+        a             = level[k];
+        b             = level[k+1];
+        c             = level[k+2];
+        level[next]   = a ^ b ^ c;
+        level[next+1] = ((a & b) | (a & c) | (b & c)) << 1;
+        next += 2;
+      end
+      for (int k = count - count % 3; k < count; k++) begin
+        level[next] = level[k];
+        next++;
+      end
+      count = next;
+    end
+    return level[0] + level[1];
+  endfunction
+
+  logic [WIDTH-1:0] sum_real;
+  logic [WIDTH-1:0] sum_imaginary;
+
+  assign sum_real      = reduce(rows_real);
+  assign sum_imaginary = reduce(rows_imaginary);
 
   always_ff @(posedge clk_dsp) begin
-    common <= tap_i * excess_sum;
-    part_q <= excess_i * tap_difference;
-    part_i <= excess_q * tap_sum;
-  end
-
-  // ==========================================================================
-  // Scale by one tap unit
-  // ==========================================================================
-  // Both sums are within 2^29 in magnitude, so 31 bits hold them exactly.
-  logic signed [30:0] sum_i;
-  logic signed [30:0] sum_q;
-
-  assign sum_i = common - part_i;
-  assign sum_q = common + part_q;
-
-  always_ff @(posedge clk_dsp) begin
-    product <= {sum_q[30:12], sum_i[30:12]};
+    product <= {sum_imaginary[30:12], sum_real[30:12]};
   end
 
 endmodule

@@ -7,8 +7,6 @@ module cfr_stitch_pulse_copy (
   input  logic              write_valid,
   input  logic [5:0]        write_address,
   input  logic [27:0]       write_data,
-  input  logic [5:0]        read_address,
-  output logic [27:0]       read_data,
   output logic [63:0][27:0] taps
 );
 
@@ -31,8 +29,5 @@ module cfr_stitch_pulse_copy (
 
     assign taps[k] = value;
   end
-
-  // Host readback
-  assign read_data = taps[read_address];
 
 endmodule
