@@ -19,8 +19,9 @@ package cfr_pkg;
   localparam int ENGINE_CYCLES   = 4;
   localparam int SCALE_LATENCY   = 20;
 
-  // Record slots follow the drain strobe of this word of a block
-  localparam int RECORD_WORD     = 32;
+  // Record slots start at the drain strobe of this word of a block. Word 0
+  // leaves the stitcher's head lane a whole block for its 128-cycle sweep.
+  localparam int RECORD_WORD     = 0;
 
   // Register defaults
   localparam logic [15:0] THRESHOLD_RESET = 16'h4000;

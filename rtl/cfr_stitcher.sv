@@ -55,8 +55,8 @@ module cfr_stitcher (
   //
   // A pulse starts at most 17 words before the word that decides it. That
   // word must not have passed the tap stage when the excess is ready, so
-  // these 18 words may span at most TAP_STAGE - 20 = 21 cycles, the 3 idle
-  // cycles that the input contract allows in 32 plus one spare.
+  // these 18 words may span at most TAP_STAGE - 20 = 39 cycles. The input
+  // contract keeps them within 21.
   localparam int TAP_STAGE = STITCH_CYCLES - 3;
   localparam int CANCEL    = TAP_STAGE + 2;
   localparam int RECORDS   = 2 * GENERATORS;
