@@ -35,7 +35,8 @@ module cfr_dsp_control
 
   // Stitcher pulse copy
   output logic [5:0]  pulse_read_address,
-  input  logic [27:0] pulse_read_data
+  input  logic [27:0] pulse_read_data,
+  input  logic        pulse_read_ready
 );
 
   // --------------------------------------------------------------------------
@@ -127,6 +128,7 @@ module cfr_dsp_control
   logic       status_clear;
   logic       write_ack;
   logic       read_ack;
+  logic [6:0] read_address;
 
   // Absorbing acknowledges a pending request with ERROR and does nothing else
   assign absorb        = !rst_sync_n || dsp_in_reset || host_reset_seen;
@@ -143,7 +145,10 @@ module cfr_dsp_control
   assign pulse_refused = write_take && host_address[6] && !pulse_ready;
 
   assign write_ack     = (write_take && !pulse_write) || write_hold == 5'd1;
-  assign read_ack      = read_busy && !absorb;
+
+  // The stitcher reads its pulse copy through the product pair's tap
+  // multiplexers, so a PULSE read waits for a cycle in which the pair is free
+  assign read_ack      = read_busy && !absorb && (!read_address[6] || pulse_read_ready);
 
   // --------------------------------------------------------------------------
   // Handshakes
@@ -179,7 +184,7 @@ module cfr_dsp_control
       write_hold <= '0;
       read_busy  <= 1'b0;
     end else begin
-      read_busy <= read_take;
+      read_busy <= read_take || (read_busy && !read_ack);
       if (pulse_write) begin
         write_hold <= PULSE_ACK_CYCLES;
       end else if (write_hold != 0) begin
@@ -242,7 +247,6 @@ module cfr_dsp_control
   // Readback
   // --------------------------------------------------------------------------
 
-  logic [6:0]  read_address;
   logic [31:0] read_value;
 
   always_ff @(posedge clk_dsp) begin

@@ -23,6 +23,7 @@ module cfr_stitch_pair (
   // Host readback, served while neither needs the pair
   input  logic [5:0]        read_address,
   output logic [27:0]       read_data,
+  output logic              read_ready,
 
   // Products of the even and the odd tap, two cycles after the request
   output logic [37:0]       product_even,
@@ -41,6 +42,7 @@ module cfr_stitch_pair (
   logic        odd_covered;
 
   assign tail_grant = !pulse_request;
+  assign read_ready = !pulse_request && !tail_request;
 
   always_comb begin
     if (pulse_request) begin

@@ -28,6 +28,7 @@ module cfr_stitcher (
   input  logic [27:0] pulse_data,
   input  logic [5:0]  pulse_read_address,
   output logic [27:0] pulse_read_data,
+  output logic        pulse_read_ready,
 
   // Output stage
   output logic        out_valid,
@@ -505,6 +506,7 @@ module cfr_stitcher (
     .tail_odd_covered   (tail_odd_covered),
     .read_address       (pulse_read_address),
     .read_data          (pulse_read_data),
+    .read_ready         (pulse_read_ready),
     .product_even       (product_even),
     .product_odd        (product_odd)
   );

@@ -124,6 +124,7 @@ module cfr_top (
   logic        stitch_pulse_valid;
   logic [5:0]  pulse_read_address;
   logic [27:0] pulse_read_data;
+  logic        pulse_read_ready;
   logic        out_valid;
   logic [63:0] out_data;
   logic        out_last;
@@ -1004,6 +1005,7 @@ module cfr_top (
     .pulse_data         (control_cfg_data),
     .pulse_read_address (pulse_read_address),
     .pulse_read_data    (pulse_read_data),
+    .pulse_read_ready   (pulse_read_ready),
     .out_valid          (out_valid),
     .out_data           (out_data),
     .out_last           (out_last),
@@ -1057,7 +1059,8 @@ module cfr_top (
     .peak_valid         (peak_valid),
     .peak_count         (peak_count),
     .pulse_read_address (pulse_read_address),
-    .pulse_read_data    (pulse_read_data)
+    .pulse_read_data    (pulse_read_data),
+    .pulse_read_ready   (pulse_read_ready)
   );
 
   // Host interface
