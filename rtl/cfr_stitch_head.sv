@@ -13,6 +13,10 @@ module cfr_stitch_head (
   input  logic [31:0]                      record_excess,
   input  logic                             start,
 
+  // The stream still reads the buffer's current head, at this quarter next
+  input  logic                             wait_reading,
+  input  logic [1:0]                       wait_quarter,
+
   // Pulse taps 32..63
   input  logic [31:0][27:0]                taps,
 
@@ -50,16 +54,21 @@ module cfr_stitch_head (
   // tap j + 64 - o to position j < o, so position 31 is never covered and
   // the records may be replaced while it is swept.
   logic                       active;
+  logic                       stall;
+  logic                       advance;
   logic [$clog2(STEPS)-1:0]   step;
   logic [4:0]                 position;
   logic [$clog2(RECORDS)-1:0] record;
+
+  assign stall   = wait_reading && position[4:3] >= wait_quarter;
+  assign advance = active && !stall;
 
   always_ff @(posedge clk_dsp) begin
     if (!rst_sync_n) begin
       active <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
-    end else if (step == $bits(step)'(STEPS - 1)) begin
+    end else if (advance && step == $bits(step)'(STEPS - 1)) begin
       active <= 1'b0;
     end
   end
@@ -67,7 +76,7 @@ module cfr_stitch_head (
   always_ff @(posedge clk_dsp) begin
     if (start) begin
       step <= '0;
-    end else if (active) begin
+    end else if (advance) begin
       step <= step + 1'b1;
     end
   end
@@ -119,7 +128,7 @@ module cfr_stitch_head (
     if (!rst_sync_n) begin
       busy_pipe <= '0;
     end else begin
-      busy_pipe <= {busy_pipe[1:0], active};
+      busy_pipe <= {busy_pipe[1:0], advance};
     end
   end
 

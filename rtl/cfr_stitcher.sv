@@ -85,7 +85,7 @@ module cfr_stitcher (
   // Drain strobe (b, i) carries right record i of block b for the head of
   // block b + 1, then left record i of block b + 1 for the tail of block b,
   // then the count of block b. A side with no record at all is not swept
-  // and reads as zero, so the pair is free for the host while idle.
+  // and reads as zero.
   //
   // The head lane needs 128 cycles and its last quarter is read at word 12
   // of block b + 1, so the record word must be 0: the sweep then ends five
@@ -143,6 +143,37 @@ module cfr_stitcher (
     end
   end
 
+  // The quarter of a region that the stream reads next comes from the index
+  // that the next word will have, a register, which keeps the buffer
+  // multiplexer off the path from the return chain. Only the first word of
+  // a sequence is mispredicted, and its head is not corrected.
+  logic [1:0] next_quarter;
+
+  always_ff @(posedge clk_dsp) begin
+    if (!rst_sync_n) begin
+      next_quarter <= '0;
+    end else if (tag_valid) begin
+      next_quarter <= tag_word[3:2] + 2'(tag_word[1:0] == 2'b11);
+    end
+  end
+
+  // The head lane starts at word 3 of block b, while the stream still reads
+  // the head of block b from the same buffer. Under the input contract the
+  // stream leaves each quarter long before the lane reaches it. Outside it a
+  // pause could hold the stream there, so the lane waits at a quarter that
+  // the stream has not left yet.
+  logic head_reading;
+
+  always_ff @(posedge clk_dsp) begin
+    if (!rst_sync_n) begin
+      head_reading <= 1'b0;
+    end else if (head_start) begin
+      head_reading <= 1'b1;
+    end else if (tag_valid && tag_word == 7'(cfr_pkg::OVERLAP_WORDS - 1)) begin
+      head_reading <= 1'b0;
+    end
+  end
+
   // ==========================================================================
   // Edge correction
   // ==========================================================================
@@ -162,6 +193,8 @@ module cfr_stitcher (
     .record_offset (ret_rec_offset),
     .record_excess (ret_rec_excess),
     .start         (head_start),
+    .wait_reading  (head_reading),
+    .wait_quarter  (next_quarter),
     .taps          (taps[63:32]),
     .push_even     (head_push_even),
     .push_odd      (head_push_odd),
@@ -207,22 +240,9 @@ module cfr_stitcher (
     .push_data_odd  (tail_push_odd)
   );
 
-  // Buffers, read at the word's quarter of its region. The quarter comes
-  // from the index that the next word will have, a register, which keeps
-  // the buffer multiplexer off the path from the return chain. Only the
-  // first word of a sequence is mispredicted, and its head is not corrected.
+  // Buffers, read at the word's quarter of its region
   logic        head_region;
   logic        tail_region;
-  logic [1:0]  next_quarter;
-
-  always_ff @(posedge clk_dsp) begin
-    if (!rst_sync_n) begin
-      next_quarter <= '0;
-    end else if (tag_valid) begin
-      next_quarter <= tag_word[3:2] + 2'(tag_word[1:0] == 2'b11);
-    end
-  end
-
   logic [33:0] head_even;
   logic [33:0] head_odd;
   logic [33:0] tail_even;
