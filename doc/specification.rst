@@ -273,14 +273,16 @@ ret_late            1       the drained block was abandoned (section 6.4)
 =================== ======= =============================================================
 
 Records and counts travel in fixed slots, named by the drain strobe that
-occupies the same cycle. For drain strobe (block b, word 32+i):
+occupies the same cycle. The slots of block b are the first drain strobes of
+that block, as in the table below. The right records come first because the
+stitcher needs them longest before their samples (section 4.3).
 
 ================ ================ ======================================================
-Slot i           Driven by        Content
+Drain strobe     Driven by        Content
 ================ ================ ======================================================
-0 .. 2G-1        engine (b+1)%8   left record i of block b+1
-2G .. 4G-1       engine b%8       right record i-2G of block b
-4G               engine b%8       ret_count and ret_late of block b
+(b, 0 .. 2G-1)   engine b%8       right record i of block b, for word i
+(b, 2G .. 4G-1)  engine (b+1)%8   left record i-2G of block b+1, for word i
+(b, 4G)          engine b%8       ret_count and ret_late of block b
 ================ ================ ======================================================
 
 The top knows which slot each return cycle holds from the drain tags, which
@@ -388,20 +390,23 @@ taps and sets the sticky status bit EDGE_LATE.
 4.3 Record timing
 -----------------
 
-Records of edge b travel in the slots of drain strobes (b, 32..32+4G-1). The
-left records of block b+1 come from pass 2 of that block near its start, and
-are final 414 cycles after its window is complete. Its window completes
-239 words after word 32 of block b, which under the contract take at most
-266 cycles, so the records are final at least D - 266 - 414 = 194 cycles
-before their slot. The right records of block b are final 638 cycles after
-its own window, at least D - 119 - 638 = 117 cycles before their slot.
+Records of edge b travel in the slots of drain strobes (b, 0..4G-1). The
+right records of block b come from pass 2 near its end and are final 638
+cycles after its window is complete. That window completes 143 words after
+word 0 of block b, which under the contract take at most 158 cycles, so the
+right records are final at least D - 158 - 638 = 78 cycles before their
+first slot. The left records of block b+1 come from pass 2 of that block
+near its start and are final 414 cycles after its window is complete. That
+window completes 267 words after word 2G of block b, at most 297 cycles
+under the contract, so these records are final at least D - 297 - 414 = 163
+cycles before their first slot.
 
-The stitcher turns the left records into the corrections for samples
-224..255 of block b, which reach it 80 words later, and the right records
-into corrections for samples 0..31 of block b+1, 92 words later. It does this
-with G correction lanes for each side, each lane taking at most 2 records of
-at most 32 taps each at one tap per cycle, so a side is complete 64 cycles
-after its last record, plus the lane's pipeline.
+With G = 2 the stitcher has 125 word times from the last right record
+(word 3 of block b) to the first head word of block b+1, and 105 from the
+last left record (word 7) to the first tail word of block b. Section 7.1
+gives the time that each correction lane takes. Idle input cycles only add
+to these margins, because the lanes count cycles and the stream counts
+words.
 
 4.4 Peak-count port
 -------------------
@@ -565,19 +570,103 @@ window needs a buffer while both are still held, it takes the older one.
 
 The stitcher takes 62 cycles from the return chain to the output stage, for
 every word. Correction, detection and cancellation advance only on valid
-words, and tap indices count samples, not cycles.
+words, and tap indices count samples, not cycles. A word passes the stages
+below.
 
-The edge correction keeps one 32-sample correction buffer for the tail of
-block b (from the left records of block b+1) and one for the head of block
-b+1 (from the right records of block b). G lanes fill each of them, each
-lane with one complex multiplier, from the records as they arrive.
+======= ===============================================================
+Stage   Step
+======= ===============================================================
+0       return chain register, record slots, correction buffers read
+1       corrected word u, first stage of the delay line
+2       magnitudes and peak decision, excess unit started
+3       claim
+20      excess ready
+59      tap stage, pulse taps chosen
+61      pulse products
+62      output register
+======= ===============================================================
 
-Detection looks at the corrected samples. The excess then needs the scale
-unit's latency, and the first tap is due at the sample 32 samples before the
-peak, so the cancellation point lies far enough behind detection for 17
-words plus the idle cycles that the contract allows, plus the scale unit.
+The stitcher has three complex multipliers. Each forms p(c, k) of section
+2.1 in one stage from radix-8 digits of the tap and the multiples c, 2c, 3c
+and 4c of the excess. The head lane owns one of them. The other two form a
+pair that the pulse uses at the tap stage and the tail lane at any other
+time.
+
+7.1 Edge correction
+-------------------
+
+Each side of an edge has one correction buffer of 32 positions and one
+correction lane, which fills the buffer from the records of its slots
+(section 3.3). A lane starts after the last slot of its side if any record
+of that side was valid, and an empty slot counts as a zero excess. A side
+without any valid record is not swept, and its buffer reads as zero. A lane
+adds the products of one position in full precision and clips the sum to
+17 bits per part, which leaves every corrected sample unchanged.
+
+The lanes differ as follows.
+
+============ ============================ ============================ =============
+Lane         Fills                        Order                        Cycles
+============ ============================ ============================ =============
+Head         samples 0..31 of block b+1   one record per cycle, all    32 x 2G = 128
+             from right records of b      records of a position in
+                                          turn, positions 0..31
+Tail         samples 224..255 of block b  one record per cycle for two 16 x 2G = 64,
+             from left records of b+1     positions, on the pair       plus waits
+============ ============================ ============================ =============
+
+A right record at offset o adds tap j+64-o to position j < o, and a left
+record at p adds tap j-p to position j >= p. The tail lane waits while the
+pulse uses the pair, which is at most 33 words for the one pulse that can
+meet the lane in a block. At full input rate the last quarter of a head is
+complete 5 cycles before the stream reads it (word 12 of block b+1), and
+the last quarter of a tail 16 cycles before (bench run workload). The lanes
+are sized for G = 2. With G = 3 the head lane would need 192 cycles and miss
+the head of block b+1.
+
+A buffer holds its 32 positions in four quarters of eight, each an even and
+an odd bank of four flip-flop entries with its own clock gate. A lane
+appends a quarter's entries, and the stream takes two positions per word
+from the quarter of that word, so the first quarters of a head can be read
+while the last ones still fill.
+
+The head lane for block b+1 starts at word 3 of block b, while the stream
+still reads the head of block b (words 4..15) from the same buffer. The lane
+never writes a quarter that the stream has not yet left. Under the input
+contract the stream leaves each quarter well before the lane reaches it, and
+outside the contract the lane waits for the stream.
+
+7.2 Detection and excess
+------------------------
+
+Detection looks at the corrected samples of stage 1 and decides at stage 2,
+with the threshold of each sample's block (section 2.5). A word decides the
+odd sample of the word before it and its own even sample. Qualifying
+positions come in runs of at most 64 samples, and runs are at least 192
+samples apart, so a claim blocks further claims until the end of its run.
+
+The excess unit computes c of section 2.1 for one peak at a time. It takes
+two root bits per cycle for 8 cycles and then two quotient bits per cycle for
+8 cycles, and folds each quotient digit into x (65536 - q) one cycle later,
+so c is ready 17 cycles after the claim (stage 20). It holds c until the
+next claim. The first tap of a pulse is due at most 17 words before the word
+that decides it. These 18 words may span at most 59 - 20 = 39 cycles, and the
+contract keeps them within 21.
+
+7.3 Cancellation and pulse copy
+-------------------------------
+
+The pulse takes two taps per word from the pair at the tap stage and
+subtracts the products at stage 62. A claim whose first taps have already
+passed the tap stage when c is ready loses them and sets EDGE_LATE.
+
 The pulse copy is a flip-flop array of 64 taps without reset, clocked only
-when a pulse tap is written, and it is read two taps per cycle.
+when a pulse tap is written. The head lane reads taps 32..63 through its own
+multiplexer, and the pair reads an even and an odd tap. The host reads the
+copy through the pair's multiplexers, so a PULSE read waits for a cycle in
+which neither the pulse nor the tail lane uses the pair. The pair is busy for
+at most the 64 cycles of a tail sweep and one pulse of 33 words in a block,
+so the wait is at most about 100 cycles of clk_dsp.
 
 8 Memories
 ==========
