@@ -581,14 +581,14 @@ Stage   Step
 2       magnitudes and peak decision, excess unit started
 3       claim
 20      excess ready
-59      tap stage, pulse taps chosen
+58      tap stage, pulse taps chosen
 61      pulse products
 62      output register
 ======= ===============================================================
 
 The stitcher has three complex multipliers. Each forms p(c, k) of section
-2.1 in one stage from radix-8 digits of the tap and the multiples c, 2c, 3c
-and 4c of the excess. The head lane owns one of them. The other two form a
+2.1 in two stages from radix-8 digits of the tap and the multiples c, 2c, 3c
+and 4c of the excess, with the carry-save sums registered between them. The head lane owns one of them. The other two form a
 pair that the pulse uses at the tap stage and the tail lane at any other
 time.
 
@@ -619,8 +619,8 @@ A right record at offset o adds tap j+64-o to position j < o, and a left
 record at p adds tap j-p to position j >= p. The tail lane waits while the
 pulse uses the pair, which is at most 33 words for the one pulse that can
 meet the lane in a block. At full input rate the last quarter of a head is
-complete 5 cycles before the stream reads it (word 12 of block b+1), and
-the last quarter of a tail 16 cycles before (bench run workload). The lanes
+complete 4 cycles before the stream reads it (word 12 of block b+1), and
+the last quarter of a tail 15 cycles before (bench run workload). The lanes
 are sized for G = 2. With G = 3 the head lane would need 192 cycles and miss
 the head of block b+1.
 
@@ -650,14 +650,14 @@ two root bits per cycle for 8 cycles and then two quotient bits per cycle for
 8 cycles, and folds each quotient digit into x (65536 - q) one cycle later,
 so c is ready 17 cycles after the claim (stage 20). It holds c until the
 next claim. The first tap of a pulse is due at most 17 words before the word
-that decides it. These 18 words may span at most 59 - 20 = 39 cycles, and the
+that decides it. These 18 words may span at most 58 - 20 = 38 cycles, and the
 contract keeps them within 21.
 
 7.3 Cancellation and pulse copy
 -------------------------------
 
 The pulse takes two taps per word from the pair at the tap stage and
-subtracts the products at stage 62. A claim whose first taps have already
+subtracts the products into the output register at stage 62. A claim whose first taps have already
 passed the tap stage when c is ready loses them and sets EDGE_LATE.
 
 The pulse copy is a flip-flop array of 64 taps without reset, clocked only

@@ -21,7 +21,7 @@ module cfr_stitch_generator (
   output logic [4:0]  even_address,
   output logic [4:0]  odd_address,
 
-  // Cancellation, two stages after the tap stage
+  // Cancellation, three stages after the tap stage
   output logic [1:0]  apply,
   output logic        swap,
   output logic        late_event
@@ -108,17 +108,17 @@ module cfr_stitch_generator (
   // ==========================================================================
   // Cancellation
   // ==========================================================================
-  logic [1:0] apply_first;
-  logic [1:0] apply_second;
-  logic [1:0] swap_pipe;
+  logic [2:0] apply_first;
+  logic [2:0] apply_second;
+  logic [2:0] swap_pipe;
 
   always_ff @(posedge clk_dsp) begin
-    apply_first  <= {apply_first[0], word_valid && word_enable && live && first_in};
-    apply_second <= {apply_second[0], word_valid && word_enable && live && second_in};
-    swap_pipe    <= {swap_pipe[0], first_odd};
+    apply_first  <= {apply_first[1:0], word_valid && word_enable && live && first_in};
+    apply_second <= {apply_second[1:0], word_valid && word_enable && live && second_in};
+    swap_pipe    <= {swap_pipe[1:0], first_odd};
   end
 
-  assign apply = {apply_second[1], apply_first[1]};
-  assign swap  = swap_pipe[1];
+  assign apply = {apply_second[2], apply_first[2]};
+  assign swap  = swap_pipe[2];
 
 endmodule

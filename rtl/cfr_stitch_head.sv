@@ -119,35 +119,35 @@ module cfr_stitch_head (
   );
 
   // Position and record follow the operands and the product
-  logic [2:0]       busy_pipe;
-  logic [2:0][4:0]  position_pipe;
-  logic [1:0]       first_pipe;
-  logic [2:0]       last_pipe;
+  logic [3:0]       busy_pipe;
+  logic [3:0][4:0]  position_pipe;
+  logic [2:0]       first_pipe;
+  logic [3:0]       last_pipe;
 
   always_ff @(posedge clk_dsp) begin
     if (!rst_sync_n) begin
       busy_pipe <= '0;
     end else begin
-      busy_pipe <= {busy_pipe[1:0], advance};
+      busy_pipe <= {busy_pipe[2:0], advance};
     end
   end
 
   always_ff @(posedge clk_dsp) begin
-    position_pipe <= {position_pipe[1:0], position};
-    first_pipe    <= {first_pipe[0], record == '0};
-    last_pipe     <= {last_pipe[1:0], record == '1};
+    position_pipe <= {position_pipe[2:0], position};
+    first_pipe    <= {first_pipe[1:0], record == '0};
+    last_pipe     <= {last_pipe[2:0], record == '1};
   end
 
   cfr_stitch_accumulate u_sum (
     .clk_dsp (clk_dsp),
-    .enable  (busy_pipe[1]),
-    .first   (first_pipe[1]),
+    .enable  (busy_pipe[2]),
+    .first   (first_pipe[2]),
     .product (product),
     .clipped (push_data)
   );
 
-  assign push_even    = busy_pipe[2] && last_pipe[2] && !position_pipe[2][0];
-  assign push_odd     = busy_pipe[2] && last_pipe[2] && position_pipe[2][0];
-  assign push_quarter = position_pipe[2][4:3];
+  assign push_even    = busy_pipe[3] && last_pipe[3] && !position_pipe[3][0];
+  assign push_odd     = busy_pipe[3] && last_pipe[3] && position_pipe[3][0];
+  assign push_quarter = position_pipe[3][4:3];
 
 endmodule

@@ -25,7 +25,7 @@ module cfr_stitch_pair (
   output logic [27:0]       read_data,
   output logic              read_ready,
 
-  // Products of the even and the odd tap, two cycles after the request
+  // Products of the even and the odd tap, three cycles after the request
   output logic [37:0]       product_even,
   output logic [37:0]       product_odd
 );

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// cfr_stitch_product.sv : pulse tap times excess, one stage
+// cfr_stitch_product.sv : pulse tap times excess, two stages
 // ----------------------------------------------------------------------------
 module cfr_stitch_product (
   input  logic        clk_dsp,
@@ -89,9 +89,11 @@ module cfr_stitch_product (
   end
 
   // ==========================================================================
-  // Carry-save reduction and output
+  // Carry-save reduction, register and output
   // ==========================================================================
-  function automatic logic [WIDTH-1:0] reduce(input logic [ROWS-1:0][WIDTH-1:0] rows);
+  // The two carry-save rows are registered before the final adders, so that
+  // neither stage needs the large fast adders that a single stage would.
+  function automatic logic [2*WIDTH-1:0] reduce(input logic [ROWS-1:0][WIDTH-1:0] rows);
     logic [ROWS-1:0][WIDTH-1:0] level;
     int                         count;
 
@@ -119,14 +121,21 @@ module cfr_stitch_product (
       end
       count = next;
     end
-    return level[0] + level[1];
+    return {level[1], level[0]};
   endfunction
 
-  logic [WIDTH-1:0] sum_real;
-  logic [WIDTH-1:0] sum_imaginary;
+  logic [2*WIDTH-1:0] rows_real_saved;
+  logic [2*WIDTH-1:0] rows_imaginary_saved;
+  logic [WIDTH-1:0]   sum_real;
+  logic [WIDTH-1:0]   sum_imaginary;
 
-  assign sum_real      = reduce(rows_real);
-  assign sum_imaginary = reduce(rows_imaginary);
+  always_ff @(posedge clk_dsp) begin
+    rows_real_saved      <= reduce(rows_real);
+    rows_imaginary_saved <= reduce(rows_imaginary);
+  end
+
+  assign sum_real      = rows_real_saved[WIDTH-1:0] + rows_real_saved[2*WIDTH-1:WIDTH];
+  assign sum_imaginary = rows_imaginary_saved[WIDTH-1:0] + rows_imaginary_saved[2*WIDTH-1:WIDTH];
 
   always_ff @(posedge clk_dsp) begin
     product <= {sum_imaginary[30:12], sum_real[30:12]};

@@ -98,44 +98,44 @@ module cfr_stitch_tail (
   // ==========================================================================
   // Sums
   // ==========================================================================
-  logic [2:0]      busy_pipe;
-  logic [2:0][1:0] quarter_pipe;
-  logic [1:0]      first_pipe;
-  logic [2:0]      last_pipe;
-  logic [1:0]      swap_pipe;
+  logic [3:0]      busy_pipe;
+  logic [3:0][1:0] quarter_pipe;
+  logic [2:0]      first_pipe;
+  logic [3:0]      last_pipe;
+  logic [2:0]      swap_pipe;
 
   always_ff @(posedge clk_dsp) begin
     if (!rst_sync_n) begin
       busy_pipe <= '0;
     end else begin
-      busy_pipe <= {busy_pipe[1:0], active && grant};
+      busy_pipe <= {busy_pipe[2:0], active && grant};
     end
   end
 
   always_ff @(posedge clk_dsp) begin
-    quarter_pipe <= {quarter_pipe[1:0], pair[3:2]};
-    first_pipe   <= {first_pipe[0], record == '0};
-    last_pipe    <= {last_pipe[1:0], record == '1};
-    swap_pipe    <= {swap_pipe[0], odd_offset};
+    quarter_pipe <= {quarter_pipe[2:0], pair[3:2]};
+    first_pipe   <= {first_pipe[1:0], record == '0};
+    last_pipe    <= {last_pipe[2:0], record == '1};
+    swap_pipe    <= {swap_pipe[1:0], odd_offset};
   end
 
   cfr_stitch_accumulate u_even (
     .clk_dsp (clk_dsp),
-    .enable  (busy_pipe[1]),
-    .first   (first_pipe[1]),
-    .product (swap_pipe[1] ? product_odd : product_even),
+    .enable  (busy_pipe[2]),
+    .first   (first_pipe[2]),
+    .product (swap_pipe[2] ? product_odd : product_even),
     .clipped (push_data_even)
   );
 
   cfr_stitch_accumulate u_odd (
     .clk_dsp (clk_dsp),
-    .enable  (busy_pipe[1]),
-    .first   (first_pipe[1]),
-    .product (swap_pipe[1] ? product_even : product_odd),
+    .enable  (busy_pipe[2]),
+    .first   (first_pipe[2]),
+    .product (swap_pipe[2] ? product_even : product_odd),
     .clipped (push_data_odd)
   );
 
-  assign push         = busy_pipe[2] && last_pipe[2];
-  assign push_quarter = quarter_pipe[2];
+  assign push         = busy_pipe[3] && last_pipe[3];
+  assign push_quarter = quarter_pipe[3];
 
 endmodule

@@ -51,15 +51,15 @@ module cfr_stitcher (
   // stage 1. Magnitudes are registered at stage 2, where peaks are decided,
   // and the claim at stage 3. The excess is ready 17 cycles after the claim,
   // with the deciding word at stage 20, and the pulse is live in that cycle.
-  // The taps are chosen at the tap stage, multiplied in the next and
+  // The taps are chosen at the tap stage, multiplied in the next three and
   // subtracted into the output register.
   //
   // A pulse starts at most 17 words before the word that decides it. That
   // word must not have passed the tap stage when the excess is ready, so
-  // these 18 words may span at most TAP_STAGE - 20 = 39 cycles. The input
+  // these 18 words may span at most TAP_STAGE - 20 = 38 cycles. The input
   // contract keeps them within 21.
-  localparam int TAP_STAGE = STITCH_CYCLES - 3;
-  localparam int CANCEL    = TAP_STAGE + 2;
+  localparam int TAP_STAGE = STITCH_CYCLES - 4;
+  localparam int CANCEL    = TAP_STAGE + 3;
   localparam int RECORDS   = 2 * GENERATORS;
   localparam int HEAD_SLOT = RECORD_WORD;
   localparam int TAIL_SLOT = RECORD_WORD + RECORDS;
