@@ -20,12 +20,19 @@
     "rtl/cfr_splitter.sv",
     "rtl/cfr_sram_256x64.sv",
     "rtl/cfr_sram_64x28.sv",
-    "rtl/cfr_stitch_correction.sv",
+    "rtl/cfr_stitch_accumulate.sv",
+    "rtl/cfr_stitch_buffer.sv",
     "rtl/cfr_stitch_detector.sv",
+    "rtl/cfr_stitch_excess.sv",
     "rtl/cfr_stitch_generator.sv",
+    "rtl/cfr_stitch_head.sv",
+    "rtl/cfr_stitch_pair.sv",
     "rtl/cfr_stitch_product.sv",
     "rtl/cfr_stitch_pulse_copy.sv",
+    "rtl/cfr_stitch_recode.sv",
+    "rtl/cfr_stitch_records.sv",
     "rtl/cfr_stitch_square.sv",
+    "rtl/cfr_stitch_tail.sv",
     "rtl/cfr_stitcher.sv",
     "rtl/cfr_sync.sv",
     "rtl/cfr_top.sv",
