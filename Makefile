@@ -161,6 +161,12 @@ check-engine: $(ENGINE)/place.odb
 	  --plant cell_in_keep_out --expect-fail placed/keep_out_cells > $(ENGINE)/check_planted.log
 	@tail -1 $(ENGINE)/check_planted.log
 
+# Small pictures of the placed levels for runs/
+.PHONY: pictures
+pictures: $(ENGINE)/place.odb $(TOP)/place.odb
+	STAGE=place $(ENGINE_ENV) $(OPENROAD) flow/lib/picture.tcl > $(ENGINE)/picture.log 2>&1
+	STAGE=place $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl > $(TOP)/picture.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

@@ -29,11 +29,8 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 # ============================================================================
 
 # scan_en is low in function, so every scan flop takes its functional input.
-# A flow that sets ::scan_enable_free leaves it unheld instead, so that hold
-# repair also sees the shift paths. It then takes the input budget below.
-if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# The flow releases it while it repairs nets and hold.
+set_case_analysis 0 [get_ports scan_en]
 
 # test_mode is low in function, so the clock gates follow their enables.
 set_case_analysis 0 [get_ports test_mode]

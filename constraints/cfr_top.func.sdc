@@ -30,11 +30,8 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
 # ============================================================================
 
 # scan_en is low in function, so every scan flop takes its functional input.
-# A flow that sets ::scan_enable_free leaves it unheld instead, so that hold
-# repair also sees the shift paths. It is then timed as a stream input below.
-if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# The flow releases it while it repairs nets and hold.
+set_case_analysis 0 [get_ports scan_en]
 
 # test_mode is low in function, so the reset synchronizers are in use and the
 # clock gates follow their enables.
@@ -67,11 +64,6 @@ set_output_delay {*}$dsp_outside -max 380 [get_ports m_axis_*]
 set_output_delay {*}$dsp_outside -min   0 [get_ports m_axis_*]
 set_output_delay {*}$dsp_outside -max 420 [get_ports peak_*]
 set_output_delay {*}$dsp_outside -min   0 [get_ports peak_*]
-
-if {[info exists ::scan_enable_free] && $::scan_enable_free} {
-    set_input_delay {*}$dsp_outside -max 330 [get_ports scan_en]
-    set_input_delay {*}$dsp_outside -min   0 [get_ports scan_en]
-}
 
 # ============================================================================
 # AHB-Lite ports (hclk)

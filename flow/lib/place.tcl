@@ -49,7 +49,12 @@ foreach port $level_static_inputs {
   }
 }
 
+# scan_en is held at 0 by case analysis, which hides its nets from repair.
+# Released for the repair, it gets buffers like any other net. Its timing
+# belongs to mode shift at 10 ns.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Legal placement
