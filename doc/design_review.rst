@@ -49,16 +49,19 @@ R8   medium   An idle run of 100 cycles inside a window  The drain always wins t
               leaves the passes writing when the drain   a block whose passes have not ended at its and latency exact,
               needs the port, so drained words are wrong first drain strobe is abandoned with a     BLOCK_LATE set
               and the valid pattern breaks.              sticky status bit (specification 6.4).
-R9   high     An east region of 31 um starts the         The east region is 48 um wide              first top placement:
-              stitcher at 72 to 83% utilization.         (specification 11).                        utilization per region
+R9   high     An east region of 31 um starts the         The east region is sized from its own      top floorplan report
+              stitcher at 72 to 83% utilization.         cells at 60% and is at least 48 um wide    (run 04): east region
+                                                         (specification 11).                        width and utilization
 R10  medium   The SRAM clock energy and the per-macro    Each SRAM clock is gated by its chip       signoff ir and power at
               figures add about 91 mW with ungated       enable, the top is fed at points under     both levels
               clocks, and one feed point per bump drops  16 um pads at 50 um pitch, and the 3% is
               3.0 to 3.6% at the top.                    shared 0.5% (engine) and 2.5% (top)
                                                          (specification 8, 13).
-R11  medium   A 93 x 105 um engine starts at 53.5% and   Engines of 94 x 107 um in a die of 824 x   utilization check on the
-              revision B at 57.9%, and revision B's      118 um, revision B at 0.93 of the height   first engine floorplan
-              height reached into the removed strip.     rounded down to the row grid.
+R11  medium   A 93 x 105 um engine starts at 53.5% and   The engine outline is derived from the     floorplan check in CI:
+              revision B at 57.9%, and revision B's      measured netlist, 111.1 x 129 um at 52.2%, start utilization 52%
+              height reached into the removed strip.     revision B 119.14 um high at 56.4% on a    within 0.5 point (run 03)
+                                                         die 0.93 of the height rounded down to the
+                                                         row grid (specification 11).
 R12  medium   G = 1 or 3 gives 24 or 40 SRAMs, and the   Cells are counted as placed, and G = 2     cell counts at synthesis
               size rule compared synthesized cells with  stays unless it misses 225,000 placed      and placement in runs/
               a placed size.                             cells by more than 15% and another value
@@ -82,9 +85,12 @@ S1   high     Two control writes within one latency,     The control set travels
               one-bit epoch, leave engines and stitcher  can wrap (specification 2.6, 5.2).
               on different sets, or on the old set
               indefinitely.
-S2   high     One correction lane needs up to 188 tap    G lanes for each side of an edge, records  edges, dense
-              cycles per block against 128 word times,   sent in slots 80 and more words before
-              so taps at block edges are lost.           their samples (specification 4.3, 7).
+S2   high     One correction lane needs up to 188 tap    Records move to drain words 0 to 8 of      edges, dense; the review
+              cycles per block against 128 word times,   each block, and each side has one          of the reworked stitcher
+              so taps at block edges are lost.           iterative lane that sweeps all 2G records  (section 3)
+                                                         in a fixed 128 cycles, whatever their
+                                                         count, before its samples are read
+                                                         (specification 3.3, 4.3, 7.1).
 S3   medium   An input pause of about 836 cycles in a    Capture moves to the other buffer when it  long_pause, and the
               block makes its capture meet its own       would meet the drain, and the drain reads  engine's own pause runs
               drain; the drain wins and 64 words leave   each word where it lies. The drain delay
@@ -103,4 +109,34 @@ S6   medium   With the stream stopped in mid-block, no   A pause of L cycles sta
               never rises and the pulse can't be loaded. a disabled pending set and no enabled
                                                          word within L cycles (specification 5.3,
                                                          5.4).
+==== ======== ========================================== ========================================== ==========================
+
+3 Review of the reworked stitcher
+=================================
+
+The stitcher was reworked to one correction lane per side, an iterative
+excess unit and record slots from drain word 0, which changed the
+architecture. The change was reviewed in the same way, from the
+requirements, the plan and the specification, with cases worked through
+cycle by cycle and checked in simulation. The review found no high-severity
+fault, and confirmed the record timing (78 and 163 cycles of slack for the
+right and left records under the contract), the head lane's last push 4
+cycles before its read at full rate and 16 at 29 words in 32, and the tail
+lane's 15 cycles of margin.
+
+==== ======== ========================================== ========================================== ==========================
+ID   Severity Failing case                               Fix                                        Covered by
+==== ======== ========================================== ========================================== ==========================
+C1   medium   A PULSE read shares the stitcher's product The interface specification states the     workload: PULSE reads
+              pair and can wait up to 97 clk_dsp cycles, wait, 5 to 53 hclk cycles, and the         during traffic
+              about 51 hclk cycles, which the interface  outcome when a read meets the pair in use
+              specification did not state.               (interface 4, 7).
+C2   low      The rule that a new window takes the older Every window starts with both buffers      a simulation assertion in
+              buffer when both are held can never apply: empty (881 words against D = 874), so the  the engine, seen to fire
+              block b leaves its buffer at least 7       choice logic was removed                   with D = 881
+              cycles before window b+8 starts. Its logic (specification 6.6).
+              was dead and its mutants unkillable.
+C3   low      G = 3 would need 192 head-lane cycles      cfr_stitcher stops elaboration for G > 2   elaboration with G = 3
+              within 128 word times, and nothing stopped (specification 12).                        fails
+              it from being built.
 ==== ======== ========================================== ========================================== ==========================

@@ -365,10 +365,9 @@ arrived, 143 words later. A block has finished both passes when its first
 drain strobe comes at least 708 cycles after its window's last word (section
 6.3). Under the input contract 143 words take at most 158 cycles, so
 D >= 866 is needed. From above, the engine's next window (block b+8) starts
-at the earliest 880 word times after word 127 of block b, and every drain of
-block b must be over by then, so that a block whose capture a pause has
-split over both buffers (section 6.4) never meets the next window in a
-buffer. D <= 880 is needed, and D = 874 leaves 8 cycles below and 6 above.
+881 words after word 127 of block b, which take at least 881 cycles, and
+every drain of block b must be over by then, because a window starts
+without checking the buffer states (section 6.6). D <= 880 is needed, and D = 874 leaves 8 cycles below and 6 above.
 
 4.2 Input contract
 ------------------
@@ -484,7 +483,9 @@ draining).
 
 Each engine has two 256x64 single-port SRAMs, used in turn for successive
 windows. Address a holds window samples 2a and 2a+1. Addresses 160..255 are
-not used. One buffer fills while the other is processed or drained. Port
+not used. A block leaves its buffer before the engine's next window starts
+(section 6.6), so only one buffer is in use at a time, and the other takes
+the words of a split capture. Port
 priority is drain, then capture, then the passes. Under the contract the
 drain and the passes never meet on one buffer, and capture never meets
 either. Outside the contract capture moves to the other buffer rather than
@@ -562,8 +563,19 @@ one, and the next window starts 881 words after word 127 of this block,
 after this block's last drain read as long as D <= 880.
 
 The engine accepts a forward word, a drain strobe or a pulse write in the
-first cycle in which rst_sync_n is high. Outside the contract, when a new
-window needs a buffer while both are still held, it takes the older one.
+first cycle in which rst_sync_n is high.
+
+Every window starts with both buffers empty, for any input pattern. The
+window of block b+8 starts at word 128b + 1008, which is 881 words after
+word 128b + 127 of block b. The last drain strobe of block b comes D = 874
+cycles after that word, and the 881 words take at least 881 cycles, so
+block b leaves its buffer at least 7 cycles before the next window starts,
+split captures included. At the first word of a sequence the restart
+releases both buffers before a window starts on them, and a DSP reset
+empties them. A new window therefore takes the buffer that the previous
+window did not use without checking their states. A simulation assertion
+in the engine checks that both buffers are empty at every window start
+within a sequence.
 
 7 Stitcher
 ==========
@@ -770,33 +782,54 @@ at 10 ns.
 
 The die is a row of eight engines over a spine, with a west region for the
 input stage and splitter and an east region for the stitcher, output stage
-and host interface. The estimates below are those of the plan, and section 12
-replaces them with the first synthesis.
+and host interface. The plan's sizes assumed 26,000 cells an engine. The
+first synthesis gave 44,120 (section 12), so the outlines below are derived
+from the measured netlists.
 
-================== =================== =====================
-Item               Revision A          Revision B
-================== =================== =====================
-Die                824 x 118 um        824 x 109.7 um
-Engine outline     94 x 107 um         94 x 98.7 um
-Engine start util. 52%                 56%
-West region width  10 um               10 um
-East region width  48 um               48 um
-Spine height       10 um               10 um
-Channels           2 um, no cells      2 um, no cells
-================== =================== =====================
+An engine's core must hold its scan-inserted cells (5,750 um2) and macros
+(1,580 um2) at 52% start utilization, which takes 14,096 um2. Growing the
+width alone would stretch the die to about 10:1, so the height grows too and
+the die stays near 7:1. With an engine height of 129 um the core is 127.7 um
+high on the row grid and 110.0 um wide, 14,048 um2, so the start is 52.2%. The die is 11 um higher than an
+engine, for the 10 um spine and the top's margin. The east region is sized
+from the area of its own cells at 60% utilization and at least 48 um.
+
+The sizes of both revisions are listed below. Revision B takes 7% of the
+height off the north edge, rounded down to the 0.27 um row grid, and every
+engine loses the same height.
+
+================== ======================= =======================
+Item               Revision A              Revision B
+================== ======================= =======================
+Die height         140 um                  130.14 um
+Die width          10 + 8 x 111.1 + 7 x 2  as revision A
+                   + east region
+Engine outline     111.1 x 129 um          111.1 x 119.14 um
+Engine start util. 52.2%                   56.4%
+West region width  10 um                   10 um
+East region width  at least 48 um, from    as revision A
+                   its cells at 60%
+Spine height       10 um                   10 um
+Channels           2 um, no cells          2 um, no cells
+================== ======================= =======================
+
+With the current stitcher the east region is 85.0 um wide and the die
+997.8 x 140 um (7.1:1), as run 06 in runs/ measured. The first stitcher had
+made it 152.1 um and 1,064.8 um (run 04).
 
 Inside an engine the two block buffers face each other across a central
 datapath column, the west one mirrored so that both pin edges face the
-centre. The pulse stores sit beside the generators, and the engine pins sit
-at the centre of the south edge.
+centre. The pulse stores sit above the buffers beside the generators. The
+engine's 282 signal pins fill a 42 um span at the centre of the south edge,
+on M3 and M5.
 
 Pins:
 
 ================== ============ =========================================
 Interface          Edge         Place
 ================== ============ =========================================
-s_axis_*           west         below 80 um
-m_axis_*           east         below 80 um
+s_axis_*           west         below 78 um
+m_axis_*           east         below 78 um
 peak_*             north        above the east region
 ahb_*, hclk,       south        below the east region
 hresetn
@@ -804,15 +837,47 @@ clk_dsp, rst_dsp_n south        middle of the die
 scan_*, test_mode  south        under the engines
 ================== ============ =========================================
 
-Engines route on M1 to M6, the top on M1 to M7 in its own regions and on M7
-over the engines. M8 and M9 carry power.
+The stream pins stay below 80 um, so that revision B keeps them at the same
+coordinates. Engines route on M1 to M6, the top on M1 to M7 in its own
+regions and on M7 over the engines. M8 and M9 carry power.
 
 12 Size
 =======
 
-The plan counts 26,000 cells per engine and 17,000 of the top's own, 225,000
-in all, with G = 2. Section 12 of the implementation records (runs/) gives the
-counts at the first synthesis and placement.
+The plan counted 26,000 cells an engine and 17,000 of the top's own, 225,000
+in all. The counts of the full-size design are listed below (runs 03 and 04
+in runs/).
+
+========================= ============ ============ ============
+Level                     Plan         Synthesis    Placed
+========================= ============ ============ ============
+cfr_engine                26,000       44,120       44,693
+cfr_top, own cells        17,000       107,429      TOP_PLACED
+of which the stitcher                  95,147
+Whole design              225,000      460,389      WHOLE_PLACED
+========================= ============ ============ ============
+
+The engine's largest units are the scale unit (13,601 cells), the two pulse
+generators (7,517 each), the peak detector (6,185) and the delay line
+(5,113). The arithmetic is mapped for delay at 941 ps, which roughly doubles
+a multiplier's cells against an area mapping, and keeps the engine's worst
+setup slack positive at placement.
+
+G stays at 2. G = 2 misses 225,000 placed cells by more than 15%, but so
+does G = 1. Without one pulse generator (7,517 cells) an engine holds about
+36,600 cells, so eight engines and the top's cells outside the stitcher
+(12,282) already come to about 305,000, 36% above 225,000, before the
+stitcher is counted.
+Only G = 2 gives the 32 SRAMs. The planned size is therefore corrected to
+the placed count above. No logic was added or removed to move it.
+
+Only G <= 2 is supported. The stitcher's head lane takes 32 x 2G cycles for
+the right records of an edge, 128 at G = 2 against the 128 words of a
+block, and 192 at G = 3, which would miss the head of the next block.
+cfr_stitcher stops elaboration for a larger G.
+
+The top's own cells exceed the specification's ceiling of 34,000, mainly
+through the stitcher. This stands as an open item in signoff/pending.
 
 13 Power
 ========

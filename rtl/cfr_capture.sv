@@ -30,7 +30,6 @@ module cfr_capture (
   output logic [1:0]  buffer_held,
   output logic [1:0]  buffer_draining,
   output logic [1:0]  buffer_ready,
-  output logic        newest,
   output logic [1:0]  buffer_enable,
   output logic [15:0] buffer_threshold [2],
   output logic [1:0]  buffer_zero_left,
@@ -43,7 +42,6 @@ module cfr_capture (
   output logic [63:0] write_data,
 
   // Split fill of a block drained while filling
-  output logic        fill_buffer,
   output logic        write_buffer,
   output logic        split_pending,
   output logic [7:0]  split_address
@@ -120,6 +118,7 @@ module cfr_capture (
   // ==========================================================================
   buffer_state_t state [2];
   logic          capturing;
+  logic          fill_buffer;
   logic          start_buffer;
   logic          target;
   logic          capture_word;
@@ -131,22 +130,16 @@ module cfr_capture (
   for (genvar j = 0; j < 2; j++) begin : g_status
     assign buffer_empty[j]     = state[j] == EMPTY;
     assign buffer_draining[j]  = state[j] == DRAINING;
-    assign buffer_held[j]      = !buffer_empty[j] && !buffer_draining[j];
+    assign buffer_held[j]      = !buffer_empty[j];
     assign buffer_ready[j]     = state[j] == READY && !drain_take[j] && !restart;
     assign buffer_processed[j] = state[j] == PROCESSING || state[j] == DONE || buffer_draining[j];
   end
 
-  // A new window alternates buffers. It takes the newest buffer only when the
-  // other one is still in use, and recycles the older one when both are, so
-  // that capture can never stall.
-  always_comb begin
-    if (restart || buffer_empty[!newest])
-      start_buffer = !newest;
-    else if (buffer_empty[newest])
-      start_buffer = newest;
-    else
-      start_buffer = !newest;
-  end
+  // Windows alternate buffers without checking their states. Both are empty
+  // at every window start, because the last drain strobe of block b comes at
+  // least 7 cycles before the window of block b+8 starts (DRAIN_DELAY <= 880),
+  // and the first word of a sequence releases both.
+  assign start_buffer = !fill_buffer;
 
   assign target       = window_start ? start_buffer : fill_buffer;
   assign capture_word = (left_word || core_word || right_word) && (window_start || (capturing && !restart));
@@ -161,7 +154,7 @@ module cfr_capture (
     assign write_request[j] = capture_word && write_target == j;
   end
 
-  assign pass_abort = pass_busy && (restart || drain_take[pass_buffer] || (window_start && start_buffer == pass_buffer));
+  assign pass_abort = pass_busy && (restart || drain_take[pass_buffer]);
 
   // Window, release, drain and pass events
   for (genvar j = 0; j < 2; j++) begin : g_state
@@ -193,22 +186,29 @@ module cfr_capture (
     if (!reset_n) begin
       capturing   <= 1'b0;
       fill_buffer <= 1'b0;
-      newest      <= 1'b0;
     end else if (window_start) begin
       capturing   <= 1'b1;
       fill_buffer <= start_buffer;
-      newest      <= start_buffer;
     end else if (restart || window_last || drain_finish[fill_buffer]) begin
       capturing   <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // Free buffers at a window start
+  always_ff @(posedge clk) begin
+    if (reset_n && window_start && !restart)
+      assert (buffer_empty == 2'b11)
+      else $error("engine %0d: window starts while a buffer is in use (%b %b)", engine_id, state[1], state[0]);
+  end
+`endif
 
   // ==========================================================================
   // Split fill
   // ==========================================================================
   // Words from split_address on are in write_buffer and earlier ones in the
   // other buffer, and the drain moves the fill on whenever it reaches the
-  // newer run. The other buffer is only free while DRAIN_DELAY < 880, since
+  // newer run. The other buffer is only free while DRAIN_DELAY <= 880, since
   // the next window here starts 881 words after this block's word 127.
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -18,11 +18,9 @@ module cfr_drain #(
   input  logic [1:0]            buffer_processed,
   input  logic [1:0]            buffer_held,
   input  logic [1:0]            buffer_draining,
-  input  logic                  newest,
   input  logic [1:0]            buffer_enable,
   input  logic [15:0]           buffer_threshold [2],
   input  logic [1:0]            buffer_late,
-  input  logic                  fill_buffer,
   input  logic                  write_buffer,
   input  logic                  split_pending,
   input  logic [7:0]            split_address,
@@ -92,18 +90,17 @@ module cfr_drain #(
 
   assign record_index = (slot >= 7'(RECORDS)) ? slot - 7'(RECORDS) : slot;
 
-  // Word 0 takes the block that is held, any later word the one draining.
-  // Both can only be candidates outside the input contract, and the older
-  // one is taken then.
+  // Word 0 takes the buffer in use, any later word the one draining. Only
+  // the buffer of the newest window can be in use, because every window
+  // starts with both buffers empty (cfr_capture).
   assign candidates   = first ? buffer_held : buffer_draining;
   assign target_valid = own && candidates != 2'b00;
-  assign target       = (candidates == 2'b11) ? !newest : candidates[1];
+  assign target       = candidates[1];
 
-  // The block being captured may lie in both buffers (cfr_capture). Any
-  // other block is read from its own buffer.
+  // A block drained while it is captured lies in both buffers
   assign read_address = 8'(strobe_word) + 8'd16;
   assign newer_run    = !split_pending && read_address >= split_address;
-  assign source       = (target != fill_buffer) ? target : newer_run ? write_buffer : !write_buffer;
+  assign source       = newer_run ? write_buffer : !write_buffer;
 
   for (genvar j = 0; j < 2; j++) begin : g_events
     assign take[j]         = target_valid && first && target == j;

@@ -74,7 +74,6 @@ module cfr_engine #(
   logic [1:0]  buffer_held;
   logic [1:0]  buffer_draining;
   logic [1:0]  buffer_ready;
-  logic        newest;
   logic [1:0]  buffer_enable;
   logic [15:0] buffer_threshold [2];
   logic [1:0]  buffer_zero_left;
@@ -88,7 +87,6 @@ module cfr_engine #(
   logic [1:0]  drain_finish;
   logic [1:0]  drain_request;
   logic [7:0]  drain_address;
-  logic        fill_buffer;
   logic        write_buffer;
   logic        split_pending;
   logic [7:0]  split_address;
@@ -125,7 +123,6 @@ module cfr_engine #(
     .buffer_held      (buffer_held),
     .buffer_draining  (buffer_draining),
     .buffer_ready     (buffer_ready),
-    .newest           (newest),
     .buffer_enable    (buffer_enable),
     .buffer_threshold (buffer_threshold),
     .buffer_zero_left (buffer_zero_left),
@@ -134,7 +131,6 @@ module cfr_engine #(
     .write_request    (capture_request),
     .write_address    (capture_address),
     .write_data       (capture_data),
-    .fill_buffer      (fill_buffer),
     .write_buffer     (write_buffer),
     .split_pending    (split_pending),
     .split_address    (split_address)
@@ -231,11 +227,9 @@ module cfr_engine #(
     .buffer_processed (buffer_processed),
     .buffer_held      (buffer_held),
     .buffer_draining  (buffer_draining),
-    .newest           (newest),
     .buffer_enable    (buffer_enable),
     .buffer_threshold (buffer_threshold),
     .buffer_late      (buffer_late),
-    .fill_buffer      (fill_buffer),
     .write_buffer     (write_buffer),
     .split_pending    (split_pending),
     .split_address    (split_address),
@@ -278,7 +272,6 @@ module cfr_engine #(
     .clk              (clk_dsp),
     .reset_n          (reset_n),
     .buffer_ready     (buffer_ready),
-    .newest           (newest),
     .buffer_zero_left (buffer_zero_left),
     .buffer_threshold (buffer_threshold),
     .abort            (pass_abort),

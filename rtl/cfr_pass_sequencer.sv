@@ -7,7 +7,6 @@ module cfr_pass_sequencer (
 
   // Buffers
   input  logic [1:0]  buffer_ready,
-  input  logic        newest,
   input  logic [1:0]  buffer_zero_left,
   input  logic [15:0] buffer_threshold [2],
   input  logic        abort,
@@ -57,8 +56,8 @@ module cfr_pass_sequencer (
   // ==========================================================================
   // Pass control
   // ==========================================================================
-  // The older buffer goes first when both are ready.
-  assign start_buffer = (buffer_ready[0] && buffer_ready[1]) ? !newest : buffer_ready[1];
+  // Only one buffer can be ready, since a window starts with both empty
+  assign start_buffer = buffer_ready[1];
   assign start[0]     = !busy && buffer_ready != 2'b00 && !start_buffer;
   assign start[1]     = !busy && buffer_ready != 2'b00 && start_buffer;
   assign finish       = busy && cycle == 10'(LAST_WRITE) && !abort;

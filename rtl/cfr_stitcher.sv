@@ -65,6 +65,12 @@ module cfr_stitcher (
   localparam int TAIL_SLOT = RECORD_WORD + RECORDS;
   localparam int COUNT     = RECORD_WORD + 2 * RECORDS;
 
+  // The head lane takes 32 x 2G cycles within one block of 128 words, so
+  // G = 3 would need 192 and miss the head of the next block.
+  if (GENERATORS > 2) begin : g_generators
+    $error("cfr_stitcher supports at most two generators per engine");
+  end
+
   // ==========================================================================
   // Pulse copy
   // ==========================================================================
@@ -88,7 +94,7 @@ module cfr_stitcher (
   // and reads as zero.
   //
   // The head lane needs 128 cycles and its last quarter is read at word 12
-  // of block b + 1, so the record word must be 0: the sweep then ends five
+  // of block b + 1, so the record word must be 0: the sweep then ends four
   // cycles before that read at full input rate.
   logic [RECORDS-1:0] head_capture;
   logic [RECORDS-1:0] tail_capture;
