@@ -71,8 +71,10 @@ endef
 
 ENGINE_ENV   := LEVEL=cfr_engine OUT_DIR=$(ENGINE) NETLIST=$(ENGINE)/synth.v SDC=$(ENGINE_SDC)
 
+ENGINE_RTL   := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cfr_engine.json'))['files']))")
+
 $(ENGINE)/synth.inputs: FORCE
-	$(call stamp,$(RTL) flow/synth.tcl flow/abc.script $(KIT) flow/cfr_engine/setup.tcl)
+	$(call stamp,$(ENGINE_RTL) flow/synth.tcl flow/abc.script $(KIT) flow/cfr_engine/setup.tcl)
 
 $(ENGINE)/synth.v: $(ENGINE)/synth.inputs
 	$(call run,synth,cfr_engine,$(ENGINE_ENV) $(YOSYS) -l $(ENGINE)/synth.yosys.log -c flow/synth.tcl)
@@ -164,8 +166,8 @@ check-engine: $(ENGINE)/place.odb
 # Small pictures of the placed levels for runs/
 .PHONY: pictures
 pictures: $(ENGINE)/place.odb $(TOP)/place.odb
-	STAGE=place $(ENGINE_ENV) $(OPENROAD) flow/lib/picture.tcl > $(ENGINE)/picture.log 2>&1
-	STAGE=place $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl > $(TOP)/picture.log 2>&1
+	STAGE=place PIXELS=480 $(ENGINE_ENV) $(OPENROAD) flow/lib/picture.tcl > $(ENGINE)/picture.log 2>&1
+	STAGE=place PIXELS=960 $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl > $(TOP)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -4,7 +4,9 @@
 
 set level_name          cfr_engine
 set level_top           cfr_engine
-set level_rtl           [concat rtl/cfr_pkg.sv [lsearch -all -inline -not -exact [lsort [glob rtl/*.sv]] rtl/cfr_pkg.sv]]
+# The engine's sources are those that its design description lists
+package require json
+set level_rtl           [dict get [json::json2dict [read [open designs/cfr_engine.json]]] files]
 set level_black_boxes   {}
 set level_period_ps     941
 
@@ -12,8 +14,8 @@ set level_period_ps     941
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline in um. The scan netlist holds 5,737 um2 of cells and 1,580 um2 of
-# macros, so 52% start utilization needs a core of 14,071 um2. The height
+# Outline in um. The scan netlist holds 5,750 um2 of cells and 1,580 um2 of
+# macros, so 52% start utilization needs a core of 14,096 um2. The height
 # keeps the whole die near 7:1 with eight engines in a row.
 set level_width         111.1
 set level_height        129.0
