@@ -46,7 +46,10 @@ PAUSE        = 0x07
 # Bench timing, in clk_dsp cycles
 # ----------------------------------------------------------------------------
 DSP_ACCESS     = 36        # one DSP register access, 17 hclk cycles
-HOST_ACCESS    = 6
+PULSE_WRITE    = 46        # a PULSE write, 21 hclk cycles
+PAIR_WAIT      = 100       # a PULSE read waits for the stitcher's product pair
+PULSE_READ     = DSP_ACCESS + PAIR_WAIT
+HOST_ACCESS    = 10        # a host register or a decoded ERROR, 4 hclk cycles
 HCLK_CYCLES    = 2.0 / 0.941
 WRITE_EFFECT   = 100       # control write to the first block that uses it
 RESEND_EFFECT  = 250       # host release to the re-sent set at the splitter
@@ -56,8 +59,10 @@ SENSE_BEFORE   = 10        # a read sees the DSP state within these bounds
 SENSE_AFTER    = DSP_ACCESS + 10
 LATE_FLAG      = 40
 EDGE_FLAG      = L - D + LATE_FLAG   # a late stitcher claim sets EDGE_LATE within this
-EDGE_ON_TIME   = 20        # first-tap word to detection, 17 words and 3 idle cycles
+EDGE_ON_TIME   = 38        # first-tap word to detection, tap stage 58 less excess stage 20
 EDGE_LATE_SPAN = 120       # past the stitcher's 62 cycles and the scale unit's 20
+CORE_WRITTEN   = 680       # slack of a late block whose core words and records are final
+HEAD_PAUSE     = 46        # pause at word 4 of a block that makes the head lane wait
 CONTROL_SETTLE = 40        # a control write keeps STATUS.IDLE low for 32 cycles
 
 
@@ -81,6 +86,15 @@ def pulse_index(address):
 def is_mapped(address):
     return (address in (CTRL, THRESHOLD, STATUS_CLEAR) + READ_ONLY
             or pulse_index(address) is not None)
+
+
+def access_cycles(code, address):
+    """Cycles that the bench may spend on one register operation."""
+    if pulse_index(address) is not None:
+        return PULSE_READ if code == READ else PULSE_WRITE
+    if (code == READ and address == LATENCY) or not is_mapped(address):
+        return HOST_ACCESS
+    return DSP_ACCESS
 
 
 # ----------------------------------------------------------------------------
@@ -260,7 +274,7 @@ def derive(stim, ops, generators=model.GENERATORS):
     def register_pulse(cycle, k):
         value = None
         for when, index, tap in pulse_writes:
-            if when + DSP_ACCESS <= cycle and index == k:
+            if when + PULSE_WRITE <= cycle and index == k:
                 value = tap
         return value
 
@@ -308,7 +322,10 @@ def derive(stim, ops, generators=model.GENERATORS):
                                     % (sequence.block_start(b), slack))
                 if kind in ("late", "abandoned") and not killed:
                     outcome["late"].append(drain)
-                if kind in ("late", "undecided"):
+                # A late block with this much slack has written back its
+                # last core word and claimed its last record, so only its
+                # overlap write-backs are dropped
+                if kind == "undecided" or (kind == "late" and slack < CORE_WRITTEN):
                     uncertain.add(b)
                     low = b * WORDS - WORDS // 4
                     high = (b + 1) * WORDS + WORDS // 4
@@ -463,7 +480,7 @@ def derive(stim, ops, generators=model.GENERATORS):
         for h, release in host_resets:
             if h - DSP_ACCESS <= c < release + RESEND_EFFECT:
                 raise CaseError("op at %d meets the host reset at %d" % (c, h))
-        duration = DSP_ACCESS
+        duration = access_cycles(op.code, op.address)
         k = pulse_index(op.address)
 
         if op.code == WRITE:
@@ -479,12 +496,9 @@ def derive(stim, ops, generators=model.GENERATORS):
                     raise CaseError("pulse write at %d is not refused" % c)
             elif is_mapped(op.address) and op.address not in READ_ONLY and not in_reset:
                 raise CaseError("write at %d to 0x%03x gets OKAY" % (c, op.address))
-            if not is_mapped(op.address):
-                duration = HOST_ACCESS
         elif op.code == READ:
             if op.address == LATENCY:
                 value = L
-                duration = HOST_ACCESS
             elif op.address == CTRL:
                 value = host_copy(c)[0]
             elif op.address == THRESHOLD:
@@ -706,7 +720,7 @@ class Run:
 
     def op(self, cycle, code, address=0, data=0):
         self.ops.append(Op(cycle, code, address, data))
-        return cycle + (DSP_ACCESS if code in (WRITE, READ, WRITE_ERROR) else 0)
+        return cycle + (access_cycles(code, address) if code in (WRITE, READ, WRITE_ERROR) else 0)
 
     def load_pulse(self, cycle, pulse):
         self.op(cycle, WAIT_IDLE, STATUS, 1)
@@ -733,6 +747,7 @@ class Run:
         return cycle + WRITE_EFFECT + 20
 
     def close(self):
+        self.ops.sort(key=lambda op: op.cycle)
         valid = [t for t, (v, _) in enumerate(self.stim) if v]
         self.pad(max(max(valid) + L + 24, self.ops[-1].cycle + 100))
 
@@ -757,7 +772,7 @@ def run_nominal():
               "blocks pass through disabled while the pulse is loaded, then cancellation is enabled"
               " with threshold 16384, and the last block is disabled again. The signal is "
               "multi-carrier noise at 25% of full scale RMS with three inserted peaks per block.")
-    blocks = 35
+    blocks = 40
     samples = make_signal(run.rng, blocks * model.BLOCK,
                           random_peaks(run.rng, range(blocks), 3), run.pulse, strict=False)
     segment = run.traffic(0, samples, nominal)
@@ -772,19 +787,32 @@ def run_nominal():
     return run
 
 
+# PULSE reads of the workload run, as (block, cycles after the block's
+# first drain strobe, tap). They are placed in this signal's tail sweeps
+# (blocks 0, 4 and 14), in a tail sweep that a pulse interrupts (1, 3, 8, 9,
+# 11, 12 and 15), in a pulse alone (17) and where the pair is free (6). The
+# bench requires at least eight of them to wait.
+PAIR_READS = [(0, 15, 24), (1, 40, 29), (3, 18, 35), (4, 60, 40), (6, 20, 19), (8, 16, 30),
+              (9, 70, 33), (11, 40, 26), (12, 95, 36), (14, 15, 28), (15, 50, 34), (17, 36, 31)]
+
+
 def run_workload():
     run = Run("workload", 12,
-              "Sustained workload: a word in every cycle for 17 blocks, all but the last enabled "
+              "Sustained workload: a word in every cycle for 18 blocks, all but the last enabled "
               "with threshold 15000 and four inserted peaks per block. The output span measures the"
-              " throughput, and this run's activity is the power workload.")
+              " throughput, and this run's activity is the power workload. Twelve PULSE reads "
+              "while the blocks leave must return the loaded taps. Eleven of them fall in the "
+              "stitcher's tail sweeps and pulses, where they wait for the product pair.")
     cycle = run.start_up(15000)
-    blocks = 17
+    blocks = 18
     peaks = random_peaks(run.rng, range(blocks), 4, 20000, 31000, 8)
     samples = make_signal(run.rng, blocks * model.BLOCK, peaks, run.pulse, strict=False)
     segment = run.traffic(cycle, samples, full_rate)
     run.write_for_block(segment, blocks - 1, CTRL, 0)
-    run.op(segment.end + 20, WAIT_IDLE, STATUS, 1)
-    end_reads(run, idle_cycle(segment.end))
+    for b, offset, k in PAIR_READS:
+        cycle = run.op(segment.block_start(b) + D + offset, READ, PULSE + 4 * k)
+    run.op(cycle, WAIT_IDLE, STATUS, 1)
+    end_reads(run, max(idle_cycle(segment.end), cycle + 2 * DSP_ACCESS + SENSE_AFTER))
     run.close()
     return run
 
@@ -865,7 +893,7 @@ def run_control():
               "(two writes within one latency, so that neighbouring blocks differ in threshold), "
               "disable for two blocks, enable again, and disable for the last block. The blocks "
               "that first use each set are named below.")
-    blocks = 32
+    blocks = 37
     peaks = random_peaks(run.rng, range(blocks), 3, 16000, 28000)
     samples = make_signal(run.rng, blocks * model.BLOCK, peaks, run.pulse, strict=False)
     segment = run.traffic(0, samples, nominal)
@@ -1028,8 +1056,8 @@ def run_host_reset():
     cycle = release + RESEND_EFFECT + DSP_ACCESS
     for address in (CTRL, THRESHOLD, PULSE + 4 * 32):
         cycle = run.op(cycle, READ, address)
-    run.write_for_block(segment, 9, THRESHOLD, 18000)
-    run.write_for_block(segment, 10, CTRL, 1)
+    run.write_for_block(segment, 10, THRESHOLD, 18000)
+    run.write_for_block(segment, 11, CTRL, 1)
     run.write_for_block(segment, blocks - 1, CTRL, 0)
     run.op(segment.end + 20, WAIT_IDLE, STATUS, 1)
     end_reads(run, idle_cycle(segment.end), (STATUS, BLOCK_COUNT))
@@ -1060,7 +1088,7 @@ def run_both_resets():
     cycle = run.op(cycle, WRITE, THRESHOLD, 17000)
     cycle = run.op(cycle, WRITE, CTRL, 1)
 
-    second = run.traffic(cycle + WRITE_EFFECT + 40,
+    second = run.traffic(cycle + WRITE_EFFECT + 60,
                          make_signal(run.rng, 3 * size, random_peaks(run.rng, range(3), 2),
                                      run.pulse, strict=False), nominal)
     dsp_first = second.block_start(2) + 40
@@ -1099,7 +1127,11 @@ def run_contract():
               "Block 1 is abandoned unprocessed, and the stitcher can only detect the peak once "
               "sample 252 arrives, after the pulse's first samples have left, so the pulse loses "
               "taps and STATUS.EDGE_LATE is set as well. EDGE_LATE then stays set through "
-              "STATUS_CLEAR 2 and clears with STATUS_CLEAR 4.",
+              "STATUS_CLEAR 2 and clears with STATUS_CLEAR 4. A third sequence at full rate "
+              "leaves a peak at sample 250 of block 0 to the stitcher and has 22 idle cycles "
+              "among the 17 words from its pulse's first tap to its decision, so the first tap "
+              "reaches the tap stage in the cycle in which the excess is ready (38 cycles, "
+              "specification, section 7.2). The pulse is then on time and EDGE_LATE stays clear.",
               checks="output valid timing, STATUS.BLOCK_LATE and STATUS.EDGE_LATE only (the data "
                      "are given, with the undetermined words skipped, but are not part of this "
                      "run's check)")
@@ -1145,6 +1177,23 @@ def run_contract():
     for mask in (2, 4):
         cycle = run.op(cycle, WRITE, STATUS_CLEAR, mask)
         cycle = run.op(cycle, READ, STATUS)
+
+    # Stitcher pulse whose first tap reaches the tap stage just in time: a
+    # peak left to the stitcher at sample 250 of block 0, behind four peaks
+    # that hold both generators, with 22 idle cycles among the 17 words from
+    # its first tap to its decision
+    threshold = 20000
+    blocks = 3
+    busy = [(p, run.rng.randrange(26000, 29000)) for p in (188, 196, 204, 212)]
+    samples = make_signal(run.rng, blocks * size, busy, run.pulse, [(216, 288, 0.4)])
+    small = (threshold // 4, threshold // 4)
+    samples[249:252] = [small, (threshold, 1), small]
+    cycle = run.op(cycle, WRITE, THRESHOLD, threshold)
+    cycle = run.op(cycle, WRITE, CTRL, 1)
+    third = run.traffic(cycle + WRITE_EFFECT + 40, samples, full_rate, {117: EDGE_ON_TIME - 16})
+    run.write_for_block(third, blocks - 1, CTRL, 0)
+    run.op(third.end + 20, WAIT_IDLE, STATUS, 1)
+    end_reads(run, idle_cycle(third.end), (STATUS,))
     run.close()
     return run
 
@@ -1161,7 +1210,13 @@ def run_long_pause():
               "back. A "
               "pause of 836 cycles after word 8 of block 19 meets the right overlap of block 18. "
               "The sequence ends at word 120 of block 20, while engines 4 and 5 still hold "
-              "buffers, and a new sequence of four blocks starts after a pause of 1100 cycles.")
+              "buffers. BLOCK_LATE is then cleared, and a new sequence of five blocks at full rate "
+              "starts after a pause of 1100 cycles. It pauses for 46 cycles after word 3 of block "
+              "2, while the stream reads the head of block 2 and the stitcher's head lane fills "
+              "the same buffer for block 3 from the right records of block 2, so the lane must "
+              "wait for the stream at its second quarter. Blocks 1 and 2 are late, with their "
+              "first drain strobes 685 cycles after their windows end, which sets BLOCK_LATE but "
+              "leaves their core words and records final, so every word is checked.")
     cycle = run.start_up(18000)
     size = model.BLOCK
     blocks = 7
@@ -1186,11 +1241,20 @@ def run_long_pause():
     pauses.update({16 * WORDS + 32: 850, 16 * WORDS + 96: 850, 19 * WORDS + 8: 836})
     segment = run.traffic(cycle, samples, nominal, pauses)
 
-    blocks = 4
-    restart = run.traffic(segment.end + 1100,
-                          make_signal(run.rng, blocks * size,
-                                      random_peaks(run.rng, range(blocks), 3), run.pulse,
-                                      strict=False), nominal)
+    cycle = run.op(segment.end + D + 100, WRITE, STATUS_CLEAR, 2)
+    run.op(cycle, READ, STATUS)
+
+    # The head lane of block 3 waits while the stream, paused, still reads
+    # the head of block 2 from the same buffer. Right records of blocks 1
+    # and 2 fill both heads, and block 2's head has no stitcher peak whose
+    # pulse would span the pause.
+    blocks = 5
+    edge_peaks = [(b * size + 244, 27000) for b in (1, 2)]
+    peaks = [p for p in random_peaks(run.rng, range(blocks), 3)
+             if not 2 * size - 40 <= p[0] < 2 * size + 48 and abs(p[0] % size - 244) > 12]
+    samples = make_signal(run.rng, blocks * size, sorted(peaks + edge_peaks), run.pulse,
+                          strict=[p for p, _ in edge_peaks])
+    restart = run.traffic(segment.end + 1100, samples, full_rate, {2 * WORDS + 4: HEAD_PAUSE})
     run.write_for_block(restart, blocks - 1, CTRL, 0)
     run.op(restart.end + 20, WAIT_IDLE, STATUS, 1)
     end_reads(run, idle_cycle(restart.end))
@@ -1329,8 +1393,12 @@ info.txt     purpose, checks, skipped words and the block table
 ============ ================================================================
 
 The host operations are listed below. Each starts at its clk_dsp cycle. The
-cycles leave room for a DSP register access of 17 hclk cycles and for each
-poll to end, so an operation never waits for the one before it.
+cycles leave room for each access to end before the next one starts: 36
+cycles for a DSP register (17 hclk cycles), 46 for a PULSE write (21 hclk
+cycles), 136 for a PULSE read, which may wait up to about 100 cycles for the
+stitcher's product pair while blocks pass, 10 for a host register or a
+decoded ERROR, and the time of each poll. The bench fails a run in which an
+operation starts more than 8 cycles after its own cycle.
 
 ==== ============================================================================
 Op   Action
@@ -1342,6 +1410,14 @@ Op   Action
 05   hold rst_dsp_n low for data clk_dsp cycles, without holding up later ops
 06   hold hresetn low for data hclk cycles, without holding up later ops
 ==== ============================================================================
+
+A late block (info.txt, pass timing) is one whose passes are still running at
+its first drain strobe (specification, sections 4.2 and 6.4). Its words and
+the 32 words on each side are skipped, unless its first drain strobe comes at
+least 680 cycles after its window's last word. By then the engine has written
+back its last core word (675 cycles) and claimed its last record (638
+cycles), so only write-backs of its overlap are dropped and its output is
+that of a block on time.
 
 Op 07 is not used, because input pauses are written into stim.hex. Expected
 word k belongs to the k-th stimulus line with valid 1 and must leave m_axis

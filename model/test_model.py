@@ -194,6 +194,53 @@ def test_block_timing_classes():
     assert long_pause[2][0] == "abandoned" and long_pause[1][0] == "on time"
 
 
+def head_pause_run(pause):
+    run = gen_cases.Run("head_pause", 3, "")
+    cycle = run.start_up(18000)
+    size = model.BLOCK
+    samples = gen_cases.make_signal(run.rng, 5 * size, [(size + 244, 27000)], run.pulse)
+    segment = run.traffic(cycle, samples, gen_cases.full_rate, {2 * 128 + 4: pause})
+    run.write_for_block(segment, 4, gen_cases.CTRL, 0)
+    run.op(segment.end + 20, gen_cases.WAIT_IDLE, gen_cases.STATUS, 1)
+    run.close()
+    return run
+
+
+def test_late_block_with_final_core_is_checked():
+    run = head_pause_run(gen_cases.HEAD_PAUSE)
+    derived = gen_cases.derive(run.stim, run.ops)
+    assert [b.timing for b in derived.blocks] == ["on time", "late", "late", "on time", "abandoned"]
+    assert all(derived.word_checked)
+
+
+def test_late_block_before_its_core_is_written_is_skipped():
+    run = head_pause_run(gen_cases.HEAD_PAUSE + 10)
+    derived = gen_cases.derive(run.stim, run.ops)
+    skipped = [i for i, checked in enumerate(derived.word_checked) if not checked]
+    assert skipped[0] == 128 - 32 and skipped[-1] == 3 * 128 + 31
+
+
+# ----------------------------------------------------------------------------
+# Host operation timing
+# ----------------------------------------------------------------------------
+def test_access_allowances():
+    assert gen_cases.access_cycles(gen_cases.WRITE, gen_cases.PULSE + 8) == 46
+    assert gen_cases.access_cycles(gen_cases.READ, gen_cases.PULSE + 8) == 136
+    assert gen_cases.access_cycles(gen_cases.READ, gen_cases.THRESHOLD) == 36
+    assert gen_cases.access_cycles(gen_cases.READ, gen_cases.LATENCY) == 10
+
+
+def test_generator_refuses_an_op_inside_a_pulse_read():
+    run = gen_cases.run_workload()
+    number = next(i for i, op in enumerate(run.ops) if op.code == gen_cases.READ
+                  and gen_cases.pulse_index(op.address) is not None)
+    later = run.ops[number + 1]
+    run.ops[number + 1] = later._replace(cycle=run.ops[number].cycle + gen_cases.PULSE_READ - 1)
+    run.ops.sort(key=lambda op: op.cycle)
+    with pytest.raises(gen_cases.CaseError, match="starts before the op before it ends"):
+        gen_cases.derive(run.stim, run.ops)
+
+
 # ----------------------------------------------------------------------------
 # Committed cases
 # ----------------------------------------------------------------------------

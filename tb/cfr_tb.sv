@@ -20,8 +20,10 @@ module cfr_tb;
   localparam int START_CYCLES      = 16;
   localparam int BACKGROUND_MARGIN = 200;       // cycles kept free before a host operation
   localparam int STARTUP_CYCLES    = 200;       // a poll may see ERROR this long after a reset release
-  localparam int LATE_CYCLES       = 8;         // an operation starting later than this is reported
+  localparam int LATE_CYCLES       = 8;         // an operation starting later than this fails
   localparam int CLAIM_CYCLES      = 24;        // hclk cycles the bench keeps the bus before a DSP release
+  localparam int READ_WAITS        = 7;         // most wait states of a DSP register read that finds the DSP side free
+  localparam int PAIR_READS_MIN    = 8;         // workload PULSE reads that must wait for the product pair
 
   // Register map
   localparam bit [11:0] ADDRESS_CTRL         = 12'h000;
@@ -270,11 +272,15 @@ module cfr_tb;
   bit [31:0] shadow_ctrl;
   bit [31:0] shadow_threshold;
   int        enable_since;
+  int        pair_waits;
+  int        longest_pair_wait;
 
   initial begin
-    shadow_ctrl      = '0;
-    shadow_threshold = THRESHOLD_RESET;
-    enable_since     = -1;
+    shadow_ctrl       = '0;
+    shadow_threshold  = THRESHOLD_RESET;
+    enable_since      = -1;
+    pair_waits        = 0;
+    longest_pair_wait = 0;
   end
 
   function automatic bit dsp_register(input bit [11:0] address);
@@ -328,6 +334,12 @@ module cfr_tb;
     if (!error && address == ADDRESS_LATENCY && waits != 0) fail($sformatf("LATENCY answered after %0d wait states", waits));
     if (!error && dsp_register(address) && waits == 0) fail($sformatf("DSP register %h answered without a wait state", address));
     if (!error && !write && address == ADDRESS_LATENCY && rdata != LATENCY) fail($sformatf("LATENCY reads %0d", rdata));
+
+    // PULSE reads that found the stitcher's product pair busy
+    if (!error && !write && address >= ADDRESS_PULSE && waits > READ_WAITS) begin
+      pair_waits++;
+      if (waits > longest_pair_wait) longest_pair_wait = waits;
+    end
 
     // Register copy
     if (!error && write && address == ADDRESS_CTRL) begin
@@ -495,13 +507,11 @@ module cfr_tb;
   // Resets park the host operations while they use the bus themselves
   int bus_claims;
   bit background_reads;
-  int late_operations;
   int latest_start;
 
   initial begin
     bus_claims       = 0;
     background_reads = 1'b0;
-    late_operations  = 0;
     latest_start     = 0;
   end
 
@@ -601,11 +611,11 @@ module cfr_tb;
         pending_index = -1;
       end
       wait_bus();
-      if (cycle > start + LATE_CYCLES) begin
-        if (late_operations == 0) $display("NOTE %0t operation %0d starts %0d cycles after its cycle %0d", $realtime, i, cycle - start, start);
-        late_operations++;
-        latest_start = (cycle - start > latest_start) ? cycle - start : latest_start;
-      end
+
+      // The case leaves each operation room to finish before the next one,
+      // so a late start means that an access took longer than the case allows
+      if (cycle - start > latest_start) latest_start = cycle - start;
+      if (cycle > start + LATE_CYCLES) fail($sformatf("operation %0d starts %0d cycles after its cycle %0d", i, cycle - start, start));
 
       if (code == OP_POLL_IDLE) begin
         poll_idle(i);
@@ -1066,7 +1076,9 @@ module cfr_tb;
       $display("FIGURE samples_per_cycle %0.3f",
                real'(2 * u_check.beats) / real'(u_check.last_beat - u_check.first_beat + 1));
     end
-    if (late_operations > 0) $display("NOTE %0d host operations started late, by up to %0d cycles", late_operations, latest_start);
+    $display("NOTE host operations started at most %0d cycles after their cycles", latest_start);
+    $display("NOTE %0d PULSE reads waited for the product pair, the longest %0d hclk cycles", pair_waits, longest_pair_wait);
+    if (test == "workload" && pair_waits < PAIR_READS_MIN) fail($sformatf("only %0d PULSE reads met the busy product pair", pair_waits));
     $display("test=%s: %0d beats, %0d words and %0d peak counts checked, %0d counter read pairs, %0d AHB wait cycles, %0d error responses",
              test, u_check.beats, u_check.checked_words, u_check.checked_peaks, counter_pairs, u_monitor.wait_cycles,
              u_monitor.error_responses);
