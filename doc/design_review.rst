@@ -128,7 +128,7 @@ lane's 15 cycles of margin.
 ID   Severity Failing case                               Fix                                        Covered by
 ==== ======== ========================================== ========================================== ==========================
 C1   medium   A PULSE read shares the stitcher's product The interface specification states the     workload: PULSE reads
-              pair and can wait up to 97 clk_dsp cycles, wait, 5 to 53 hclk cycles, and the         during traffic
+              pair and can wait up to 97 clk_dsp cycles, wait, 5 to 54 hclk cycles, and the         during traffic
               about 51 hclk cycles, which the interface  outcome when a read meets the pair in use
               specification did not state.               (interface 4, 7).
 C2   low      The rule that a new window takes the older Every window starts with both buffers      a simulation assertion in

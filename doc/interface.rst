@@ -130,7 +130,7 @@ THRESHOLD or STATUS_CLEAR holds ahb_hreadyout low for 5 to 7 hclk cycles,
 and a PULSE write for 16 to 18. A PULSE read shares the stitcher's product
 pair, which the tail correction lane and a stitcher pulse hold for up to 97
 clk_dsp cycles in one stretch while blocks pass, so it holds ahb_hreadyout
-low for 5 to 53 hclk cycles. A host-decided ERROR starts in the first
+low for 5 to 54 hclk cycles. A host-decided ERROR starts in the first
 cycle of the data phase, and a DSP register access while the host sees the
 DSP domain in reset gets ERROR after one wait state. A write to
 CTRL or THRESHOLD updates the host copy only when its response is OKAY.
@@ -231,7 +231,7 @@ release
 Access in the first cycle after the DSP     waits for the re-send, then completes normally
 reset is seen released
 PULSE read while the stitcher uses its      waits until the product pair is free (at most
-product pair                                53 hclk cycles in all), then returns the tap
+product pair                                54 hclk cycles in all), then returns the tap
 Counter read in a cycle that increments     returns the value before that cycle's increment
 the counter
 STATUS_CLEAR in a cycle that sets a bit     the bit stays set

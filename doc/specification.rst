@@ -661,7 +661,7 @@ The excess unit computes c of section 2.1 for one peak at a time. It takes
 two root bits per cycle for 8 cycles and then two quotient bits per cycle for
 8 cycles, and folds each quotient digit into x (65536 - q) one cycle later,
 so c is ready 17 cycles after the claim (stage 20). It holds c until the
-next claim. The first tap of a pulse is due at most 17 words before the word
+excess of the next claim is ready. The first tap of a pulse is due at most 17 words before the word
 that decides it. These 18 words may span at most 58 - 20 = 38 cycles, and the
 contract keeps them within 21.
 
@@ -676,9 +676,13 @@ The pulse copy is a flip-flop array of 64 taps without reset, clocked only
 when a pulse tap is written. The head lane reads taps 32..63 through its own
 multiplexer, and the pair reads an even and an odd tap. The host reads the
 copy through the pair's multiplexers, so a PULSE read waits for a cycle in
-which neither the pulse nor the tail lane uses the pair. The pair is busy for
-at most the 64 cycles of a tail sweep and one pulse of 33 words in a block,
-so the wait is at most about 100 cycles of clk_dsp.
+which neither the pulse nor the tail lane uses the pair. The pair's tap
+selects are registered from the requests of the next cycle, and the DSP
+control registers the tap, so a PULSE read is answered two cycles after the
+first cycle in which the pair is free and the read address has been held
+for a cycle. The pair is busy for at most the 64 cycles of a tail sweep and
+one pulse of 33 words in a block, so the wait is at most about 100 cycles of
+clk_dsp.
 
 8 Memories
 ==========

@@ -129,6 +129,8 @@ module cfr_dsp_control
   logic       write_ack;
   logic       read_ack;
   logic [6:0] read_address;
+  logic       copy_settled;
+  logic       copy_valid;
 
   // Absorbing acknowledges a pending request with ERROR and does nothing else
   assign absorb        = !rst_sync_n || dsp_in_reset || host_reset_seen;
@@ -148,7 +150,7 @@ module cfr_dsp_control
 
   // The stitcher reads its pulse copy through the product pair's tap
   // multiplexers, so a PULSE read waits for a cycle in which the pair is free
-  assign read_ack      = read_busy && !absorb && (!read_address[6] || pulse_read_ready);
+  assign read_ack      = read_busy && !absorb && (!read_address[6] || copy_valid);
 
   // --------------------------------------------------------------------------
   // Handshakes
@@ -257,11 +259,24 @@ module cfr_dsp_control
 
   assign pulse_read_address = read_address[5:0];
 
+  // The pair returns the tap of the address that it held one cycle earlier,
+  // and the tap is registered here, off the pair's path. A PULSE read is
+  // acknowledged from a tap that was taken after its address had been held
+  // for a cycle. The two cycles that this adds are small against the wait
+  // for the pair.
+  logic [27:0] copy_data;
+
+  always_ff @(posedge clk_dsp) begin
+    copy_settled <= !absorb && read_busy && !read_ack;
+    copy_valid   <= !absorb && read_busy && !read_ack && copy_settled && pulse_read_ready;
+    copy_data    <= pulse_read_data;
+  end
+
   // Counters are read before the update of the same edge
   always_comb begin
     read_value = '0;
     if (read_address[6]) begin
-      read_value = {4'b0, pulse_read_data};
+      read_value = {4'b0, copy_data};
     end else if (read_address[2]) begin
       read_value = read_address[0] ? peak_counter : block_counter;
     end else if (read_address[1]) begin

@@ -12,9 +12,9 @@ module cfr_stitch_buffer (
   input  logic [33:0] push_data_even,
   input  logic [33:0] push_data_odd,
 
-  // Stream, two positions per word
+  // Stream, two positions per word, from a one-hot quarter
   input  logic        pop,
-  input  logic [1:0]  pop_quarter,
+  input  logic [3:0]  pop_select,
   output logic [33:0] head_even,
   output logic [33:0] head_odd
 );
@@ -44,7 +44,7 @@ module cfr_stitch_buffer (
 
       cfr_clock_gate u_gate (
         .clk         (clk_dsp),
-        .enable      (push || (pop && pop_quarter == 2'(q))),
+        .enable      (push || (pop && pop_select[q])),
         .test_enable (test_mode),
         .gated_clk   (bank_clock)
       );
@@ -65,7 +65,13 @@ module cfr_stitch_buffer (
   end
 
   // Entry 0 holds the data as pushed, after four inversions
-  assign head_even = quarter_even[pop_quarter];
-  assign head_odd  = quarter_odd[pop_quarter];
+  always_comb begin
+    head_even = '0;
+    head_odd  = '0;
+    for (int q = 0; q < 4; q++) begin
+      head_even |= quarter_even[q] & {34{pop_select[q]}};
+      head_odd  |= quarter_odd[q] & {34{pop_select[q]}};
+    end
+  end
 
 endmodule

@@ -135,12 +135,14 @@ module cfr_stitch_detector (
     end
   end
 
-  // The excess unit registers its own operands
+  // The excess unit registers its own operands. A claim of the previous
+  // sample needs a fall and a claim of the first one a rise, so the rise
+  // alone picks the operands, ahead of the claim.
   assign excess_start     = word_valid && (claim_previous || claim_first);
-  assign excess_i         = claim_previous ? previous_sample[15:0] : word_data[15:0];
-  assign excess_q         = claim_previous ? previous_sample[31:16] : word_data[31:16];
-  assign excess_magnitude = claim_previous ? previous_magnitude : magnitude_first_2;
-  assign excess_threshold = claim_previous ? previous_threshold : threshold_2;
+  assign excess_i         = rise_first ? word_data[15:0] : previous_sample[15:0];
+  assign excess_q         = rise_first ? word_data[31:16] : previous_sample[31:16];
+  assign excess_magnitude = rise_first ? magnitude_first_2 : previous_magnitude;
+  assign excess_threshold = rise_first ? threshold_2 : previous_threshold;
 
   // ==========================================================================
   // Claim, stage 3

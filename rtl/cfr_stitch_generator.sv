@@ -9,6 +9,7 @@ module cfr_stitch_generator (
   input  logic        claim_valid,
   input  logic [7:0]  claim_sample,
   input  logic        excess_valid,
+  input  logic        excess_next_valid,
 
   // Word one stage before the tap stage
   input  logic        preview_valid,
@@ -16,10 +17,11 @@ module cfr_stitch_generator (
   input  logic        preview_enable,
   input  logic [6:0]  preview_index,
 
-  // Taps to the product pair, at the tap stage
+  // Request at the tap stage, and the taps of the next cycle
   output logic        request,
-  output logic [4:0]  even_address,
-  output logic [4:0]  odd_address,
+  output logic        next_request,
+  output logic [4:0]  next_even_address,
+  output logic [4:0]  next_odd_address,
 
   // Cancellation, three stages after the tap stage
   output logic [1:0]  apply,
@@ -33,9 +35,9 @@ module cfr_stitch_generator (
   // Claims are at least 193 samples apart, one per run of qualifying
   // positions. When a claim is made the pulse before it has passed the tap
   // stage, so one position serves every pulse, and the excess unit holds
-  // the excess until the next claim. The first word of a pulse is at most at
-  // the tap stage when its excess arrives, so the new position is in place
-  // before that word is prepared.
+  // the excess until the next one is ready. The first word of a pulse is at
+  // most at the tap stage when its excess arrives, so the new position is in
+  // place before that word is prepared.
   logic       active;
   logic [7:0] first_sample;
   logic       live;
@@ -53,6 +55,8 @@ module cfr_stitch_generator (
   // Tap indices count samples modulo 256. A tap below 64 is in the pulse.
   // The two taps of a word are neighbours, one even and one odd.
   logic [7:0] preview_tap;
+  logic       first_in_next;
+  logic       second_in_next;
   logic       word_valid;
   logic       word_start;
   logic       word_enable;
@@ -62,34 +66,43 @@ module cfr_stitch_generator (
   logic       ending;
   logic       first_odd;
 
-  assign preview_tap = {preview_index, 1'b0} - first_sample;
+  assign preview_tap    = {preview_index, 1'b0} - first_sample;
+  assign first_in_next  = preview_tap < 8'd64;
+  assign second_in_next = preview_tap < 8'd63 || preview_tap == 8'd255;
 
   always_ff @(posedge clk_dsp) begin
     word_valid   <= preview_valid;
     word_start   <= preview_start;
     word_enable  <= preview_enable;
     word_index   <= preview_index;
-    first_in     <= preview_tap < 8'd64;
-    second_in    <= preview_tap < 8'd63 || preview_tap == 8'd255;
+    first_in     <= first_in_next;
+    second_in    <= second_in_next;
     ending       <= preview_tap == 8'd62 || preview_tap == 8'd63;
     first_odd    <= preview_tap[0];
-    even_address <= preview_tap[5:1] + 5'(preview_tap[0]);
-    odd_address  <= preview_tap[5:1];
   end
 
+  assign next_even_address = preview_tap[5:1] + 5'(preview_tap[0]);
+  assign next_odd_address  = preview_tap[5:1];
+
   // The pulse is live from the cycle in which its excess arrives
-  assign live    = (active || excess_valid) && !word_start;
-  assign done    = word_valid && live && ending;
-  assign request = word_valid && word_enable && live && (first_in || second_in);
+  logic active_next;
+  logic live_next;
+
+  assign live        = (active || excess_valid) && !word_start;
+  assign done        = word_valid && live && ending;
+  assign active_next = rst_sync_n && (excess_valid || (active && !(done || (word_valid && word_start))));
+  assign live_next   = (active_next || excess_next_valid) && !preview_start;
 
   always_ff @(posedge clk_dsp) begin
-    if (!rst_sync_n) begin
-      active <= 1'b0;
-    end else if (excess_valid) begin
-      active <= 1'b1;
-    end else if (done || (word_valid && word_start)) begin
-      active <= 1'b0;
-    end
+    active <= active_next;
+  end
+
+  // The request selects the pair's operands, so it is registered from the
+  // state of the next cycle
+  assign next_request = preview_valid && preview_enable && live_next && (first_in_next || second_in_next);
+
+  always_ff @(posedge clk_dsp) begin
+    request <= next_request;
   end
 
   // A pulse whose first sample has already passed the tap stage loses taps

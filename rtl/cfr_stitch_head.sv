@@ -57,11 +57,13 @@ module cfr_stitch_head (
   logic                       stall;
   logic                       advance;
   logic [$clog2(STEPS)-1:0]   step;
+  logic [$clog2(STEPS)-1:0]   step_next;
   logic [4:0]                 position;
   logic [$clog2(RECORDS)-1:0] record;
 
-  assign stall   = wait_reading && position[4:3] >= wait_quarter;
-  assign advance = active && !stall;
+  assign stall     = wait_reading && position[4:3] >= wait_quarter;
+  assign advance   = active && !stall;
+  assign step_next = start ? '0 : advance ? step + 1'b1 : step;
 
   always_ff @(posedge clk_dsp) begin
     if (!rst_sync_n) begin
@@ -74,33 +76,60 @@ module cfr_stitch_head (
   end
 
   always_ff @(posedge clk_dsp) begin
-    if (start) begin
-      step <= '0;
-    end else if (advance) begin
-      step <= step + 1'b1;
-    end
+    step <= step_next;
   end
 
   assign {position, record} = step;
 
   // ==========================================================================
+  // Selects, one cycle ahead
+  // ==========================================================================
+  // The tap and record multiplexers are hundreds of bits wide, so their
+  // selects are decoded from the step and the offset of the next cycle and
+  // registered one-hot. The offset of the next cycle is the one being
+  // captured, if any.
+  logic [4:0]                 position_next;
+  logic [$clog2(RECORDS)-1:0] record_next;
+  logic [4:0]                 offset_next;
+  logic [4:0]                 tap_next;
+  logic [31:0]                tap_select;
+  logic [RECORDS-1:0]         record_select;
+  logic                       covered;
+
+  assign {position_next, record_next} = step_next;
+  assign offset_next = capture[record_next] ? record_offset : offset[record_next];
+  assign tap_next    = position_next - offset_next;
+
+  always_ff @(posedge clk_dsp) begin
+    tap_select    <= 32'd1 << tap_next;
+    record_select <= RECORDS'(1) << record_next;
+    covered       <= position_next < offset_next;
+  end
+
+  // ==========================================================================
   // Operands, product and sum
   // ==========================================================================
   logic [31:0] chosen_excess;
-  logic [4:0]  chosen_offset;
-  logic        covered;
+  logic [27:0] chosen_tap;
   logic [49:0] digits;
   logic [31:0] operand_excess;
   logic [35:0] operand_triple;
   logic [49:0] operand_digits;
   logic [37:0] product;
 
-  assign chosen_excess = excess[record];
-  assign chosen_offset = offset[record];
-  assign covered       = position < chosen_offset;
+  always_comb begin
+    chosen_excess = '0;
+    for (int r = 0; r < RECORDS; r++) begin
+      chosen_excess |= excess[r] & {32{record_select[r]}};
+    end
+    chosen_tap = '0;
+    for (int k = 0; k < 32; k++) begin
+      chosen_tap |= taps[k] & {28{tap_select[k]}};
+    end
+  end
 
   cfr_stitch_recode u_digits (
-    .tap    (taps[position - chosen_offset]),
+    .tap    (chosen_tap),
     .digits (digits)
   );
 

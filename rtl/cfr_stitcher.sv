@@ -152,14 +152,21 @@ module cfr_stitcher (
   // The quarter of a region that the stream reads next comes from the index
   // that the next word will have, a register, which keeps the buffer
   // multiplexer off the path from the return chain. Only the first word of
-  // a sequence is mispredicted, and its head is not corrected.
+  // a sequence is mispredicted, and its head is not corrected. The buffers
+  // take it one-hot, because it selects 68 bits in each.
   logic [1:0] next_quarter;
+  logic [1:0] quarter_next;
+  logic [3:0] quarter_select;
+
+  assign quarter_next = tag_word[3:2] + 2'(tag_word[1:0] == 2'b11);
 
   always_ff @(posedge clk_dsp) begin
     if (!rst_sync_n) begin
-      next_quarter <= '0;
+      next_quarter   <= '0;
+      quarter_select <= 4'b0001;
     end else if (tag_valid) begin
-      next_quarter <= tag_word[3:2] + 2'(tag_word[1:0] == 2'b11);
+      next_quarter   <= quarter_next;
+      quarter_select <= 4'd1 << quarter_next;
     end
   end
 
@@ -211,10 +218,11 @@ module cfr_stitcher (
   logic        tail_request;
   logic        tail_grant;
   logic [31:0] tail_excess;
-  logic [4:0]  tail_even_address;
-  logic [4:0]  tail_odd_address;
-  logic        tail_even_covered;
-  logic        tail_odd_covered;
+  logic        tail_next_request;
+  logic [31:0] tail_next_even;
+  logic [31:0] tail_next_odd;
+  logic        tail_next_even_covered;
+  logic        tail_next_odd_covered;
   logic [37:0] product_even;
   logic [37:0] product_odd;
   logic        tail_push;
@@ -223,27 +231,28 @@ module cfr_stitcher (
   logic [33:0] tail_push_odd;
 
   cfr_stitch_tail u_tail (
-    .clk_dsp        (clk_dsp),
-    .rst_sync_n     (rst_sync_n),
-    .test_mode      (test_mode),
-    .capture        (tail_capture),
-    .record_valid   (ret_rec_valid),
-    .record_offset  (ret_rec_offset),
-    .record_excess  (ret_rec_excess),
-    .start          (tail_start),
-    .request        (tail_request),
-    .grant          (tail_grant),
-    .excess         (tail_excess),
-    .even_address   (tail_even_address),
-    .odd_address    (tail_odd_address),
-    .even_covered   (tail_even_covered),
-    .odd_covered    (tail_odd_covered),
-    .product_even   (product_even),
-    .product_odd    (product_odd),
-    .push           (tail_push),
-    .push_quarter   (tail_push_quarter),
-    .push_data_even (tail_push_even),
-    .push_data_odd  (tail_push_odd)
+    .clk_dsp           (clk_dsp),
+    .rst_sync_n        (rst_sync_n),
+    .test_mode         (test_mode),
+    .capture           (tail_capture),
+    .record_valid      (ret_rec_valid),
+    .record_offset     (ret_rec_offset),
+    .record_excess     (ret_rec_excess),
+    .start             (tail_start),
+    .request           (tail_request),
+    .grant             (tail_grant),
+    .excess            (tail_excess),
+    .next_request      (tail_next_request),
+    .next_even_select  (tail_next_even),
+    .next_odd_select   (tail_next_odd),
+    .next_even_covered (tail_next_even_covered),
+    .next_odd_covered  (tail_next_odd_covered),
+    .product_even      (product_even),
+    .product_odd       (product_odd),
+    .push              (tail_push),
+    .push_quarter      (tail_push_quarter),
+    .push_data_even    (tail_push_even),
+    .push_data_odd     (tail_push_odd)
   );
 
   // Buffers, read at the word's quarter of its region
@@ -266,7 +275,7 @@ module cfr_stitcher (
     .push_data_even (head_push_data),
     .push_data_odd  (head_push_data),
     .pop            (tag_valid && head_region),
-    .pop_quarter    (next_quarter),
+    .pop_select     (quarter_select),
     .head_even      (head_even),
     .head_odd       (head_odd)
   );
@@ -280,7 +289,7 @@ module cfr_stitcher (
     .push_data_even (tail_push_even),
     .push_data_odd  (tail_push_odd),
     .pop            (tag_valid && tail_region),
-    .pop_quarter    (next_quarter),
+    .pop_select     (quarter_select),
     .head_even      (tail_even),
     .head_odd       (tail_odd)
   );
@@ -437,18 +446,20 @@ module cfr_stitcher (
   // Excess
   // ==========================================================================
   logic        excess_valid;
+  logic        excess_next_valid;
   logic [31:0] excess;
 
   cfr_stitch_excess u_excess (
-    .clk_dsp      (clk_dsp),
-    .rst_sync_n   (rst_sync_n),
-    .start        (excess_start),
-    .in_i         (excess_i),
-    .in_q         (excess_q),
-    .in_magnitude (excess_magnitude),
-    .in_threshold (excess_threshold),
-    .out_valid    (excess_valid),
-    .out_excess   (excess)
+    .clk_dsp        (clk_dsp),
+    .rst_sync_n     (rst_sync_n),
+    .start          (excess_start),
+    .in_i           (excess_i),
+    .in_q           (excess_q),
+    .in_magnitude   (excess_magnitude),
+    .in_threshold   (excess_threshold),
+    .out_valid      (excess_valid),
+    .out_next_valid (excess_next_valid),
+    .out_excess     (excess)
   );
 
   // ==========================================================================
@@ -493,48 +504,53 @@ module cfr_stitcher (
   // Cancellation
   // ==========================================================================
   logic       pulse_request;
-  logic [4:0] pulse_even_address;
-  logic [4:0] pulse_odd_address;
+  logic       pulse_next_request;
+  logic [4:0] pulse_next_even;
+  logic [4:0] pulse_next_odd;
   logic [1:0] apply;
   logic       swap;
 
   cfr_stitch_generator u_generator (
-    .clk_dsp        (clk_dsp),
-    .rst_sync_n     (rst_sync_n),
-    .claim_valid    (claim_valid),
-    .claim_sample   (claim_sample),
-    .excess_valid   (excess_valid),
-    .preview_valid  (valid_pipe[PREVIEW]),
-    .preview_start  (preview_start),
-    .preview_enable (block_enable[preview_parity]),
-    .preview_index  (preview_word),
-    .request        (pulse_request),
-    .even_address   (pulse_even_address),
-    .odd_address    (pulse_odd_address),
-    .apply          (apply),
-    .swap           (swap),
-    .late_event     (edge_late_event)
+    .clk_dsp           (clk_dsp),
+    .rst_sync_n        (rst_sync_n),
+    .claim_valid       (claim_valid),
+    .claim_sample      (claim_sample),
+    .excess_valid      (excess_valid),
+    .excess_next_valid (excess_next_valid),
+    .preview_valid     (valid_pipe[PREVIEW]),
+    .preview_start     (preview_start),
+    .preview_enable    (block_enable[preview_parity]),
+    .preview_index     (preview_word),
+    .request           (pulse_request),
+    .next_request      (pulse_next_request),
+    .next_even_address (pulse_next_even),
+    .next_odd_address  (pulse_next_odd),
+    .apply             (apply),
+    .swap              (swap),
+    .late_event        (edge_late_event)
   );
 
   cfr_stitch_pair u_pair (
-    .clk_dsp            (clk_dsp),
-    .taps               (taps),
-    .pulse_request      (pulse_request),
-    .pulse_excess       (excess),
-    .pulse_even_address (pulse_even_address),
-    .pulse_odd_address  (pulse_odd_address),
-    .tail_request       (tail_request),
-    .tail_grant         (tail_grant),
-    .tail_excess        (tail_excess),
-    .tail_even_address  (tail_even_address),
-    .tail_odd_address   (tail_odd_address),
-    .tail_even_covered  (tail_even_covered),
-    .tail_odd_covered   (tail_odd_covered),
-    .read_address       (pulse_read_address),
-    .read_data          (pulse_read_data),
-    .read_ready         (pulse_read_ready),
-    .product_even       (product_even),
-    .product_odd        (product_odd)
+    .clk_dsp                 (clk_dsp),
+    .taps                    (taps),
+    .pulse_request           (pulse_request),
+    .pulse_excess            (excess),
+    .pulse_next_request      (pulse_next_request),
+    .pulse_next_even_address (pulse_next_even),
+    .pulse_next_odd_address  (pulse_next_odd),
+    .tail_request            (tail_request),
+    .tail_grant              (tail_grant),
+    .tail_excess             (tail_excess),
+    .tail_next_request       (tail_next_request),
+    .tail_next_even_select   (tail_next_even),
+    .tail_next_odd_select    (tail_next_odd),
+    .tail_next_even_covered  (tail_next_even_covered),
+    .tail_next_odd_covered   (tail_next_odd_covered),
+    .read_address            (pulse_read_address),
+    .read_data               (pulse_read_data),
+    .read_ready              (pulse_read_ready),
+    .product_even            (product_even),
+    .product_odd             (product_odd)
   );
 
   logic [63:0] word_cancel;
