@@ -104,8 +104,9 @@ $(ENGINE)/clock.odb: $(ENGINE)/clock.inputs
 $(ENGINE)/views.inputs: $(ENGINE)/place.odb FORCE
 	$(call stamp,$(ENGINE)/place.odb $(ENGINE_SDC) $(SESSION) flow/lib/views.tcl flow/cfr_engine/setup.tcl)
 
-$(ENGINE)/cfr_engine.lef $(ENGINE)/cfr_engine_slow.lib $(ENGINE)/cfr_engine_fast.lib &: $(ENGINE)/views.inputs
+$(ENGINE)/cfr_engine.lef $(addprefix $(ENGINE)/cfr_engine_,slow.lib typical.lib fast.lib) &: $(ENGINE)/views.inputs
 	$(call run,views_slow,cfr_engine,CORNER=slow $(ENGINE_ENV) $(OPENROAD) flow/lib/views.tcl)
+	$(call run,views_typical,cfr_engine,CORNER=typical $(ENGINE_ENV) $(OPENROAD) flow/lib/views.tcl)
 	$(call run,views_fast,cfr_engine,CORNER=fast $(ENGINE_ENV) $(OPENROAD) flow/lib/views.tcl)
 
 # ----------------------------------------------------------------------------
