@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import re
 import subprocess
 import sys
@@ -41,6 +42,7 @@ TOP = {
     "east_min_um":    48.0,
     "spine_um":       10.0,
     "channel_um":     2.0,
+    "engine_grid_um": 0.144,    # common pitch of the M3 and M5 tracks of the engine's pins
     "side_pin_max_y": 80.0,
     "middle_pin_um":  10.0,     # clk_dsp and rst_dsp_n from the middle of the south edge
 }
@@ -364,19 +366,23 @@ def check_top_floorplan(db, block, target):
     if not engines:
         return
     x1, y1, x2, y2 = box_um(block, engines[0].getBBox())
-    width, pitch = x2 - x1, x2 - x1 + target["channel_um"]
+    grid = target["engine_grid_um"]
+    width = x2 - x1
+    start = math.ceil(round(target["west_um"] / grid, 6)) * grid
+    pitch = math.ceil(round((width + target["channel_um"]) / grid, 6)) * grid
+    channel = pitch - width
     misplaced, turned = [], []
     for index, inst in enumerate(engines):
         ex1, ey1, _, _ = box_um(block, inst.getBBox())
-        wanted = target["west_um"] + index * pitch
+        wanted = start + index * pitch
         if abs(ex1 - wanted) > GRID_UM or abs(ey1 - target["spine_um"]) > GRID_UM:
             misplaced.append(f"{inst.getName()} at ({ex1:.3f}, {ey1:.3f}), not ({wanted:.3f}, {target['spine_um']:g})")
         if inst.getOrient() != "R0":
             turned.append(f"{inst.getName()} {inst.getOrient()}")
-    check("engines/row", not misplaced, f"{len(engines)} engines at {pitch:g} um pitch from x = {target['west_um']:g} um"
+    check("engines/row", not misplaced, f"{len(engines)} engines at {pitch:g} um pitch from x = {start:g} um"
           if not misplaced else "; ".join(misplaced))
     check("engines/orientation", not turned, "all R0" if not turned else ", ".join(turned))
-    east = microns(block, block.getDieArea().xMax()) - (target["west_um"] + len(engines) * pitch - target["channel_um"])
+    east = microns(block, block.getDieArea().xMax()) - (start + (len(engines) - 1) * pitch + width)
     check("engines/east_region", east >= target["east_min_um"] - GRID_UM,
           f"{east:.3f} um east of the last engine (at least {target['east_min_um']:g})")
 
@@ -388,14 +394,14 @@ def check_top_floorplan(db, block, target):
         a, b = left.getBBox(), right.getBBox()
         gap = microns(block, b.xMin() - a.xMax())
         cx1, cx2, cy1, cy2 = a.xMax(), b.xMin(), min(a.yMin(), b.yMin()), max(a.yMax(), b.yMax())
-        if abs(gap - target["channel_um"]) > GRID_UM:
+        if abs(gap - channel) > GRID_UM:
             unblocked.append(f"{left.getName()} to {right.getName()}: {gap:.3f} um")
         elif not any(k.xMin() <= cx1 and k.xMax() >= cx2 and k.yMin() <= cy1 and k.yMax() >= cy2 for k in blockages):
             unblocked.append(f"{left.getName()} to {right.getName()}: no blockage")
         inside = [cell.getName() for cell in cells if overlaps(cell.getBBox(), cx1, cy1, cx2, cy2)]
         if inside:
             crowded.append(f"{left.getName()} to {right.getName()}: {len(inside)} cells")
-    check("channels/blocked", not unblocked, f"{len(engines) - 1} channels of {target['channel_um']:g} um, blocked"
+    check("channels/blocked", not unblocked, f"{len(engines) - 1} channels of {channel:.3f} um, blocked"
           if not unblocked else "; ".join(unblocked))
     check("channels/empty", not crowded, "no cell in a channel" if not crowded else "; ".join(crowded))
 
@@ -466,7 +472,7 @@ def scan_stages(block, net, depth=0):
             flop = block.findInst(inst.getName()[:-len("_scan_mux")])
             if flop is not None:
                 found.append(("flop", flop))
-        elif BUFFER.match(master.getName()) and depth < 8:
+        elif BUFFER.match(master.getName()) and depth < 64:
             output = next((term for term in inst.getITerms() if term.isOutputSignal()), None)
             if output is not None and output.getNet() is not None:
                 found += scan_stages(block, output.getNet(), depth + 1)

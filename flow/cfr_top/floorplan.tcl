@@ -22,9 +22,14 @@ set east_area [flow_cell_area [list top_matches $level_east_units]]
 set east_width [expr {max($level_east_width, ceil($east_area / $level_east_util / $core_height))}]
 puts [format "east region: %.0f um2 of cells, %.0f um wide" $east_area $east_width]
 
+# place_macro puts the engines' pins on their M3 and M5 tracks, whose
+# common pitch is 0.144 um. The row starts and steps on that grid, so every
+# channel is the same, 2.084 um for a 2 um channel.
 lassign [flow_master_size cfr_engine] engine_width engine_height
-set level_width [expr {$level_west_width + $level_engines * $engine_width \
-  + ($level_engines - 1) * $level_channel + $east_width}]
+set engine_grid 0.144
+set row_x [expr {ceil($level_west_width / $engine_grid) * $engine_grid}]
+set pitch [expr {ceil(($engine_width + $level_channel) / $engine_grid) * $engine_grid}]
+set level_width [expr {$row_x + ($level_engines - 1) * $pitch + $engine_width + $east_width}]
 
 set margin [expr {2 * $kit_row_height}]
 initialize_floorplan -site $kit_site \
@@ -39,17 +44,15 @@ set east_x [expr {$level_width - $east_width}]
 # Engines
 # ----------------------------------------------------------------------------
 
-# Engine e stands R0 on the spine at the west region's edge plus e pitches.
-# place_macro puts each on the routing grid, which moves it by a few nm.
+# Engine e stands R0 on the spine at the row's start plus e pitches
 set engines {}
 for {set e 0} {$e < $level_engines} {incr e} {
   lappend engines [[ord::get_db_block] findInst u_engine_$e]
 }
-set pitch [expr {$engine_width + $level_channel}]
 
 set e 0
 foreach engine $engines {
-  flow_place $engine [expr {$level_west_width + $e * $pitch}] $level_spine_height R0
+  flow_place $engine [expr {$row_x + $e * $pitch}] $level_spine_height R0
   incr e
 }
 
@@ -85,8 +88,8 @@ top_region east [list $east_x $core_y1 $core_x2 $core_y2] $level_east_units
 set e 0
 foreach engine $engines {
   set box [$engine getBBox]
-  set x1 [expr {$e == 0 ? $level_west_width : [to_um [$box xMin]] - $level_channel / 2.0}]
-  set x2 [expr {$e == $level_engines - 1 ? $east_x : [to_um [$box xMax]] + $level_channel / 2.0}]
+  set x1 [expr {$e == 0 ? $level_west_width : [to_um [$box xMin]] - ($pitch - $engine_width) / 2.0}]
+  set x2 [expr {$e == $level_engines - 1 ? $east_x : [to_um [$box xMax]] + ($pitch - $engine_width) / 2.0}]
   top_region spine_$e [list $x1 $core_y1 $x2 $level_spine_height] [list u_spine_$e/*]
   incr e
 }
