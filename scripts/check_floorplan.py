@@ -396,12 +396,13 @@ def check_top_floorplan(db, block, target):
         cx1, cx2, cy1, cy2 = a.xMax(), b.xMin(), min(a.yMin(), b.yMin()), max(a.yMax(), b.yMax())
         if abs(gap - channel) > GRID_UM:
             unblocked.append(f"{left.getName()} to {right.getName()}: {gap:.3f} um")
-        elif not any(k.xMin() <= cx1 and k.xMax() >= cx2 and k.yMin() <= cy1 and k.yMax() >= cy2 for k in blockages):
-            unblocked.append(f"{left.getName()} to {right.getName()}: no blockage")
+        elif not any(k.xMin() <= cx1 and k.xMax() >= cx2 and k.yMin() <= cy1 and k.yMax() >= cy2 for k in blockages) \
+                and any(overlaps(row.getBBox(), cx1, cy1, cx2, cy2) for row in block.getRows()):
+            unblocked.append(f"{left.getName()} to {right.getName()}: rows and no blockage")
         inside = [cell.getName() for cell in cells if overlaps(cell.getBBox(), cx1, cy1, cx2, cy2)]
         if inside:
             crowded.append(f"{left.getName()} to {right.getName()}: {len(inside)} cells")
-    check("channels/blocked", not unblocked, f"{len(engines) - 1} channels of {channel:.3f} um, blocked"
+    check("channels/blocked", not unblocked, f"{len(engines) - 1} channels of {channel:.3f} um, without rows or blocked"
           if not unblocked else "; ".join(unblocked))
     check("channels/empty", not crowded, "no cell in a channel" if not crowded else "; ".join(crowded))
 
