@@ -50,7 +50,7 @@ R8   medium   An idle run of 100 cycles inside a window  The drain always wins t
               needs the port, so drained words are wrong first drain strobe is abandoned with a     BLOCK_LATE set
               and the valid pattern breaks.              sticky status bit (specification 6.4).
 R9   high     An east region of 31 um starts the         The east region is sized from its own      top floorplan report
-              stitcher at 72 to 83% utilization.         cells at 60% and is at least 48 um wide    (run 04): east region
+              stitcher at 72 to 83% utilization.         cells at 60% and is at least 48 um wide    (run 08): east region
                                                          (specification 11).                        width and utilization
 R10  medium   The SRAM clock energy and the per-macro    Each SRAM clock is gated by its chip       signoff ir and power at
               figures add about 91 mW with ungated       enable, the top is fed at points under     both levels
@@ -59,7 +59,7 @@ R10  medium   The SRAM clock energy and the per-macro    Each SRAM clock is gate
                                                          (specification 8, 13).
 R11  medium   A 93 x 105 um engine starts at 53.5% and   The engine outline is derived from the     floorplan check in CI:
               revision B at 57.9%, and revision B's      measured netlist, 111.1 x 129 um at 52.2%, start utilization 52%
-              height reached into the removed strip.     revision B 119.14 um high at 56.4% on a    within 0.5 point (run 03)
+              height reached into the removed strip.     revision B 119.14 um high at 56.4% on a    within 0.5 point (run 07)
                                                          die 0.93 of the height rounded down to the
                                                          row grid (specification 11).
 R12  medium   G = 1 or 3 gives 24 or 40 SRAMs, and the   Cells are counted as placed, and G = 2     cell counts at synthesis

@@ -806,20 +806,23 @@ engine loses the same height.
 Item               Revision A              Revision B
 ================== ======================= =======================
 Die height         140 um                  130.14 um
-Die width          10 + 8 x 111.1 + 7 x 2  as revision A
-                   + east region
+Die width          10.08 + 7 x 113.184     as revision A
+                   + 111.1 + east region
 Engine outline     111.1 x 129 um          111.1 x 119.14 um
 Engine start util. 52.2%                   56.4%
 West region width  10 um                   10 um
 East region width  at least 48 um, from    as revision A
                    its cells at 60%
 Spine height       10 um                   10 um
-Channels           2 um, no cells          2 um, no cells
+Channels           2.084 um, no rows       2.084 um, no rows
 ================== ======================= =======================
 
-With the current stitcher the east region is 85.0 um wide and the die
-997.8 x 140 um (7.1:1), as run 06 in runs/ measured. The first stitcher had
-made it 152.1 um and 1,064.8 um (run 04).
+The engines are placed on the 0.144 um grid that their M3 and M5 pin tracks
+share, so the row starts at 10.08 um and steps by 113.184 um, and each
+channel is 2.084 um wide. The channels hold no rows, because the taps' halo
+removes them. With the current stitcher the east region is 87.0 um wide and
+the die 1,000.47 x 140 um (7.1:1), as run 08 in runs/ measured. The first
+stitcher had made the east region 152.1 um wide (run 04).
 
 Inside an engine the two block buffers face each other across a central
 datapath column, the west one mirrored so that both pin edges face the
@@ -849,31 +852,31 @@ regions and on M7 over the engines. M8 and M9 carry power.
 =======
 
 The plan counted 26,000 cells an engine and 17,000 of the top's own, 225,000
-in all. The counts of the full-size design are listed below (runs 03 and 04
+in all. The counts of the full-size design are listed below (runs 07 and 08
 in runs/).
 
 ========================= ============ ============ ============
 Level                     Plan         Synthesis    Placed
 ========================= ============ ============ ============
-cfr_engine                26,000       44,120       44,693
-cfr_top, own cells        17,000       107,429      TOP_PLACED
-of which the stitcher                  95,147
-Whole design              225,000      460,389      WHOLE_PLACED
+cfr_engine                26,000       43,999       44,644
+cfr_top, own cells        17,000       53,017       53,882
+of which the stitcher                  40,647
+Whole design              225,000      405,009      411,034
 ========================= ============ ============ ============
 
-The engine's largest units are the scale unit (13,601 cells), the two pulse
+The engine's largest units are the scale unit (13,462 cells), the two pulse
 generators (7,517 each), the peak detector (6,185) and the delay line
-(5,113). The arithmetic is mapped for delay at 941 ps, which roughly doubles
-a multiplier's cells against an area mapping, and keeps the engine's worst
-setup slack positive at placement.
+(5,131). The arithmetic is mapped for delay at 941 ps, which keeps the
+engine's worst setup slack positive at placement. The first stitcher held
+95,147 cells (run 04), and its rework brought the top from 107,429 to 53,017.
 
 G stays at 2. G = 2 misses 225,000 placed cells by more than 15%, but so
 does G = 1. Without one pulse generator (7,517 cells) an engine holds about
-36,600 cells, so eight engines and the top's cells outside the stitcher
-(12,282) already come to about 305,000, 36% above 225,000, before the
+36,500 cells, so eight engines and the top's cells outside the stitcher
+(12,370) already come to about 304,000, 35% above 225,000, before the
 stitcher is counted.
 Only G = 2 gives the 32 SRAMs. The planned size is therefore corrected to
-the placed count above. No logic was added or removed to move it.
+the placed count above. No logic was added or removed to reach a size.
 
 Only G <= 2 is supported. The stitcher's head lane takes 32 x 2G cycles for
 the right records of an edge, 128 at G = 2 against the 128 words of a

@@ -1,0 +1,38 @@
+=================
+Arucast-CFR runs
+=================
+
+Every run below was made with four OpenROAD threads from the commit named,
+in an empty build folder unless the record says otherwise. Timing is at
+941 ps with ideal clocks, 5% OCV (10% on the SRAMs) and 28 ps of setup
+uncertainty, setup at the slow corner and hold at the fast one, before hold
+repair. Overflow and DRC figures need global and detailed routing, which no
+run below reached, so they stand as "not run".
+
+The table lists each run that decided something, failed ones too.
+
+==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
+Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC     Cell area   Record
+                                                         (ps)                      (um2)
+==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
+01   before  cfr_engine placement  -4.9      -10.8       -0.1     not run  not run 5,800       guard found unconnected supply pins
+     91fbf74                                                                                   (01_engine_guard.rst)
+02   91fbf74 cfr_engine placement  +9.0      0           -4.5     not run  not run 5,800       pins crowded at one end
+                                                                                               (02_engine_pins.rst)
+03   2f30560 cfr_engine placement  +17.4     0           -0.5     not run  not run 5,793       pins centred (03_engine_place.rst)
+04   91fbf74 cfr_top    placement  -638.2    -32,378     -0.3     not run  not run 14,392      first stitcher too large; scan_en
+                                                                                               nets unbuffered
+                                                                                               (04_top_first_stitcher.rst)
+05   c52952e cfr_engine placement  +12.0     0           -0.6     not run  not run 5,831       record slots from word 0; scan_en
+                                                                                               released only for repair
+                                                                                               (05_engine_rework.rst)
+06   c52952e cfr_top    placement  -252.2    -55,018     -0.4     not run  not run 8,920       stitcher selects too deep
+                                                                                               (06_top_rework.rst)
+07   0e1e547 cfr_engine placement  +14.0     0           -0.4     not run  not run 5,827       both levels placed at 941 ps
+07   0e1e547 cfr_top    placement  -32.0     -469        -0.4     not run  not run 9,040       (07_both_placed.rst)
+08   38bd308 cfr_top    placement  -13.0     -121        -0.3     not run  not run 9,042       engines on their pin grid
+                                                                                               (08_top_grid.rst)
+==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
+
+Layout pictures: 07_engine_place.png (run 07) and 08_top_place.png
+(run 08).
