@@ -146,6 +146,42 @@ $(TOP)/clock.odb: $(TOP)/clock.inputs
 	$(call run,clock,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/clock.tcl)
 
 # ----------------------------------------------------------------------------
+# Routing and hand-off
+# ----------------------------------------------------------------------------
+
+.PHONY: route-engine final-engine handoff-engine
+route-engine:   $(ENGINE)/route.odb
+final-engine:   $(ENGINE)/final.gds
+handoff-engine: $(ENGINE)/handoff/cfr_engine.lef
+
+$(ENGINE)/route.inputs: $(ENGINE)/clock.odb FORCE
+	$(call stamp,$(ENGINE)/clock.odb $(ENGINE_SDC) $(SESSION) flow/lib/route.tcl \
+	  flow/cfr_engine/setup.tcl flow/cfr_engine/eco.tcl)
+
+$(ENGINE)/route.odb: $(ENGINE)/route.inputs
+	$(call run,route,cfr_engine,$(ENGINE_ENV) $(OPENROAD) flow/lib/route.tcl)
+
+$(ENGINE)/final.inputs: $(ENGINE)/route.odb FORCE
+	$(call stamp,$(ENGINE)/route.odb $(SESSION) flow/lib/finish.tcl flow/lib/stream.py \
+	  flow/cfr_engine/setup.tcl)
+
+$(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.gds &: $(ENGINE)/final.inputs
+	$(call run,finish,cfr_engine,$(ENGINE_ENV) $(OPENROAD) flow/lib/finish.tcl)
+
+# Views of the routed engine for the top, one session a corner
+ENGINE_HANDOFF := $(addprefix $(ENGINE)/handoff/cfr_engine,.lef .v .gds _slow.lib _typical.lib _fast.lib)
+
+$(ENGINE)/handoff.inputs: $(ENGINE)/final.odb FORCE
+	$(call stamp,$(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE_SDC) $(SESSION) flow/lib/handoff.tcl \
+	  flow/cfr_engine/setup.tcl)
+
+$(ENGINE_HANDOFF) &: $(ENGINE)/handoff.inputs
+	$(call run,handoff_slow,cfr_engine,CORNER=slow $(ENGINE_ENV) $(OPENROAD) flow/lib/handoff.tcl)
+	$(call run,handoff_typical,cfr_engine,CORNER=typical $(ENGINE_ENV) $(OPENROAD) flow/lib/handoff.tcl)
+	$(call run,handoff_fast,cfr_engine,CORNER=fast $(ENGINE_ENV) $(OPENROAD) flow/lib/handoff.tcl)
+	cp $(ENGINE)/final.gds $(ENGINE)/handoff/cfr_engine.gds
+
+# ----------------------------------------------------------------------------
 # Placed-level checks
 # ----------------------------------------------------------------------------
 

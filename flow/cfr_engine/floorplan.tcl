@@ -59,6 +59,15 @@ foreach macro [concat $buffers $stores] {
   flow_halo $macro $level_macro_halo
 }
 
+# The 4 um gap between a block buffer and the pulse store above it lies
+# inside the memory grid's halo, which has no vias down to the rails, so a
+# cell there would hang on rails fed from 20 um away. No cell is placed there.
+set block [ord::get_db_block]
+set gap_x [expr {max($buffer_width, $store_width) + $level_macro_halo}]
+set gap_y1 [expr {$buffer_y + $buffer_height}]
+odb::dbBlockage_create $block [um $core_x1] [um $gap_y1] [um [expr {$core_x1 + $gap_x}]] [um $store_y]
+odb::dbBlockage_create $block [um [expr {$core_x2 - $gap_x}]] [um $gap_y1] [um $core_x2] [um $store_y]
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

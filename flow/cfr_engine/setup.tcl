@@ -52,3 +52,38 @@ set level_static_inputs {scan_en test_mode}
 set level_density       0.62
 set level_padding       1
 
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Signals route from M2 and the tree from M4, both up to M6. M2 and M3
+# also carry the cells' pin access, so they give up more of their tracks.
+set level_signal_bottom   M2
+set level_clock_bottom    M4
+set level_layer_adjustment {
+  M2 0.50
+  M3 0.35
+  M4 0.25
+  M5 0.20
+  M6 0.20
+}
+
+# Detailed routing starts only from a global route without overflow and
+# with setup at the slow corner no worse than this
+set level_route_setup_floor  -20
+
+set level_antenna_rounds  5
+set level_antenna_margin  30
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Plain fillers only, because the decap cells' M1 shapes would meet the
+# wires that the router has already drawn. The placer fills each gap with
+# the flavour of its neighbours' implant, so every flavour in use is given.
+set level_fill_cells {
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+}
