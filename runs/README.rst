@@ -6,8 +6,10 @@ Every run below was made with four OpenROAD threads from the commit named,
 in an empty build folder unless the record says otherwise. Timing is at
 941 ps with ideal clocks, 5% OCV (10% on the SRAMs) and 28 ps of setup
 uncertainty, setup at the slow corner and hold at the fast one, before hold
-repair. Overflow and DRC figures need global and detailed routing, which no
-run below reached, so they stand as "not run".
+repair, except in run 09, which is routed and timed on extracted
+parasitics after hold repair. Overflow and DRC figures need global and
+detailed routing, which only run 09 reached; the DRC column counts
+violations beyond the stock block's classes.
 
 The table lists each run that decided something, failed ones too.
 
@@ -32,6 +34,10 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 07   0e1e547 cfr_top    placement  -32.0     -469        -0.4     not run  not run 9,040       (07_both_placed.rst)
 08   38bd308 cfr_top    placement  -13.0     -121        -0.3     not run  not run 9,042       engines on their pin grid
                                                                                                (08_top_grid.rst)
+09   before  cfr_engine sign-off   +29.1     0           +4.6     0        0       not read    routed to GDS; sign-off failed rtl,
+     1add382                                                                                   electrical, ir and record
+                                                                                               (09_engine_route.rst)
+10   1df9c51 both       CI         n/a       n/a         n/a      n/a      n/a     n/a         CI passed in 11 min (10_ci.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07) and 08_top_place.png
