@@ -54,6 +54,9 @@ Open, each with its figure in signoff/pending or above:
 * The project's own scripts for scan shift, four-state simulation, flat
   timing across the hierarchy, Vt mix, skew and insertion delay are not
   written yet.
+* The top's feed points in signoff/cfr_top.toml still follow the planned
+  824 x 118 um die, not the measured 1,000.47 x 140 um, so its IR-drop run
+  must wait for them.
 * Revision B has not been started.
 * The mutants that survive are listed in runs/10_ci.rst with the reason for
   each. Five of them no input can reach.
