@@ -59,15 +59,6 @@ foreach macro [concat $buffers $stores] {
   flow_halo $macro $level_macro_halo
 }
 
-# The 4 um gap between a block buffer and the pulse store above it lies
-# inside the memory grid's halo, which has no vias down to the rails, so a
-# cell there would hang on rails fed from 20 um away. No cell is placed there.
-set block [ord::get_db_block]
-set gap_x [expr {max($buffer_width, $store_width) + $level_macro_halo}]
-set gap_y1 [expr {$buffer_y + $buffer_height}]
-odb::dbBlockage_create $block [um $core_x1] [um $gap_y1] [um [expr {$core_x1 + $gap_x}]] [um $store_y]
-odb::dbBlockage_create $block [um [expr {$core_x2 - $gap_x}]] [um $gap_y1] [um $core_x2] [um $store_y]
-
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -86,9 +77,13 @@ place_pins -hor_layers M4 -ver_layers $level_pin_layers -min_distance $level_pin
 # Taps
 # ----------------------------------------------------------------------------
 
+# The 4 um gap between a block buffer and the pulse store above it lies
+# inside the memory grid's halo, which has no vias down to the rails, so a
+# cell there would hang on rails fed from 20 um away. Half the gap of halo
+# above and below each macro cuts every row in it.
 tapcell -distance $level_tap_distance \
   -tapcell_master $kit_tap -endcap_master $kit_tap \
-  -halo_width_x $level_macro_halo -halo_width_y $level_macro_halo
+  -halo_width_x $level_macro_halo -halo_width_y $level_gap_halo
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -22,6 +22,7 @@ set level_height        129.0
 set level_start_util    0.52
 
 set level_macro_halo    1.0
+set level_gap_halo      2.0
 set level_pin_layers    {M5 M3}
 set level_pin_span      42.0
 set level_pin_spacing   0.27
