@@ -694,6 +694,7 @@ class Run:
         self.intact = None
         self.required = None
         self.stitched = None
+        self.right_edge = None
 
     def pad(self, cycle):
         while len(self.stim) < cycle:
@@ -918,7 +919,10 @@ def run_pulse():
               "stops in mid-block (word 64 of block 3) while enabled, cancellation is disabled, a "
               "pulse write before the datapath is idle gets ERROR and leaves the tap, and after "
               "STATUS.IDLE a new pulse (taps 24 to 40 from a narrower design) is loaded and read "
-              "back. A new sequence then runs with the new pulse.")
+              "back. A new sequence then runs with the new pulse. Its block 1 has a peak at its "
+              "last core sample, whose right record reaches taps 33 to 63 across the edge into "
+              "the head of block 2. Bit 7 of the new taps 33 to 35 is 0, where the first pulse "
+              "has it set in taps 33 and 34.")
     cycle = run.start_up(18000)
     size = model.BLOCK
     first_samples = make_signal(run.rng, 3 * size + 128,
@@ -932,7 +936,8 @@ def run_pulse():
     cycle = run.op(cycle, READ, PULSE + 4 * 32)
     run.op(cycle, WAIT_IDLE, STATUS, 1)
 
-    narrow = design_pulse(0.7, OFFSET)
+    # This bandwidth clears bit 7 of taps 33 to 35, which the head lane reads
+    narrow = design_pulse(0.68, OFFSET)
     new_pulse = tuple(narrow[k] if 24 <= k <= 40 else run.pulse[k] for k in range(model.TAPS))
     cycle = stop + L + 2 * DSP_ACCESS + 2 * SENSE_AFTER
     cycle = run.op(cycle, READ, STATUS)
@@ -946,13 +951,16 @@ def run_pulse():
     cycle = run.op(cycle, WRITE, CTRL, 1)
 
     blocks = 4
-    second_samples = make_signal(run.rng, blocks * size, random_peaks(run.rng, range(blocks), 3),
-                                 run.pulse, strict=False)
+    edge = (2 * size - 1, 27000)
+    peaks = [p for p in random_peaks(run.rng, range(blocks), 3) if abs(p[0] - edge[0]) > 12]
+    second_samples = make_signal(run.rng, blocks * size, sorted(peaks + [edge]), run.pulse,
+                                 strict=(edge[0],))
     second = run.traffic(cycle + WRITE_EFFECT + 40, second_samples, nominal)
     run.write_for_block(second, blocks - 1, CTRL, 0)
     run.op(second.end + 20, WAIT_IDLE, STATUS, 1)
     end_reads(run, idle_cycle(second.end))
     run.close()
+    run.right_edge = (1, edge[0])
     return run
 
 
@@ -1526,6 +1534,19 @@ def build(run):
         missing = [p for p in positions if p not in claimed]
         if missing:
             raise CaseError("run %s leaves inserted peaks unclaimed: %s" % (run.name, missing[:8]))
+
+    # A right record whose taps reach the head of the next block
+    if run.right_edge:
+        sequence, n = run.right_edge
+        b, position = divmod(n, model.BLOCK)
+        found = {r.block: r for r in derived.blocks if r.sequence == sequence}
+        block, following = found.get(b), found.get(b + 1)
+        records = [p for p, _ in block.engine.right_records] if block and block.engine else []
+        head = (following is not None and following.control[0]
+                and derived.word_checked[following.first_word])
+        if position not in records or not head:
+            raise CaseError("run %s: no right record at sample %d reaches a checked head"
+                            % (run.name, n))
 
     # Peaks meant for the stitcher alone
     for n in run.stitched or ():

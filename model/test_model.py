@@ -152,6 +152,29 @@ def test_generator_rejects_a_peak_the_engine_takes():
         gen_cases.build(run)
 
 
+def test_pulse_run_tells_head_tap_bits_apart():
+    run = gen_cases.run_pulse()
+    derived = gen_cases.build(run)
+    sequence, n = run.right_edge
+    b, position = divmod(n, model.BLOCK)
+    block = next(r for r in derived.blocks if r.sequence == sequence and r.block == b)
+    excesses = [c for p, c in block.engine.right_records if p == position]
+    assert excesses
+    for k in (33, 34, 35):
+        register = model.tap_to_register(run.pulse[k])
+        assert register >> 7 & 1 == 0
+        forced = model.tap_from_register(register | 1 << 7)
+        assert all(model.product(c, forced) != model.product(c, run.pulse[k]) for c in excesses)
+
+
+def test_generator_rejects_a_record_that_misses_the_head():
+    run = gen_cases.run_pulse()
+    sequence, n = run.right_edge
+    run.right_edge = (sequence, n - 1)
+    with pytest.raises(gen_cases.CaseError, match="no right record"):
+        gen_cases.build(run)
+
+
 def test_disabled_block_leaves_unchanged():
     samples = quiet_window(5, 2 * model.BLOCK, 1500)
     samples[model.BLOCK + 3] = (22000, 5000)
