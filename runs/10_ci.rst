@@ -57,12 +57,13 @@ engine  17: cfr_capture.sv:145, capture   Writes after a window ends land only i
 engine  98: cfr_capture.sv:165, late      The flag is cleared at the wrong window start,
         flag cleared on the wrong buffer  but the drain's first strobe rewrites it before
                                           the count slot reads it.
-top     28: cfr_stitch_head.sv:127, bit 7 Caught by no run yet: no run loads a pulse whose
-        of tap 35 stuck at 1              tap 35 has bit 7 low together with a right
-                                          record that uses tap 35.
+top     28: cfr_stitch_head.sv:127, bit 7 No run loaded a pulse whose tap 33 (bit 35 of
+        of the head's tap bus stuck at 1  the packed bus) has bit 7 low together with a
+                                          right record that uses tap 33. The pulse run
+                                          now does, and catches it (commit ffa7f11,
+                                          30 of 30 in a mutant run of its own).
 ======= ================================= ==============================================
 
-The last one is not unreachable, and a case for it is being added.
 Survivors 17 and 98 point at per-buffer state that holds the same value in
 both buffers since only one buffer is in use at a time. Removing it would
 change the engine's architecture, so it is left for a review.
