@@ -207,6 +207,38 @@ pictures: $(ENGINE)/place.odb $(TOP)/place.odb
 	STAGE=place PIXELS=960 $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl > $(TOP)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+.PHONY: xcheck
+
+# No control output may be unknown after both resets, on the synthesized
+# netlists. Other netlists can be given as XCHECK_TOP and XCHECK_ENGINE.
+XCHECK_TOP    := $(TOP)/synth.v
+XCHECK_ENGINE := $(ENGINE)/synth.v
+
+xcheck: $(XCHECK_TOP) $(XCHECK_ENGINE)
+	python3 scripts/xcheck.py --netlist $(XCHECK_TOP) --engine-netlist $(XCHECK_ENGINE) --out $(BUILD)/xcheck
+
+.PHONY: vt-engine clocks-engine
+
+# Vt mix at placement and after the tree's timing repair, and a planted swap
+# to SLVT that the check must catch
+vt-engine: $(ENGINE)/place.odb $(ENGINE)/clock.odb
+	$(PYTHON_ODB) scripts/check_vt.py cfr_engine $(ENGINE)/clock.odb \
+	  --plant slvt_swap --expect-fail clock/slvt_share > $(ENGINE)/vt_planted.log
+	@tail -1 $(ENGINE)/vt_planted.log
+	$(PYTHON_ODB) scripts/check_vt.py cfr_engine $(ENGINE)/place.odb $(ENGINE)/clock.odb
+
+# Insertion and skew on the built tree at both corners. The
+# placed database has no tree, which the check must report first.
+clocks-engine: $(ENGINE)/place.odb $(ENGINE)/clock.odb
+	$(ENGINE_ENV) DB=$(ENGINE)/place.odb THREADS=$(THREADS) EXPECT_FAIL=tree/built \
+	  $(OPENROAD) scripts/check_clocks.tcl > $(ENGINE)/clocks_unbuilt.log
+	@tail -1 $(ENGINE)/clocks_unbuilt.log
+	$(ENGINE_ENV) DB=$(ENGINE)/clock.odb THREADS=$(THREADS) $(OPENROAD) scripts/check_clocks.tcl
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
