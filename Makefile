@@ -239,6 +239,31 @@ clocks-engine: $(ENGINE)/place.odb $(ENGINE)/clock.odb
 	$(ENGINE_ENV) DB=$(ENGINE)/clock.odb THREADS=$(THREADS) $(OPENROAD) scripts/check_clocks.tcl
 
 # ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+SCAN         := $(BUILD)/scan
+SCAN_THREADS := 3
+SCAN_SHIFT   := python3 scripts/scan_shift.py
+
+# Scan shift through every chain, on the routed level once it exists
+SCAN_ENGINE_DB     ?= $(firstword $(wildcard $(ENGINE)/final.odb) $(ENGINE)/place.odb)
+SCAN_ENGINE_CHAINS ?= $(ENGINE)/scan_chains.rpt
+SCAN_TOP_DB        ?= $(firstword $(wildcard $(TOP)/final.odb) $(TOP)/place.odb)
+SCAN_TOP_CHAINS    ?= $(TOP)/scan_chains.rpt
+
+.PHONY: scan-engine scan-top
+
+scan-engine: $(SCAN_ENGINE_DB)
+	$(SCAN_SHIFT) cfr_engine --database $(SCAN_ENGINE_DB) --chains $(SCAN_ENGINE_CHAINS) \
+	  --out $(SCAN)/engine --threads $(SCAN_THREADS)
+
+scan-top: $(SCAN_TOP_DB) $(SCAN_ENGINE_DB)
+	$(SCAN_SHIFT) cfr_top --database $(SCAN_TOP_DB) --chains $(SCAN_TOP_CHAINS) \
+	  --engine-database $(SCAN_ENGINE_DB) --engine-chains $(SCAN_ENGINE_CHAINS) \
+	  --out $(SCAN)/top --threads $(SCAN_THREADS)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
