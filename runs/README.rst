@@ -38,6 +38,8 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
      1add382                                                                                   electrical, ir and record
                                                                                                (09_engine_route.rst)
 10   1df9c51 both       CI         n/a       n/a         n/a      n/a      n/a     n/a         CI passed in 11 min (10_ci.rst)
+12   11c7c90 both       own checks n/a       n/a         n/a      n/a      n/a     n/a         scan, four-state, Vt, clock checks
+                                                                                               (12_own_checks.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07) and 08_top_place.png

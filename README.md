@@ -51,9 +51,11 @@ Open, each with its figure in signoff/pending or above:
   (run 09): 24 of 28 checks passed, and rtl, electrical, ir and record
   failed, each with its cause in the run record. The top has no clock tree
   or routing yet, and `make signoff` does not exist yet.
-* The project's own scripts for scan shift, four-state simulation, flat
-  timing across the hierarchy, Vt mix, skew and insertion delay are not
-  written yet.
+* The project's own checks of scan shift, the four-state reset simulation,
+  the Vt mix, and clock insertion and skew pass on the engine (run 12),
+  except the engine's mean insertion at SS, 289.8 ps against the project's
+  280 ps. The top's scan shift has not finished, flat timing across the
+  hierarchy is not written yet, and none of these checks is in CI.
 * The top's feed points in signoff/cfr_top.toml still follow the planned
   824 x 118 um die, not the measured 1,000.47 x 140 um, so its IR-drop run
   must wait for them.
