@@ -176,6 +176,7 @@ $(ENGINE)/handoff.inputs: $(ENGINE)/final.odb FORCE
 	  flow/cfr_engine/setup.tcl)
 
 $(ENGINE_HANDOFF) &: $(ENGINE)/handoff.inputs
+	@mkdir -p $(ENGINE)/handoff
 	$(call run,handoff_slow,cfr_engine,CORNER=slow $(ENGINE_ENV) $(OPENROAD) flow/lib/handoff.tcl)
 	$(call run,handoff_typical,cfr_engine,CORNER=typical $(ENGINE_ENV) $(OPENROAD) flow/lib/handoff.tcl)
 	$(call run,handoff_fast,cfr_engine,CORNER=fast $(ENGINE_ENV) $(OPENROAD) flow/lib/handoff.tcl)
