@@ -38,9 +38,12 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
      1add382                                                                                   electrical, ir and record
                                                                                                (09_engine_route.rst)
 10   1df9c51 both       CI         n/a       n/a         n/a      n/a      n/a     n/a         CI passed in 11 min (10_ci.rst)
+11   b3d8b91 cfr_engine sign-off   +28.3     0           -1.7     0        0       6,098       routed again; rtl and slack fail
+                                                                                               (11_engine_signoff.rst)
 12   11c7c90 both       own checks n/a       n/a         n/a      n/a      n/a     n/a         scan, four-state, Vt, clock checks
                                                                                                (12_own_checks.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
-Layout pictures: 07_engine_place.png (run 07) and 08_top_place.png
-(run 08).
+Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08)
+and 11_engine_routed.png (run 11). signoff.csv holds the figures that the
+sign-off command recorded in run 11.

@@ -21,8 +21,8 @@ The design is not signed off. The figures below come from the runs named in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 2.0 samples per cycle | 2.000 | run 10 (CI), 1df9c51 |
-| Latency | constant, at most 1,200 cycles | 952 in all 12 runs | run 10 (CI), 1df9c51 |
+| Throughput | 2.0 samples per cycle | 2.000 | run 10 (CI), 776aacf |
+| Latency | constant, at most 1,200 cycles | 952 in all 12 runs | run 10 (CI), 776aacf |
 | clk_dsp at SS, 5% OCV, at placement | 941 ps, WNS no worse than -47 ps | engine +14.0 ps, top -13.0 ps (ideal clocks) | runs 07 (0e1e547), 08 (38bd308) |
 | Hold at FF, at placement | examined | engine -0.4 ps, top -0.3 ps, before hold repair | runs 07, 08 |
 | Size | about 225,000 cells, 32 SRAMs | 8 x 44,644 + 53,882 = 411,034 placed cells, 32 SRAMs | runs 07, 08 |
@@ -31,9 +31,9 @@ The design is not signed off. The figures below come from the runs named in
 | Outline | about 7:1, long axis east-west | 1,000.47 x 140 um, 7.1:1 | run 08 (38bd308) |
 | Channels | at most 10 um | 2.084 um, no rows | run 08 (38bd308) |
 | SLVT share | at most 32% of cells | 0% (LVT only) at placement | runs 07, 08 |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; engine 26 of 30 and 19 of 20 | run 10 (CI), 1df9c51 |
-| Coverage | 90% of lines and branches | top 100% lines, 99.32% branches | run 10 (CI), 1df9c51 |
-| Clock trees, routing, GDS, DRC, LVS, IR drop, power | as the specification | engine routed to GDS: setup +29.1 ps, hold +4.6 ps, 0 router markers, IR drop 0.52% and 0.88% against 0.5% (open); top not routed | run 09 (before 1add382) |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 26 of 30 and 19 of 20 | run 10 (CI), 776aacf |
+| Coverage | 90% of lines and branches | top 100% lines, 99.32% branches | run 10 (CI), 776aacf |
+| Clock trees, routing, GDS, DRC, LVS, IR drop, power | as the specification | engine routed to GDS: setup +28.3 ps, hold -1.7 ps on 4 scan paths (open), 0 router markers, no DRC beyond stock classes, IR drop and slew within limits; top not routed | run 11 (b3d8b91) |
 
 ## Status
 
@@ -47,10 +47,12 @@ in CI, seen to fail on a planted fault.
 Open, each with its figure in signoff/pending or above:
 
 * The top's own cells (53,017) exceed the ceiling of 34,000.
-* The engine was routed to GDS and run through the whole sign-off once
-  (run 09): 24 of 28 checks passed, and rtl, electrical, ir and record
-  failed, each with its cause in the run record. The top has no clock tree
-  or routing yet, and `make signoff` does not exist yet.
+* The engine is routed to GDS and went through the whole sign-off (run 11):
+  25 checks pass, and two fail. Hold misses by 1.7 ps at FF on four scan
+  paths, for want of a post-route ECO stage, and the RTL comparison finds
+  129 registers whose next states differ, with its cause not yet known.
+  Both stand in signoff/pending. The top has no clock tree or routing yet,
+  and `make signoff` does not exist yet.
 * The project's own checks of scan shift, the four-state reset simulation,
   the Vt mix, and clock insertion and skew pass on the engine (run 12),
   except the engine's mean insertion at SS, 289.8 ps against the project's
