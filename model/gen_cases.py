@@ -186,7 +186,7 @@ def derive(stim, ops, generators=model.GENERATORS):
 
     starts = sorted(s.block_start(b) for s in sequences for b in range(s.block_total))
 
-    # Control events in issue order: (low, high, set, kind)
+    # Control events in the order they are issued: (low, high, set, kind)
     points = []
     for number, op in enumerate(ops):
         if op.code == WRITE and op.address in (CTRL, THRESHOLD):

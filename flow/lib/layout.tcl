@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# layout.tcl : floorplan queries and helpers shared by levels
+# layout.tcl : floorplan queries and placement procedures of both levels
 # ----------------------------------------------------------------------------
 
 proc um {value} {
