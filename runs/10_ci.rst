@@ -5,8 +5,8 @@ Run 10: continuous integration
 ``.ci/run`` on a fresh clone, with an empty HOME, as CI runs it
 (``make -j4 --output-sync=target ci``). It passed on commit 1df9c51 in
 11 min 6 s of wall time (67 min of processor time), and again on commit
-776aacf in 11 min 39 s, where the top's mutants were 30 of 30. The table
-gives 1df9c51's figures. The sign-off command found no
+776aacf in 11 min 39 s, where the top's mutants were 30 of 30, and on
+commit edcedd0 in 9 min 40 s. The table gives 1df9c51's figures. The sign-off command found no
 locked limits to compare beside the clone, so its lock check stood as N/A
 there; it passes in the working checkout.
 
