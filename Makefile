@@ -113,8 +113,12 @@ $(ENGINE)/cfr_engine.lef $(addprefix $(ENGINE)/cfr_engine_,slow.lib typical.lib 
 # cfr_top
 # ----------------------------------------------------------------------------
 
-ENGINE_VIEWS := cfr_engine $(ENGINE)/cfr_engine.lef $(ENGINE)/cfr_engine_slow.lib $(ENGINE)/cfr_engine_fast.lib
-TOP_ENV      := LEVEL=cfr_top OUT_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) BLOCK_VIEWS="$(ENGINE_VIEWS)"
+# The top reads the routed engine's hand-off views from its floorplan on
+ENGINE_HANDOFF := $(addprefix $(ENGINE)/handoff/cfr_engine,.lef .v .gds _slow.lib _typical.lib _fast.lib)
+ENGINE_VIEWS   := cfr_engine $(addprefix $(ENGINE)/handoff/cfr_engine,.lef _slow.lib _fast.lib)
+TOP_ENV        := LEVEL=cfr_top OUT_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) BLOCK_VIEWS="$(ENGINE_VIEWS)" \
+                  BLOCK_GDS=$(ENGINE)/handoff/cfr_engine.gds
+TOP_BLOCKS     := $(filter-out cfr_engine,$(ENGINE_VIEWS)) $(ENGINE)/handoff/cfr_engine.gds
 
 $(TOP)/synth.inputs: FORCE
 	$(call stamp,$(RTL) flow/synth.tcl flow/abc.script $(KIT) flow/cfr_top/setup.tcl)
@@ -122,35 +126,60 @@ $(TOP)/synth.inputs: FORCE
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(call run,synth,cfr_top,$(TOP_ENV) $(YOSYS) -l $(TOP)/synth.yosys.log -c flow/synth.tcl)
 
-$(TOP)/floorplan.inputs: $(TOP)/synth.v $(ENGINE)/cfr_engine.lef FORCE
-	$(call stamp,$(TOP)/synth.v $(TOP_SDC) $(ENGINE)/cfr_engine.lef $(ENGINE)/cfr_engine_slow.lib \
-	  $(ENGINE)/cfr_engine_fast.lib $(SESSION) flow/lib/floorplan.tcl flow/scan.tcl \
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(ENGINE_HANDOFF) FORCE
+	$(call stamp,$(TOP)/synth.v $(TOP_SDC) $(TOP_BLOCKS) $(SESSION) flow/lib/floorplan.tcl flow/scan.tcl \
 	  flow/cfr_top/setup.tcl flow/cfr_top/floorplan.tcl)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 	$(call run,floorplan,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/floorplan.tcl)
 
 $(TOP)/place.inputs: $(TOP)/floorplan.odb FORCE
-	$(call stamp,$(TOP)/floorplan.odb $(TOP)/synth.v $(TOP_SDC) $(ENGINE)/cfr_engine_slow.lib \
-	  $(ENGINE)/cfr_engine_fast.lib $(SESSION) flow/lib/place.tcl flow/scan.tcl flow/cfr_top/setup.tcl)
+	$(call stamp,$(TOP)/floorplan.odb $(TOP)/synth.v $(TOP_SDC) $(TOP_BLOCKS) \
+	  $(SESSION) flow/lib/place.tcl flow/scan.tcl flow/cfr_top/setup.tcl)
 
 $(TOP)/place.odb: $(TOP)/place.inputs
 	$(call run,place,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl)
 
 $(TOP)/clock.inputs: $(TOP)/place.odb FORCE
-	$(call stamp,$(TOP)/place.odb $(TOP_SDC) $(ENGINE)/cfr_engine_slow.lib $(ENGINE)/cfr_engine_fast.lib \
-	  $(SESSION) flow/lib/clock.tcl \
+	$(call stamp,$(TOP)/place.odb $(TOP_SDC) $(TOP_BLOCKS) $(SESSION) flow/lib/clock.tcl \
 	  flow/cfr_top/setup.tcl flow/cfr_top/clock.tcl flow/cfr_top/eco.tcl)
 
 $(TOP)/clock.odb: $(TOP)/clock.inputs
 	$(call run,clock,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/clock.tcl)
 
+.PHONY: route-top eco-top final-top
+route-top: $(TOP)/route.odb
+eco-top:   $(TOP)/eco.odb
+final-top: $(TOP)/final.gds
+
+$(TOP)/route.inputs: $(TOP)/clock.odb FORCE
+	$(call stamp,$(TOP)/clock.odb $(TOP_SDC) $(TOP_BLOCKS) $(SESSION) flow/lib/route.tcl \
+	  flow/cfr_top/setup.tcl flow/cfr_top/eco.tcl)
+
+$(TOP)/route.odb: $(TOP)/route.inputs
+	$(call run,route,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/route.tcl)
+
+$(TOP)/eco.inputs: $(TOP)/route.odb FORCE
+	$(call stamp,$(TOP)/route.odb $(TOP)/route.spef $(TOP_SDC) $(TOP_BLOCKS) $(SESSION) \
+	  flow/lib/eco_route.tcl flow/cfr_top/setup.tcl)
+
+$(TOP)/eco.odb: $(TOP)/eco.inputs
+	$(call run,eco,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/eco_route.tcl)
+
+$(TOP)/final.inputs: $(TOP)/eco.odb FORCE
+	$(call stamp,$(TOP)/eco.odb $(TOP_BLOCKS) $(SESSION) flow/lib/finish.tcl flow/lib/stream.py \
+	  flow/cfr_top/setup.tcl)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds &: $(TOP)/final.inputs
+	$(call run,finish,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/finish.tcl)
+
 # ----------------------------------------------------------------------------
 # Routing and hand-off
 # ----------------------------------------------------------------------------
 
-.PHONY: route-engine final-engine handoff-engine
+.PHONY: route-engine eco-engine final-engine handoff-engine
 route-engine:   $(ENGINE)/route.odb
+eco-engine:     $(ENGINE)/eco.odb
 final-engine:   $(ENGINE)/final.gds
 handoff-engine: $(ENGINE)/handoff/cfr_engine.lef
 
@@ -161,15 +190,22 @@ $(ENGINE)/route.inputs: $(ENGINE)/clock.odb FORCE
 $(ENGINE)/route.odb: $(ENGINE)/route.inputs
 	$(call run,route,cfr_engine,$(ENGINE_ENV) $(OPENROAD) flow/lib/route.tcl)
 
-$(ENGINE)/final.inputs: $(ENGINE)/route.odb FORCE
-	$(call stamp,$(ENGINE)/route.odb $(SESSION) flow/lib/finish.tcl flow/lib/stream.py \
+# Hold that the routed wires took is repaired on the routed database
+$(ENGINE)/eco.inputs: $(ENGINE)/route.odb FORCE
+	$(call stamp,$(ENGINE)/route.odb $(ENGINE)/route.spef $(ENGINE_SDC) $(SESSION) flow/lib/eco_route.tcl \
 	  flow/cfr_engine/setup.tcl)
 
-$(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.gds &: $(ENGINE)/final.inputs
+$(ENGINE)/eco.odb: $(ENGINE)/eco.inputs
+	$(call run,eco,cfr_engine,$(ENGINE_ENV) $(OPENROAD) flow/lib/eco_route.tcl)
+
+$(ENGINE)/final.inputs: $(ENGINE)/eco.odb FORCE
+	$(call stamp,$(ENGINE)/eco.odb $(SESSION) flow/lib/finish.tcl flow/lib/stream.py \
+	  flow/cfr_engine/setup.tcl)
+
+$(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.v $(ENGINE)/final.gds &: $(ENGINE)/final.inputs
 	$(call run,finish,cfr_engine,$(ENGINE_ENV) $(OPENROAD) flow/lib/finish.tcl)
 
 # Views of the routed engine for the top, one session a corner
-ENGINE_HANDOFF := $(addprefix $(ENGINE)/handoff/cfr_engine,.lef .v .gds _slow.lib _typical.lib _fast.lib)
 
 $(ENGINE)/handoff.inputs: $(ENGINE)/final.odb FORCE
 	$(call stamp,$(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE_SDC) $(SESSION) flow/lib/handoff.tcl \
@@ -292,4 +328,55 @@ ci-flow-engine: guard-engine check-engine
 
 # With the placed engine's views the top's paths through the engines are judged too
 ci-early-top: $(TOP)/synth.v $(ENGINE)/cfr_engine.lef
-	$(SIGNOFF) signoff/cfr_top.toml --early $(TOP)/synth.v
+	$(SIGNOFF) signoff/cfr_top.toml --early $(TOP)/synth.v -D engine_views=$(ENGINE)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks on the final databases. Every step runs even when an earlier one
+# fails, and the target fails if any did. SIGNOFF_RECORD=--record renews
+# runs/signoff.csv.
+SIGNOFF_RECORD :=
+SIGNOFF_STEPS  := signoff-engine signoff-top feed-points check-engine check-top vt-final clocks-final \
+                  xcheck-final scan-engine scan-top flat-timing
+
+.PHONY: signoff signoff-engine signoff-top feed-points check-top vt-final clocks-final xcheck-final
+
+signoff: $(ENGINE_HANDOFF) $(TOP)/final.gds
+	@failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed, or failed only on its listed open items"
+
+signoff-engine: $(ENGINE_HANDOFF)
+	$(SIGNOFF) signoff/cfr_engine.toml $(SIGNOFF_RECORD)
+
+signoff-top: $(TOP)/final.gds $(ENGINE_HANDOFF)
+	$(SIGNOFF) signoff/cfr_top.toml $(SIGNOFF_RECORD)
+
+# The feed points in the top's power settings follow its grid
+# The feed points in the top's power settings follow its grid, and a file
+# with one point moved must fail
+feed-points: $(TOP)/final.odb
+	$(PYTHON_ODB) scripts/feed_points.py $(TOP)/final.odb --out signoff/cfr_top.power.toml --check
+	sed '0,/\["M9", */s//["M9", 1/' signoff/cfr_top.power.toml > $(TOP)/power_planted.toml
+	! $(PYTHON_ODB) scripts/feed_points.py $(TOP)/final.odb --out $(TOP)/power_planted.toml --check
+
+check-top: $(TOP)/place.odb
+	$(PYTHON_ODB) scripts/check_floorplan.py cfr_top --floorplan $(TOP)/floorplan.odb --placed $(TOP)/place.odb
+
+vt-final: $(ENGINE)/final.odb $(TOP)/final.odb
+	$(PYTHON_ODB) scripts/check_vt.py cfr_engine $(ENGINE)/place.odb $(ENGINE)/clock.odb $(ENGINE)/final.odb
+	$(PYTHON_ODB) scripts/check_vt.py cfr_top $(TOP)/place.odb $(TOP)/clock.odb $(TOP)/final.odb
+
+clocks-final: $(ENGINE)/final.odb $(TOP)/final.odb
+	$(ENGINE_ENV) DB=$(ENGINE)/final.odb THREADS=$(THREADS) $(OPENROAD) scripts/check_clocks.tcl
+	$(TOP_ENV) DB=$(TOP)/final.odb THREADS=$(THREADS) $(OPENROAD) scripts/check_clocks.tcl
+
+xcheck-final: $(TOP)/final.v $(ENGINE)/final.v
+	$(MAKE) --no-print-directory xcheck XCHECK_TOP=$(TOP)/final.v XCHECK_ENGINE=$(ENGINE)/final.v

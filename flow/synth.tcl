@@ -56,6 +56,13 @@ foreach pattern $level_synchronizers {
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
+# Register arrays become flops here, in the modules that hold them, one word
+# at the array's own width and with no output register moved into a read
+# port. Words widened by the memory passes would be named like delay[1] while
+# holding other words of the RTL, and the sign-off comparison pairs by name.
+yosys proc m:* %m
+memory -nordff -nowiden m:* %m
+
 # The stock full-adder map gives slow carry chains here. Adders take the
 # Kogge-Stone carry unit instead, and multipliers the Booth encoder.
 set lcu_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

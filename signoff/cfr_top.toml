@@ -2,8 +2,15 @@
 # cfr_top.toml : sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/cfr_top.limits.toml"
+include = ["signoff/cfr_top.limits.toml", "signoff/cfr_top.power.toml"]
 design  = "designs/cfr_top.json"
+
+# Eight engines and the top come to about 420,000 cells, so every tool's
+# time-out is stretched
+patience = 4
+
+[vars]
+engine_views = "build/flow/cfr_engine/handoff"
 
 # ============================================================================
 # Modes
@@ -35,12 +42,14 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
 lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
 model = ["tb/models/fakeram7_64x28.sv"]
 
-# The engine partition, hardened at its own level
+# The engine partition, hardened at its own level. Its routed hand-off
+# views are the default; the early check in CI reads the placed engine's
+# (-D engine_views=build/flow/cfr_engine).
 [[macro]]
 name = "cfr_engine"
-lef  = "build/flow/cfr_engine/cfr_engine.lef"
-gds  = "build/flow/cfr_engine/cfr_engine.gds"
-lib  = { slow = "build/flow/cfr_engine/cfr_engine_slow.lib", typical = "build/flow/cfr_engine/cfr_engine_typical.lib", fast = "build/flow/cfr_engine/cfr_engine_fast.lib" }
+lef  = "$engine_views/cfr_engine.lef"
+gds  = "$engine_views/cfr_engine.gds"
+lib  = { slow = "$engine_views/cfr_engine_slow.lib", typical = "$engine_views/cfr_engine_typical.lib", fast = "$engine_views/cfr_engine_fast.lib" }
 
 # ============================================================================
 # Built files
@@ -133,77 +142,7 @@ reason = "scan flops are swapped and stitched by placement, after synthesis"
 # Power
 # ============================================================================
 
-# Bump pads of 16 um stand on columns at x = 25 + 25k um, in rows at y = 34
-# and 84 um, alternating VDD and VSS, so each rail has a pad every 50 um.
-# Each pad feeds its rail's M9 strap under it (VDD at x - 4, VSS at x + 4)
-# at three points along the pad.
+# The feed points under the bump array are generated from the floorplan
+# into the second file that this one includes.
 [power]
 workload = "test=workload"
-sources.VDD = [
-  ["M9",  21.0, 28.0], ["M9",  21.0, 34.0], ["M9",  21.0, 40.0],
-  ["M9",  46.0, 78.0], ["M9",  46.0, 84.0], ["M9",  46.0, 90.0],
-  ["M9",  71.0, 28.0], ["M9",  71.0, 34.0], ["M9",  71.0, 40.0],
-  ["M9",  96.0, 78.0], ["M9",  96.0, 84.0], ["M9",  96.0, 90.0],
-  ["M9", 121.0, 28.0], ["M9", 121.0, 34.0], ["M9", 121.0, 40.0],
-  ["M9", 146.0, 78.0], ["M9", 146.0, 84.0], ["M9", 146.0, 90.0],
-  ["M9", 171.0, 28.0], ["M9", 171.0, 34.0], ["M9", 171.0, 40.0],
-  ["M9", 196.0, 78.0], ["M9", 196.0, 84.0], ["M9", 196.0, 90.0],
-  ["M9", 221.0, 28.0], ["M9", 221.0, 34.0], ["M9", 221.0, 40.0],
-  ["M9", 246.0, 78.0], ["M9", 246.0, 84.0], ["M9", 246.0, 90.0],
-  ["M9", 271.0, 28.0], ["M9", 271.0, 34.0], ["M9", 271.0, 40.0],
-  ["M9", 296.0, 78.0], ["M9", 296.0, 84.0], ["M9", 296.0, 90.0],
-  ["M9", 321.0, 28.0], ["M9", 321.0, 34.0], ["M9", 321.0, 40.0],
-  ["M9", 346.0, 78.0], ["M9", 346.0, 84.0], ["M9", 346.0, 90.0],
-  ["M9", 371.0, 28.0], ["M9", 371.0, 34.0], ["M9", 371.0, 40.0],
-  ["M9", 396.0, 78.0], ["M9", 396.0, 84.0], ["M9", 396.0, 90.0],
-  ["M9", 421.0, 28.0], ["M9", 421.0, 34.0], ["M9", 421.0, 40.0],
-  ["M9", 446.0, 78.0], ["M9", 446.0, 84.0], ["M9", 446.0, 90.0],
-  ["M9", 471.0, 28.0], ["M9", 471.0, 34.0], ["M9", 471.0, 40.0],
-  ["M9", 496.0, 78.0], ["M9", 496.0, 84.0], ["M9", 496.0, 90.0],
-  ["M9", 521.0, 28.0], ["M9", 521.0, 34.0], ["M9", 521.0, 40.0],
-  ["M9", 546.0, 78.0], ["M9", 546.0, 84.0], ["M9", 546.0, 90.0],
-  ["M9", 571.0, 28.0], ["M9", 571.0, 34.0], ["M9", 571.0, 40.0],
-  ["M9", 596.0, 78.0], ["M9", 596.0, 84.0], ["M9", 596.0, 90.0],
-  ["M9", 621.0, 28.0], ["M9", 621.0, 34.0], ["M9", 621.0, 40.0],
-  ["M9", 646.0, 78.0], ["M9", 646.0, 84.0], ["M9", 646.0, 90.0],
-  ["M9", 671.0, 28.0], ["M9", 671.0, 34.0], ["M9", 671.0, 40.0],
-  ["M9", 696.0, 78.0], ["M9", 696.0, 84.0], ["M9", 696.0, 90.0],
-  ["M9", 721.0, 28.0], ["M9", 721.0, 34.0], ["M9", 721.0, 40.0],
-  ["M9", 746.0, 78.0], ["M9", 746.0, 84.0], ["M9", 746.0, 90.0],
-  ["M9", 771.0, 28.0], ["M9", 771.0, 34.0], ["M9", 771.0, 40.0],
-  ["M9", 796.0, 78.0], ["M9", 796.0, 84.0], ["M9", 796.0, 90.0]
-]
-sources.VSS = [
-  ["M9",  29.0, 78.0], ["M9",  29.0, 84.0], ["M9",  29.0, 90.0],
-  ["M9",  54.0, 28.0], ["M9",  54.0, 34.0], ["M9",  54.0, 40.0],
-  ["M9",  79.0, 78.0], ["M9",  79.0, 84.0], ["M9",  79.0, 90.0],
-  ["M9", 104.0, 28.0], ["M9", 104.0, 34.0], ["M9", 104.0, 40.0],
-  ["M9", 129.0, 78.0], ["M9", 129.0, 84.0], ["M9", 129.0, 90.0],
-  ["M9", 154.0, 28.0], ["M9", 154.0, 34.0], ["M9", 154.0, 40.0],
-  ["M9", 179.0, 78.0], ["M9", 179.0, 84.0], ["M9", 179.0, 90.0],
-  ["M9", 204.0, 28.0], ["M9", 204.0, 34.0], ["M9", 204.0, 40.0],
-  ["M9", 229.0, 78.0], ["M9", 229.0, 84.0], ["M9", 229.0, 90.0],
-  ["M9", 254.0, 28.0], ["M9", 254.0, 34.0], ["M9", 254.0, 40.0],
-  ["M9", 279.0, 78.0], ["M9", 279.0, 84.0], ["M9", 279.0, 90.0],
-  ["M9", 304.0, 28.0], ["M9", 304.0, 34.0], ["M9", 304.0, 40.0],
-  ["M9", 329.0, 78.0], ["M9", 329.0, 84.0], ["M9", 329.0, 90.0],
-  ["M9", 354.0, 28.0], ["M9", 354.0, 34.0], ["M9", 354.0, 40.0],
-  ["M9", 379.0, 78.0], ["M9", 379.0, 84.0], ["M9", 379.0, 90.0],
-  ["M9", 404.0, 28.0], ["M9", 404.0, 34.0], ["M9", 404.0, 40.0],
-  ["M9", 429.0, 78.0], ["M9", 429.0, 84.0], ["M9", 429.0, 90.0],
-  ["M9", 454.0, 28.0], ["M9", 454.0, 34.0], ["M9", 454.0, 40.0],
-  ["M9", 479.0, 78.0], ["M9", 479.0, 84.0], ["M9", 479.0, 90.0],
-  ["M9", 504.0, 28.0], ["M9", 504.0, 34.0], ["M9", 504.0, 40.0],
-  ["M9", 529.0, 78.0], ["M9", 529.0, 84.0], ["M9", 529.0, 90.0],
-  ["M9", 554.0, 28.0], ["M9", 554.0, 34.0], ["M9", 554.0, 40.0],
-  ["M9", 579.0, 78.0], ["M9", 579.0, 84.0], ["M9", 579.0, 90.0],
-  ["M9", 604.0, 28.0], ["M9", 604.0, 34.0], ["M9", 604.0, 40.0],
-  ["M9", 629.0, 78.0], ["M9", 629.0, 84.0], ["M9", 629.0, 90.0],
-  ["M9", 654.0, 28.0], ["M9", 654.0, 34.0], ["M9", 654.0, 40.0],
-  ["M9", 679.0, 78.0], ["M9", 679.0, 84.0], ["M9", 679.0, 90.0],
-  ["M9", 704.0, 28.0], ["M9", 704.0, 34.0], ["M9", 704.0, 40.0],
-  ["M9", 729.0, 78.0], ["M9", 729.0, 84.0], ["M9", 729.0, 90.0],
-  ["M9", 754.0, 28.0], ["M9", 754.0, 34.0], ["M9", 754.0, 40.0],
-  ["M9", 779.0, 78.0], ["M9", 779.0, 84.0], ["M9", 779.0, 90.0],
-  ["M9", 804.0, 28.0], ["M9", 804.0, 34.0], ["M9", 804.0, 40.0]
-]

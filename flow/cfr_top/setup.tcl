@@ -59,3 +59,35 @@ set level_padding       0
 # Glue between the units lives in the east region with the stitcher
 set level_loose_cells   east
 
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The engines' abstracts block M1 to M6 over their outlines, so signals
+# cross the engine row on M7 only, and the rest stays in the regions
+set level_signal_bottom   M2
+set level_clock_bottom    M4
+set level_layer_adjustment {
+  M2 0.50
+  M3 0.35
+  M4 0.25
+  M5 0.20
+  M6 0.20
+  M7 0.20
+}
+
+set level_route_setup_floor  -20
+
+set level_antenna_rounds  5
+set level_antenna_margin  30
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+set level_fill_cells {
+  FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+}

@@ -7,7 +7,7 @@ source $flow_dir/lib/layout.tcl
 source $flow_dir/lib/report.tcl
 flow_clock_start
 
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -39,8 +39,15 @@ set lefs [concat [list $kit_tech_lef] $kit_cell_lefs]
 foreach macro $kit_macros {
   lappend lefs [kit_macro_lef $macro]
 }
+foreach block [flow_blocks] {
+  lappend lefs [lindex $block 1]
+}
+set block_gds {}
+if {[info exists ::env(BLOCK_GDS)]} {
+  set block_gds $::env(BLOCK_GDS)
+}
 
 puts [exec $::env(PYTHON_EXE) $flow_dir/lib/stream.py \
   --def $out_dir/final.def --top $level_top \
-  --technology $kit_dir/KLayout/asap7.lyt --lef {*}$lefs --gds {*}$cell_gds \
+  --technology $kit_dir/KLayout/asap7.lyt --lef {*}$lefs --gds {*}$cell_gds --block-gds {*}$block_gds \
   --allow-empty [join $kit_macros |] --out $out_dir/final.gds 2>@1]

@@ -14,6 +14,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--technology", required=True, help="the kit's KLayout .lyt")
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
 parser.add_argument("--gds", nargs="+", required=True)
+parser.add_argument("--block-gds", nargs="*", default=[], help="hardened blocks' GDS, each topped by its block")
 parser.add_argument("--allow-empty", default="", help="cells that may stay without layout")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -61,6 +62,36 @@ for cell in layout.each_cell():
 
 for path in args.gds:
     layout.read(path)
+
+# ----------------------------------------------------------------------------
+# Hardened blocks
+# ----------------------------------------------------------------------------
+
+# A block's GDS holds the kit's cells again and its own via cells, whose
+# names can match the level's with other shapes. Kit cells are emptied so
+# that their shapes are not doubled, and via cells take the block's name.
+kit_cells = set()
+for path in args.gds:
+    library = db.Layout()
+    library.read(path)
+    kit_cells |= {cell.name for cell in library.each_cell()}
+
+for path in args.block_gds:
+    block = db.Layout()
+    block.read(path)
+    tops = [cell for cell in block.top_cells()]
+    if len(tops) != 1 or layout.cell(tops[0].name) is None:
+        sys.exit(f"stream: {path} must hold one top cell that the DEF places")
+    prefix = tops[0].name + "_"
+    for cell in block.each_cell():
+        if cell.name in kit_cells:
+            cell.clear()
+        elif (cell.cell_index() != tops[0].cell_index() and not cell.is_empty()
+              and layout.cell(cell.name) is not None):
+            cell.name = prefix + cell.name
+    renamed = f"{args.out}.{tops[0].name}.gds"
+    block.write(renamed)
+    layout.read(renamed)
 
 # ----------------------------------------------------------------------------
 # Top cell alone

@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl : timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] session.tcl]
+source $flow_dir/lib/layout.tcl
+source $flow_dir/lib/report.tcl
+flow_clock_start
+
+set ::clock_tree_built 1
+flow_open $out_dir/route.odb
+flow_dont_use
+set_propagated_clock [all_clocks]
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/route.spef
+}
+report_placement $out_dir/eco_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+set top_layer [lindex $level_route_layers 1]
+set_routing_layers -signal $level_signal_bottom-$top_layer -clock $level_clock_bottom-$top_layer
+foreach {layer adjustment} $level_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Hold is repaired with scan_en free, as in the earlier stages, and only
+# where the routed wires took the margin that those stages left. The margin
+# is kept for the top's flat timing, which reads a block's hold a few ps
+# worse than the block alone.
+set hold_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+set_case_analysis 0 [get_ports scan_en]
+if {[report_slack slow max] < 0} {
+  repair_timing -setup -setup_margin 0
+}
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+
+# Cells that repair left alone are locked, so that legalization moves only
+# the new and resized ones and the rest of the wiring stands
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+flow_fences_adopt
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+
+if {[llength $changed] > 0} {
+  detailed_route \
+    -output_drc $out_dir/eco_drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose 1
+}
+check_antennas -report_file $out_dir/eco_antennas.rpt
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+flow_save eco
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/eco.spef
+}
+
+report_placement $out_dir/eco.rpt
+report_paths $out_dir/eco_paths.rpt
+set markers 0
+if {[file exists $out_dir/eco_drc.rpt]} {
+  set markers [regexp -all -line {^violation type} [exec cat $out_dir/eco_drc.rpt]]
+}
+set handle [open $out_dir/eco.rpt a]
+report_line_to $handle "%-28s %10d" "cells added or resized" [llength $changed]
+report_line_to $handle "%-28s %10d" "nets routed again" [dict size $touched]
+report_line_to $handle "%-28s %10d" "router markers" $markers
+close $handle
