@@ -100,9 +100,10 @@ set_input_delay {*}$host_outside -max 1000 $host_scan_in
 set_input_delay {*}$host_outside -min    0 $host_scan_in
 
 # In function the last flop of each chain still drives scan_out, and nothing
-# outside samples it. A bound of one clk_dsp period keeps these outputs timed
-# without a port budget.
-set_max_delay 941 -to [concat $dsp_scan_out $host_scan_out]
+# outside samples it. A bound of one clk_dsp period from the flop's clock pin
+# keeps these outputs timed without a port budget; the tree's latency of
+# about 600 ps is left out because no register receives them.
+set_max_delay -ignore_clock_latency 941 -to [concat $dsp_scan_out $host_scan_out]
 
 # ============================================================================
 # Resets
