@@ -289,7 +289,7 @@ SCAN_ENGINE_CHAINS ?= $(ENGINE)/scan_chains.rpt
 SCAN_TOP_DB        ?= $(firstword $(wildcard $(TOP)/final.odb) $(TOP)/place.odb)
 SCAN_TOP_CHAINS    ?= $(TOP)/scan_chains.rpt
 
-.PHONY: scan-engine scan-top
+.PHONY: scan-engine scan-top scan-engine-planted scan-top-planted
 
 scan-engine: $(SCAN_ENGINE_DB)
 	$(SCAN_SHIFT) cfr_engine --database $(SCAN_ENGINE_DB) --chains $(SCAN_ENGINE_CHAINS) \
@@ -299,6 +299,39 @@ scan-top: $(SCAN_TOP_DB) $(SCAN_ENGINE_DB)
 	$(SCAN_SHIFT) cfr_top --database $(SCAN_TOP_DB) --chains $(SCAN_TOP_CHAINS) \
 	  --engine-database $(SCAN_ENGINE_DB) --engine-chains $(SCAN_ENGINE_CHAINS) \
 	  --out $(SCAN)/top --threads $(SCAN_THREADS)
+
+# Planted faults that must fail their own chain and no other
+scan-engine-planted: $(SCAN_ENGINE_DB)
+	for fault in cut_chain skip_stage; do \
+	  $(SCAN_SHIFT) cfr_engine --database $(SCAN_ENGINE_DB) --chains $(SCAN_ENGINE_CHAINS) \
+	    --out $(SCAN)/engine_$$fault --threads $(SCAN_THREADS) --plant $$fault || exit 1; \
+	done
+
+scan-top-planted: $(SCAN_TOP_DB) $(SCAN_ENGINE_DB)
+	$(SCAN_SHIFT) cfr_top --database $(SCAN_TOP_DB) --chains $(SCAN_TOP_CHAINS) \
+	  --engine-database $(SCAN_ENGINE_DB) --engine-chains $(SCAN_ENGINE_CHAINS) \
+	  --out $(SCAN)/top_cut_chain --threads $(SCAN_THREADS) --plant cut_chain
+
+FLAT         := $(BUILD)/flat
+FLAT_LEVEL   ?= cfr_top
+FLAT_THREADS := 2
+FLAT_TIMING  := python3 scripts/flat_timing.py $(FLAT_LEVEL) --build $(BUILD) --threads $(FLAT_THREADS)
+
+FLAT_INPUTS_cfr_engine := $(ENGINE)/final.odb
+FLAT_INPUTS_cfr_top    := $(TOP)/final.odb $(ENGINE_HANDOFF)
+
+.PHONY: flat-timing
+
+# Setup and hold of the whole hierarchy from the routed netlists and SPEF,
+# each mode in its own session. A functional run that leaves out the last
+# SPEF (the last engine copy's at the top) must fail first.
+# FLAT_LEVEL=cfr_engine times the engine alone.
+flat-timing: $(FLAT_INPUTS_$(FLAT_LEVEL))
+	@mkdir -p $(FLAT)
+	$(FLAT_TIMING) --out $(FLAT)/$(FLAT_LEVEL)/planted --modes func \
+	  --plant drop_spef --expect-fail parasitics/slow > $(FLAT)/$(FLAT_LEVEL).planted.log
+	@tail -1 $(FLAT)/$(FLAT_LEVEL).planted.log
+	$(FLAT_TIMING) --out $(FLAT)/$(FLAT_LEVEL)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -340,7 +373,7 @@ ci-early-top: $(TOP)/synth.v $(ENGINE)/cfr_engine.lef
 # runs/signoff.csv.
 SIGNOFF_RECORD :=
 SIGNOFF_STEPS  := signoff-engine signoff-top feed-points check-engine check-top vt-final clocks-final \
-                  xcheck-final scan-engine scan-top flat-timing
+                  xcheck-final scan-engine scan-engine-planted scan-top scan-top-planted flat-timing
 
 .PHONY: signoff signoff-engine signoff-top feed-points check-top vt-final clocks-final xcheck-final
 

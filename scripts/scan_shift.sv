@@ -2,9 +2,10 @@
 // scan_shift.sv : scan shift harness for a stitched netlist
 // ----------------------------------------------------------------------------
 
-// Cell models from read_liberty leave out the clock gate, whose function is
-// a statetable
-module ICGx1_ASAP7_75t_R (
+// Every clock gate of the kit is a latch on the low clock phase, given in the
+// Liberty by a statetable that read_liberty leaves out. The script wraps this
+// model once for each gate cell.
+module scan_shift_clock_gate (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
