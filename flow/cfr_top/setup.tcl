@@ -77,7 +77,9 @@ set level_layer_adjustment {
   M7 0.20
 }
 
-set level_route_setup_floor  -20
+# The top's regions are clocked from a trunk whose taps differ by up to a
+# buffer's delay, so its floor is looser than the engine's
+set level_route_setup_floor  -60
 
 set level_antenna_rounds  5
 set level_antenna_margin  30
