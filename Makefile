@@ -408,8 +408,8 @@ vt-final: $(ENGINE)/final.odb $(TOP)/final.odb
 	$(PYTHON_ODB) scripts/check_vt.py cfr_top $(TOP)/place.odb $(TOP)/clock.odb $(TOP)/final.odb
 
 clocks-final: $(ENGINE)/final.odb $(TOP)/final.odb
-	$(ENGINE_ENV) DB=$(ENGINE)/final.odb THREADS=$(THREADS) $(OPENROAD) scripts/check_clocks.tcl
-	$(TOP_ENV) DB=$(TOP)/final.odb THREADS=$(THREADS) $(OPENROAD) scripts/check_clocks.tcl
+	$(ENGINE_ENV) DB=$(ENGINE)/final.odb SPEF=$(ENGINE)/eco.spef THREADS=$(THREADS) $(OPENROAD) scripts/check_clocks.tcl
+	$(TOP_ENV) DB=$(TOP)/final.odb SPEF=$(TOP)/eco.spef THREADS=$(THREADS) $(OPENROAD) scripts/check_clocks.tcl
 
 xcheck-final: $(TOP)/final.v $(ENGINE)/final.v
 	$(MAKE) --no-print-directory xcheck XCHECK_TOP=$(TOP)/final.v XCHECK_ENGINE=$(ENGINE)/final.v

@@ -760,6 +760,28 @@ The held registers change only while their handshake is idle in both
 domains, so a reset on one side can never change them while the other side
 captures. Section 6 of the interface specification gives the outcomes.
 
+9.4 Clock trees
+---------------
+
+Each engine has its own tree from its clk_dsp pin. The clock gates of the
+memories hang near the tree's root, so the SRAMs are clocked about 140 ps
+before the engine's flops at the slow corner (163 to 176 ps against a mean
+of 310 ps after the tree in run 14), which meets the SRAMs' 50 ps input hold
+against the registers that drive them. The engine's slow view gives an
+insertion of 266 ps from the pin to its flops (run 14).
+
+At the top, clk_dsp enters at the middle of the south edge and runs east and
+west along the spine as a trunk with a buffer every 60 um. The flops of
+each region (west, the eight spine stages, east) hang on the nearest trunk
+buffer through a tap buffer with a tree of their own, and a region that is
+reached early gets delay buffers ahead of its tap, so that every region's
+mean arrival lies within one buffer delay of the latest. Each engine's pin
+is fed through a tap buffer from the trunk or tree net whose arrival is the
+top flops' mean arrival less the insertion in the engine's slow view, so
+that the engines' flops are clocked with the top's. hclk has its own tree
+in the east region. The tree builder alone, over the 7:1 die, spread the
+top's flops from 586 to 901 ps.
+
 10 Test
 =======
 

@@ -263,7 +263,18 @@ if {![file isfile $database]} {
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
   flow_read_sdc
-  estimate_parasitics -placement
+  # A routed database is read with its extracted parasitics when they are
+  # given as SPEF, and placed ones with the placement estimate
+  if {[info exists ::env(SPEF)]} {
+    if {![file isfile $::env(SPEF)]} {
+      error "there is no SPEF $::env(SPEF)"
+    }
+    foreach corner $corners {
+      read_spef -corner $corner $::env(SPEF)
+    }
+  } else {
+    estimate_parasitics -placement
+  }
 
   if {[check_tree $clock_name]} {
     check_arrivals

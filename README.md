@@ -96,10 +96,23 @@ the floorplan and scan check on the placed engine. `.ci/run` calls it.
 ## Building
 
 Each stage is a make target that saves a database under build/flow/LEVEL/
-and is redone when the content of its inputs changes. The main targets are
-`place-engine`, `views-engine`, `final-engine` (routed engine, DEF and GDS),
-`handoff-engine` (abstract, Liberty per corner, SPEF), `place-top` and
-`pictures`. OpenROAD runs with four threads.
+and is redone when the content of its inputs changes. OpenROAD runs with
+four threads.
+
+| Target | Result |
+|---|---|
+| `place-engine` | engine synthesized, floorplanned, scan-stitched and placed |
+| `views-engine` | abstract and Liberty of the placed engine, for the early top check in CI |
+| `route-engine` | clock tree, timing repair, global and detailed routing, extraction |
+| `eco-engine` | hold repair on the routed database with its own parasitics |
+| `final-engine` | fill, final database, DEF, netlist and GDS |
+| `handoff-engine` | abstract, Liberty per corner (one session each, no drivers), netlist, SPEF and GDS for the top |
+| `final-top` | the top from synthesis to GDS on the engine's hand-off views |
+| `signoff` | both levels to GDS, the sign-off command on each, then the project's own checks |
+| `pictures` | small pictures of the placed levels |
+
+`make signoff` runs every step even when one fails, and fails if any did.
+`SIGNOFF_RECORD=--record` renews runs/signoff.csv.
 
 ## Layout of the repository
 
