@@ -842,9 +842,10 @@ Channels           2.084 um, no rows       2.084 um, no rows
 The engines are placed on the 0.144 um grid that their M3 and M5 pin tracks
 share, so the row starts at 10.08 um and steps by 113.184 um, and each
 channel is 2.084 um wide. The channels hold no rows, because the taps' halo
-removes them. With the current stitcher the east region is 87.0 um wide and
-the die 1,000.47 x 140 um (7.1:1), as run 08 in runs/ measured. The first
-stitcher had made the east region 152.1 um wide (run 04).
+removes them. With the netlist of run 14 the east region is 88.0 um wide
+and the die 1,001.47 x 140 um (7.2:1); run 08 had measured 1,000.47 um
+before synthesis kept the register arrays at their own width (run 13). The
+first stitcher had made the east region 152.1 um wide (run 04).
 
 Inside an engine the two block buffers face each other across a central
 datapath column, the west one mirrored so that both pin edges face the

@@ -84,9 +84,17 @@ def netlist_cells(netlists):
     return cells
 
 
+# Taps and fillers of a routed netlist have no pins and no function
+PHYSICAL_CELLS = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_[A-Z]+$")
+
+
 def write_wrappers(cells, ports, path):
     lines = ["`timescale 1ns/10ps"]
     for cell in sorted(cells):
+        if PHYSICAL_CELLS.match(cell):
+            lines.append(f"module {cell} ();")
+            lines.append("endmodule")
+            continue
         model = re.sub(r"_ASAP7_75t_[A-Z]+$", "_ASAP7_75t_R", cell)
         if model not in ports:
             raise CheckError(f"no kit model for cell {cell}")
