@@ -6,10 +6,10 @@ Every run below was made with four OpenROAD threads from the commit named,
 in an empty build folder unless the record says otherwise. Timing is at
 941 ps with ideal clocks, 5% OCV (10% on the SRAMs) and 28 ps of setup
 uncertainty, setup at the slow corner and hold at the fast one, before hold
-repair, except in run 09, which is routed and timed on extracted
-parasitics after hold repair. Overflow and DRC figures need global and
-detailed routing, which only run 09 reached; the DRC column counts
-violations beyond the stock block's classes.
+repair, except in runs 09, 11 and 14, which are routed and timed on
+extracted parasitics after hold repair. Overflow and DRC figures need
+global and detailed routing, which only those runs reached; the DRC column
+counts violations beyond the stock block's classes.
 
 The table lists each run that decided something, failed ones too.
 
@@ -42,8 +42,11 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
                                                                                                (11_engine_signoff.rst)
 12   11c7c90 both       own checks n/a       n/a         n/a      n/a      n/a     n/a         scan, four-state, Vt, clock checks
                                                                                                (12_own_checks.rst)
+13   a434fd7 cfr_engine placement  +14.3     0           -0.4     not run  not run 5,861       register arrays mapped unwidened;
+                                                                                               rtl passes (13_rtl_pairing.rst)
+14   a43be3e cfr_engine sign-off   +25.4     0           +5.1     0        0       6,121       SIGNOFF PASS (14_full_pass.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
-Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08)
-and 11_engine_routed.png (run 11). signoff.csv holds the figures that the
-sign-off command recorded in run 11.
+Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
+11_engine_routed.png (run 11) and 14_engine_routed.png (run 14).
+signoff.csv holds the figures that the sign-off command recorded in run 14.
