@@ -78,6 +78,18 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+# An AHB-Lite slave of single word transfers needs neither the burst kind
+# nor the protection, and tells a transfer from idle by htrans[1] alone
+# (interface specification, section 4)
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite inputs that a single-transfer slave does not use"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 
