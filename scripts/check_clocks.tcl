@@ -7,8 +7,10 @@ if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
 
-set clock_name   clk_dsp
 set corners      {slow fast}
+
+# The top's host interface has a clock of its own
+set clock_ports  [expr {$::env(LEVEL) eq "cfr_top" ? {clk_dsp hclk} : {clk_dsp}}]
 
 # ============================================================================
 # Limits
@@ -97,9 +99,24 @@ proc trace_clock {port} {
   return [dict create flops $flops buffers $buffers loads $loads macros $macros others $others]
 }
 
-proc check_tree {port} {
-  set tree [trace_clock $port]
-  set flops [dict get $tree flops]
+proc check_tree {ports} {
+  set flops {}
+  set buffers 0
+  set loads 0
+  set macros 0
+  set others {}
+  set ::flop_clocks {}
+  foreach port $ports {
+    set tree [trace_clock $port]
+    dict for {name driver} [dict get $tree flops] {
+      dict set flops $name $driver
+      dict set ::flop_clocks $name $port
+    }
+    incr buffers [dict get $tree buffers]
+    incr loads [dict get $tree loads]
+    incr macros [dict get $tree macros]
+    lappend others {*}[dict get $tree others]
+  }
   set direct 0
   dict for {name driver} $flops {
     if {$driver ne "buffer"} {
@@ -113,14 +130,13 @@ proc check_tree {port} {
     }
   }
   set reached [dict size $flops]
-  set others [dict get $tree others]
-  set built [expr {[dict get $tree buffers] > 0 && $direct == 0 && $reached == $total && ![llength $others]}]
+  set built [expr {$buffers > 0 && $direct == 0 && $reached == $total && ![llength $others]}]
   if {$built} {
-    set text "$reached flops behind [dict get $tree buffers] tree buffers and [dict get $tree loads] dummy loads; [dict get $tree macros] macro clock pins not counted"
+    set text "$reached flops behind $buffers tree buffers and $loads dummy loads; $macros macro clock pins not counted"
   } else {
-    set text "no built tree: [dict get $tree buffers] tree buffers, $direct of $reached flops clocked straight from the port or a clock gate"
+    set text "no built tree: $buffers tree buffers, $direct of $reached flops clocked straight from the port or a clock gate"
     if {$reached != $total} {
-      append text ", [expr {$total - $reached}] of $total flops not reached from $port"
+      append text ", [expr {$total - $reached}] of $total flops not reached from [join $ports { or }]"
     }
     if {[llength $others]} {
       append text ", clock also reaches [lindex $others 0]"
@@ -162,7 +178,15 @@ proc nominal_arrival {pin clock} {
 }
 
 proc check_arrivals {} {
-  global clock_name corners skew_pct insertion_ps
+  global clock_ports
+  foreach clock_name $clock_ports {
+    set prefix [expr {[llength $clock_ports] > 1 ? "$clock_name/" : ""}]
+    check_clock_arrivals $clock_name $prefix
+  }
+}
+
+proc check_clock_arrivals {clock_name prefix} {
+  global corners skew_pct insertion_ps
 
   set period [get_property [get_clocks $clock_name] period]
   set skew_limit [expr {$period * $skew_pct / 100.0}]
@@ -177,6 +201,10 @@ proc check_arrivals {} {
       continue
     }
     set name [get_full_name $inst]
+    set db_name [[sta::sta_to_db_inst $inst] getName]
+    if {![dict exists $::flop_clocks $db_name] || [dict get $::flop_clocks $db_name] ne $clock_name} {
+      continue
+    }
     set times [nominal_arrival $pin $clock_name]
     foreach corner $corners {
       if {[dict exists $times $corner]} {
@@ -187,13 +215,13 @@ proc check_arrivals {} {
     }
   }
   if {[llength $missing]} {
-    cannot_run arrivals "[llength $missing] flop arrivals not timed, [lindex $missing 0] first"
+    cannot_run ${prefix}arrivals "[llength $missing] flop arrivals not timed, [lindex $missing 0] first"
     return
   }
 
   foreach corner $corners {
     if {![dict exists $arrivals $corner]} {
-      cannot_run insertion/$corner "no flop is clocked by $clock_name at $corner"
+      cannot_run ${prefix}insertion/$corner "no flop is clocked by $clock_name at $corner"
       continue
     }
     set times [dict get $arrivals $corner]
@@ -203,12 +231,12 @@ proc check_arrivals {} {
     set earliest [tcl::mathfunc::min {*}$values]
     set latest [tcl::mathfunc::max {*}$values]
 
-    check insertion/$corner [expr {$mean <= $insertion_ps}] \
+    check ${prefix}insertion/$corner [expr {$mean <= $insertion_ps}] \
       [format "min %.1f, mean %.1f, max %.1f ps over %d flops (mean at most %.0f)" $earliest $mean $latest $count $insertion_ps]
 
     set first [lindex [lsort -real -stride 2 -index 1 $times] 0]
     set last [lindex [lsort -real -decreasing -stride 2 -index 1 $times] 0]
-    check skew/$corner [expr {$latest - $earliest <= $skew_limit}] \
+    check ${prefix}skew/$corner [expr {$latest - $earliest <= $skew_limit}] \
       [format "%.1f ps from %s to %s (at most %.1f)" [expr {$latest - $earliest}] $first $last $skew_limit]
   }
 }
@@ -276,7 +304,7 @@ if {![file isfile $database]} {
     estimate_parasitics -placement
   }
 
-  if {[check_tree $clock_name]} {
+  if {[check_tree $clock_ports]} {
     check_arrivals
   } else {
     cannot_run arrivals "insertion and skew need a built tree"
