@@ -14,26 +14,31 @@ the pulse and reads status and counters.
 
 The picture shows cfr_top placed (run 08): the eight engine partitions in a
 row over the spine, the west region at the left and the east region with the
-stitcher and host interface at the right.
+stitcher and host interface at the right. The routed engine of run 14 is in
+[runs/14_engine_routed.png](runs/14_engine_routed.png).
 
-The design is not signed off. The figures below come from the runs named in
+The engine partition is signed off (SIGNOFF PASS in run 14); the top level
+is not. The figures below come from the runs named in
 [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 2.0 samples per cycle | 2.000 | run 10 (CI), 776aacf |
-| Latency | constant, at most 1,200 cycles | 952 in all 12 runs | run 10 (CI), 776aacf |
-| clk_dsp at SS, 5% OCV, at placement | 941 ps, WNS no worse than -47 ps | engine +14.0 ps, top -13.0 ps (ideal clocks) | runs 07 (0e1e547), 08 (38bd308) |
-| Hold at FF, at placement | examined | engine -0.4 ps, top -0.3 ps, before hold repair | runs 07, 08 |
-| Size | about 225,000 cells, 32 SRAMs | 8 x 44,644 + 53,882 = 411,034 placed cells, 32 SRAMs | runs 07, 08 |
-| Top's own cells | at most 34,000 | 53,017 at synthesis (open) | run 08 (38bd308) |
-| Engine start utilization | 52% | 52.2% | run 07 (0e1e547) |
-| Outline | about 7:1, long axis east-west | 1,000.47 x 140 um, 7.1:1 | run 08 (38bd308) |
-| Channels | at most 10 um | 2.084 um, no rows | run 08 (38bd308) |
-| SLVT share | at most 32% of cells | 0% (LVT only) at placement | runs 07, 08 |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; engine 26 of 30 and 19 of 20 | run 10 (CI), 776aacf |
+| Throughput | 2.0 samples per cycle | 2.000 | run 14, a43be3e |
+| Latency | constant, at most 1,200 cycles | 952 in every bench run | run 14, a43be3e |
+| clk_dsp at SS, 5% OCV, engine routed | 941 ps | setup +25.4 ps, hold at FF +5.1 ps | run 14, a43be3e |
+| clk_dsp at SS, 5% OCV, top at placement | 941 ps, WNS no worse than -47 ps | -27.3 ps (ideal clocks) | run 14, a43be3e |
+| Size | about 225,000 cells, 32 SRAMs | 8 x 45,132 + 54,985 = 416,041 placed cells, 32 SRAMs | run 14, a43be3e |
+| Top's own cells | at most 34,000 | 54,129 at synthesis (open) | run 14, a43be3e |
+| Engine start utilization | 52% | 52.2% | run 07 (0e1e547), unchanged outline |
+| Outline | about 7:1, long axis east-west | 1,001.47 x 140 um, 7.2:1 | run 14, a43be3e |
+| Channels | at most 10 um | 2.084 um, no rows | run 14, a43be3e |
+| SLVT share | at most 32% of cells | engine 0.5% routed; top 0.0% placed | run 14, a43be3e |
+| Mutants | 85% of 30, 70% of 20 in control | engine check passes in sign-off; top 30 of 30 and 20 of 20 | runs 14 and 10 (776aacf) |
 | Coverage | 90% of lines and branches | top 100% lines, 99.32% branches | run 10 (CI), 776aacf |
-| Clock trees, routing, GDS, DRC, LVS, IR drop, power | as the specification | engine routed to GDS: setup +28.3 ps, hold -1.7 ps on 4 scan paths (open), 0 router markers, no DRC beyond stock classes, IR drop and slew within limits; top not routed | run 11 (b3d8b91) |
+| Engine IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 14, a43be3e |
+| Engine power, TT | near 2 W/mm2 for the block | 15.54 mW, 1.08 W/mm2 of the engine's die (8.53 mW in the SRAMs) | run 14, a43be3e |
+| Engine DRC, LVS, RTL comparison | clean | pass, 0 markers beyond the stock rule classes | run 14, a43be3e |
+| Top routing, GDS, IR drop, sign-off | as the specification | placed and clocked; global routing overflows in the 10 um spine, so no detailed routing, GDS or sign-off run yet (open) | run 14, b56c61f |
 
 ## Status
 
@@ -41,26 +46,27 @@ Closed: the specification, the reference model and the self-checking
 testbench; the RTL of both levels at full size with G = 2; the sign-off
 command's lock, design, bench, coverage and mutant checks at both levels,
 which CI runs; both levels placed by make at 941 ps within the
-specification's bound at placement; the engine's floorplan and scan check
-in CI, seen to fail on a planted fault.
+specification's bound at placement; the engine partition from RTL to GDS,
+signed off by the sign-off command with every check passing (run 14); the
+project's own checks on the routed engine, each seen to fail once on a bad
+input: flat timing, scan shift, the four-state reset simulation, the Vt
+mix and clock insertion and skew.
+
+The RTL freeze candidate is the RTL of commit 0e1e547, unchanged since and
+implemented in run 14 with the synthesis of a434fd7, with the die outline
+measured there, 1,001.47 x 140 um. From here an RTL change needs a reason
+from a report, a review or a failing test.
 
 Open, each with its figure in signoff/pending or above:
 
-* The top's own cells (53,017) exceed the ceiling of 34,000.
-* The engine is routed to GDS and went through the whole sign-off (run 11):
-  25 checks pass, and two fail. Hold misses by 1.7 ps at FF on four scan
-  paths, for want of a post-route ECO stage, and the RTL comparison finds
-  129 registers whose next states differ, with its cause not yet known.
-  Both stand in signoff/pending. The top has no clock tree or routing yet,
-  and `make signoff` does not exist yet.
-* The project's own checks of scan shift, the four-state reset simulation,
-  the Vt mix, and clock insertion and skew pass on the engine (run 12),
-  except the engine's mean insertion at SS, 289.8 ps against the project's
-  280 ps. The top's scan shift has not finished, flat timing across the
-  hierarchy is not written yet, and none of these checks is in CI.
-* The top's feed points in signoff/cfr_top.toml still follow the planned
-  824 x 118 um die, not the measured 1,000.47 x 140 um, so its IR-drop run
-  must wait for them.
+* The top's own cells (54,129) exceed the ceiling of 34,000.
+* The top is placed and clocked on the engine's hand-off views (run 14),
+  but global routing overflows where every east-west signal crosses the
+  engine row through the 10 um spine on M2, M4 and M6: 2,558 overflows
+  after ten rounds with the flow's layer adjustments, 398 with lower ones.
+  So the top has no detailed routing, GDS, IR-drop run or sign-off run yet,
+  and `make signoff` has not run to its end. Its clk_dsp insertion, 564 ps
+  at SS, exceeds the project's own 280 ps (signoff/pending).
 * Revision B has not been started.
 * The mutants that survive are listed in runs/10_ci.rst with the reason for
   each. Five of them no input can reach.
