@@ -919,3 +919,22 @@ rail. The static IR-drop limit of 3% per rail is shared as 0.5% in the engine
 (fed over all its M6 pins) and 2.5% at the top. The SRAMs count 2.5 mW for
 each 256x64 and 0.6 mW for each 64x28, beside their Liberty clock energy of
 1.345 pJ per edge, which the wrapper's clock gate limits to accessed cycles.
+
+The bump array is modelled by scripts/feed_points.py, which reads the top's
+grid and writes the feed points into signoff/cfr_top.power.toml: pads in
+columns 25 um apart from x = 25 um, with the rails alternating along each
+row and up each column, and two rows 50 um apart about the die's middle.
+Each pad feeds its rail's M9 strap under it at three points 6 um apart.
+make signoff fails if the committed file no longer matches the grid.
+
+14 RTL freeze
+=============
+
+The candidate for the RTL freeze is the RTL of commit 0e1e547, which later
+commits have not changed. It was implemented in run 14 with the synthesis
+of commit a434fd7, which keeps register arrays at their own width. The
+engine built from it is signed off, and the RTL comparison passes on both
+the routed engine and the placed top. The measured die outline is
+1,001.47 x 140 um (run 14). From here an RTL change needs a reason from a
+report, a review or a failing test, and the run or test is named in its
+commit message and in runs/.
