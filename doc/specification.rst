@@ -935,6 +935,8 @@ commits have not changed. It was implemented in run 14 with the synthesis
 of commit a434fd7, which keeps register arrays at their own width. The
 engine built from it is signed off, and the RTL comparison passes on both
 the routed engine and the placed top. The measured die outline is
-1,001.47 x 140 um (run 14). From here an RTL change needs a reason from a
+1,001.47 x 140 um (run 14). The top's global routing overflowed in the
+10 um spine in that run, so the die height may still grow with the spine,
+while the engine's outline stays. From here an RTL change needs a reason from a
 report, a review or a failing test, and the run or test is named in its
 commit message and in runs/.
