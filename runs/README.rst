@@ -47,6 +47,8 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 14   a43be3e cfr_engine sign-off   +25.4     0           +5.1     0        0       6,121       SIGNOFF PASS (14_full_pass.rst)
 14   b56c61f cfr_top    global     -42.9     -1,225      -4.5     7,370    not run 9,804       tree built; global route failed in
                         route      (tree)    (tree)      (tree)                                the spine (14_full_pass.rst)
+15   77d1061 cfr_top    global     -30.8     not read    not read 0        not run not read    15 um spine routes globally
+                        route                                                                  (15_spine_probe.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),

@@ -64,7 +64,8 @@ Open, each with its figure in signoff/pending or above:
   but global routing overflows where every east-west signal crosses the
   engine row through the 10 um spine on M2, M4 and M6: 2,558 overflows
   after ten rounds with the flow's layer adjustments, 398 with lower ones.
-  So the top has no detailed routing, GDS, IR-drop run or sign-off run yet,
+  A spine of 15 um (die 145 um high) routed globally with none (run 15),
+  and is the next floorplan change, once reviewed. So the top has no detailed routing, GDS, IR-drop run or sign-off run yet,
   and `make signoff` has not run to its end. Its clk_dsp insertion, 564 ps
   at SS, exceeds the project's own 280 ps (signoff/pending).
 * Revision B has not been started.
