@@ -23,7 +23,7 @@ is not. The figures below come from the runs named in
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 2.0 samples per cycle | 2.000 | run 14, a43be3e |
+| Throughput | 2.0 samples per cycle | 2 | run 14, a43be3e |
 | Latency | constant, at most 1,200 cycles | 952 in every bench run | run 14, a43be3e |
 | clk_dsp at SS, 5% OCV, engine routed | 941 ps | setup +25.4 ps, hold at FF +5.1 ps | run 14, a43be3e |
 | clk_dsp at SS, 5% OCV, top at placement | 941 ps, WNS no worse than -47 ps | -27.3 ps (ideal clocks) | run 14, a43be3e |
@@ -37,7 +37,7 @@ is not. The figures below come from the runs named in
 | Coverage | 90% of lines and branches | top 100% lines, 99.32% branches | run 10 (CI), 776aacf |
 | Engine IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 14, a43be3e |
 | Engine power, TT | near 2 W/mm2 for the block | 15.54 mW, 1.08 W/mm2 of the engine's die (8.53 mW in the SRAMs) | run 14, a43be3e |
-| Engine DRC, LVS, RTL comparison | clean | pass, 0 markers beyond the stock rule classes | run 14, a43be3e |
+| Engine DRC, LVS, RTL comparison | clean | pass; DRC on 36 of 156 windows, 0 markers beyond the stock rule classes | run 14, a43be3e |
 | Top routing, GDS, IR drop, sign-off | as the specification | placed and clocked; global routing overflows in the 10 um spine, so no detailed routing, GDS or sign-off run yet (open) | run 14, b56c61f |
 
 ## Status
@@ -65,9 +65,13 @@ Open, each with its figure in signoff/pending or above:
   engine row through the 10 um spine on M2, M4 and M6: 2,558 overflows
   after ten rounds with the flow's layer adjustments, 398 with lower ones.
   A spine of 15 um (die 145 um high) routed globally with none (run 15),
-  and is the next floorplan change, once reviewed. So the top has no detailed routing, GDS, IR-drop run or sign-off run yet,
-  and `make signoff` has not run to its end. Its clk_dsp insertion, 564 ps
-  at SS, exceeds the project's own 280 ps (signoff/pending).
+  and is the next floorplan change, once reviewed. So the top has no
+  detailed routing, GDS, IR-drop run or sign-off run yet, and `make
+  signoff` has not run to its end. Its clk_dsp insertion, 564 ps at SS,
+  exceeds the project's own 280 ps (signoff/pending).
+* The engine's DRC ran on 36 of its 156 windows, as the sign-off command
+  draws them, and its power and IR drop rest on the memories'
+  typical-only views and stated power, so they are estimates.
 * Revision B has not been started.
 * The mutants that survive are listed in runs/10_ci.rst with the reason for
   each. Five of them no input can reach.
