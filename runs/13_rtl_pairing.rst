@@ -2,9 +2,12 @@
 Run 13: register arrays and the RTL comparison
 =====================================================
 
-Commit bfe61aa against a434fd7, engine only, synthesis and placement with
-the flow of each, then ``signoff run --only rtl`` on the placed database in
-a scratch configuration whose files point at that database and netlist.
+Commit bfe61aa against the same commit with the synthesis change that
+a434fd7 then committed, engine only, synthesis and placement with the flow
+of each (placement with two OpenROAD threads), then ``signoff run --only
+rtl`` on the placed database in a scratch configuration whose files point
+at that database and netlist. The clean build of a434fd7 in run 14 placed
+at the same +14.3 ps with four threads.
 
 1 Cause
 =======
