@@ -31,7 +31,7 @@ ENGINE = {
 
 # The engines stand in a row over the spine, east of the west region
 TOP = {
-    "die_height_um":  140.0,
+    "die_height_um":  145.0,
     "route_top":      "M7",
     "supply_layer":   "M9",
     "chains":         {"clk_dsp": 47, "hclk": 1},
@@ -40,7 +40,7 @@ TOP = {
     "engines":        8,
     "west_um":        10.0,
     "east_min_um":    48.0,
-    "spine_um":       10.0,
+    "spine_um":       15.0,
     "channel_um":     2.0,
     "engine_grid_um": 0.144,    # common pitch of the M3 and M5 tracks of the engine's pins
     "side_pin_max_y": 80.0,

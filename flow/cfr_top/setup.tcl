@@ -14,13 +14,13 @@ set level_period_ps     941
 
 # Outline in um: a row of eight engines over the spine, between the west
 # and east regions. The width follows from the engine's abstract.
-set level_height        140.0
+set level_height        145.0
 set level_engines       8
 set level_channel       2.0
 set level_west_width    10.0
 set level_east_width    48.0
 set level_east_util     0.60
-set level_spine_height  10.0
+set level_spine_height  15.0
 
 # Units by region, as instance name patterns
 set level_west_units    {u_dsp_reset_sync/* u_input_stage/* u_splitter/*}
