@@ -21,6 +21,8 @@ module cfr_stitcher (
   input  logic [2:0]  tag_block,
   input  logic [6:0]  tag_word,
   input  logic        tag_first,
+  input  logic        tag_head,
+  input  logic        tag_tail,
 
   // Pulse writes and readback
   input  logic        pulse_valid,
@@ -263,8 +265,9 @@ module cfr_stitcher (
   logic [33:0] tail_even;
   logic [33:0] tail_odd;
 
-  assign head_region = tag_word < 7'(cfr_pkg::OVERLAP_WORDS);
-  assign tail_region = tag_word >= 7'(cfr_pkg::BLOCK_WORDS - cfr_pkg::OVERLAP_WORDS);
+  // Words 0..15 and 112..127, decoded a stage early in the tag pipe
+  assign head_region = tag_head;
+  assign tail_region = tag_tail;
 
   cfr_stitch_buffer u_head_buffer (
     .clk_dsp        (clk_dsp),

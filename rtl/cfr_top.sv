@@ -117,6 +117,8 @@ module cfr_top (
   logic [2:0]  tag_block;
   logic [6:0]  tag_word;
   logic        tag_first;
+  logic        tag_head;
+  logic        tag_tail;
   logic        control_cfg_valid;
   logic        control_cfg_pulse;
   logic [5:0]  control_cfg_address;
@@ -978,7 +980,9 @@ module cfr_top (
     .tag_valid   (tag_valid),
     .tag_block   (tag_block),
     .tag_word    (tag_word),
-    .tag_first   (tag_first)
+    .tag_first   (tag_first),
+    .tag_head    (tag_head),
+    .tag_tail    (tag_tail)
   );
 
   // Stitcher
@@ -1000,6 +1004,8 @@ module cfr_top (
     .tag_block          (tag_block),
     .tag_word           (tag_word),
     .tag_first          (tag_first),
+    .tag_head           (tag_head),
+    .tag_tail           (tag_tail),
     .pulse_valid        (stitch_pulse_valid),
     .pulse_address      (control_cfg_address),
     .pulse_data         (control_cfg_data),

@@ -11,7 +11,9 @@ module cfr_top_tag_pipe (
   output logic       tag_valid,
   output logic [2:0] tag_block,
   output logic [6:0] tag_word,
-  output logic       tag_first
+  output logic       tag_first,
+  output logic       tag_head,
+  output logic       tag_tail
 );
 
   // Engine answer plus the last return stage
@@ -40,9 +42,26 @@ module cfr_top_tag_pipe (
     end
   end
 
+  // The edge regions of the last stage are decoded from the stage before
+  // it, so that the stitcher's correction select starts at a register.
+  always_ff @(posedge clk_dsp) begin
+    tag_head <= word_pipe[DEPTH-2] < 7'(cfr_pkg::OVERLAP_WORDS);
+    tag_tail <= word_pipe[DEPTH-2] >= 7'(cfr_pkg::BLOCK_WORDS - cfr_pkg::OVERLAP_WORDS);
+  end
+
   assign tag_valid = valid_pipe[DEPTH-1];
   assign tag_block = block_pipe[DEPTH-1];
   assign tag_word  = word_pipe[DEPTH-1];
   assign tag_first = first_pipe[DEPTH-1];
+
+`ifndef SYNTHESIS
+  // Early decode against the last stage
+  always_ff @(posedge clk_dsp) begin
+    if (rst_sync_n && tag_valid)
+      assert (tag_head == (tag_word < 7'(cfr_pkg::OVERLAP_WORDS)) &&
+              tag_tail == (tag_word >= 7'(cfr_pkg::BLOCK_WORDS - cfr_pkg::OVERLAP_WORDS)))
+      else $error("tag pipe: edge flags %b %b disagree with word %0d", tag_head, tag_tail, tag_word);
+  end
+`endif
 
 endmodule
