@@ -140,3 +140,53 @@ C3   low      G = 3 would need 192 head-lane cycles      cfr_stitcher stops elab
               within 128 word times, and nothing stopped (specification 12).                        fails
               it from being built.
 ==== ======== ========================================== ========================================== ==========================
+
+4 Review of the 15 um spine
+===========================
+
+The top's spine grew from 10 um to 15 um and the die from 140 um to 145 um,
+after the top's global routing overflowed inside the spine in run 14. The
+change was reviewed from the requirements, the plan and the specification
+alone, with every figure of the floorplan, revision B, the pins and the feed
+points recomputed. The review found no high-severity fault. It confirmed the
+revision B height of 134.73 um on the row grid, the 118.73 um engines, the
+2.084 um channels, the pins' distance from revision B's north edge and the
+50 um pitch of each rail's bumps. Revision B's engines start 1.1 points above
+the requirements' 56% (section 11 of the specification), because the spine
+and the margin keep their height. The review did not check the M9 strap
+positions under the pads or the spine's track supply, which runs 15 and 16
+measure.
+
+==== ======== ========================================== ========================================== ==========================
+ID   Severity Failing case                               Fix                                        Covered by
+==== ======== ========================================== ========================================== ==========================
+S1   medium   Section 11 derived 52.5% and 57.1% from    The cell area is that of the first         run 14 engine floorplan
+              5,750 um2 of engine cells, which give      netlist. Section 11 now gives run 14's     report
+              52.2% and 56.7%.                           5,794 um2, from which 52.5% and 57.1%
+                                                         follow.
+S2   medium   The revision A engine core of 14,048 um2   Stated in section 11 as half a point above run 14 engine floorplan
+              is 48 um2 below the 14,096 um2 that 52%    the requirement. The engine is signed off  report
+              needs, and the section did not say that it at 129 um, so no rows were added.
+              starts above 52%.
+S3   medium   The east region is sized over the die      Section 11 gives the measured 84.0 um and  run 16 top floorplan
+              height, so at 145 um it is 85.0 um wide    a die of 997.47 x 145 um, and the east     report
+              and the die 998.43 um, not the 1,001.47 um region's 64.6% in revision B.
+              stated.
+S4   medium   The integration notes still gave 1,001.47  Integration notes section 4 gives both     none (document)
+              x 140 um, so an integrator reserving it is outlines.
+              5 um short, and gave no revision B
+              outline.
+S5   low      Section 11 gave 7.2:1, which is 6.9:1 at   Corrected with the run that measured it.   run 16 top floorplan
+              145 um.                                                                               report
+S6   low      Section 14 gave 140 um as the measured     Section 14 names the outline of the run    none (document)
+              outline, while section 11 gave 145 um.     that implemented the candidate.
+S7   low      The feed rows sit about the die's middle,  Section 13 keeps the rows at y = 47.5 and  feed-points in make
+              so revision B would move them 5.135 um     97.5 um in both revisions. The revision B  signoff (revision A)
+              although the chip's bumps stay.            feed file is still to be written.
+S8   low      The stream pin bound was given as 78 um in 80 um is the bound, and the pins are       top floorplan check, side
+              the table and 80 um in the text.           placed below 78 um.                        pins
+S9   low      Section 11 quoted 44,120 engine cells from Section 11 now says about 44,000.          none (document)
+              section 12, which lists 43,999 and 44,644.
+S10  low      No y origin was given for the engines, nor Section 11 places the engines at y = 15 um top floorplan check,
+              which edge holds the 1 um margin.          with the margin on the north edge.         engine row
+==== ======== ========================================== ========================================== ==========================

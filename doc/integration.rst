@@ -55,13 +55,15 @@ that must not stall the fabric reads the pulse while IDLE reads 1.
 4 Outline and pins
 ==================
 
-The block is a hard macro of 1,001.47 x 140 um (revision A, run 14), with
-the long axis east-west. The stream input is on the west edge and the output
-on the east edge, both below 78 um, the peak count on the north edge above
+The block is a hard macro of 997.47 x 145 um in revision A (run 16), with
+the long axis east-west. Revision B is planned at 997.47 x 134.73 um, with
+the strip taken off the north edge and every pin at its revision A
+coordinates. The stream input is on the west edge and the output on the east
+edge, both below 80 um, the peak count on the north edge above
 the east region, and AHB-Lite, clocks, resets and scan on the south edge,
 with clk_dsp and rst_dsp_n at the middle. The top routes on M1 to M7, and M8 and
 M9 carry power. The width follows from the measured netlist (specification,
-section 11) and may still change with the stitcher.
+section 11).
 
 5 Timing views and budgets
 ==========================

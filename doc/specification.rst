@@ -809,43 +809,55 @@ at 10 ns.
 The die is a row of eight engines over a spine, with a west region for the
 input stage and splitter and an east region for the stitcher, output stage
 and host interface. The plan's sizes assumed 26,000 cells an engine. The
-first synthesis gave 44,120 (section 12), so the outlines below are derived
-from the measured netlists.
+first synthesis gave about 44,000 (section 12), so the outlines below are
+derived from the measured netlists.
 
-An engine's core must hold its scan-inserted cells (5,750 um2) and macros
-(1,580 um2) at 52% start utilization, which takes 14,096 um2. Growing the
-width alone would stretch the die to about 10:1, so the height grows too and
-the die stays near 7:1. With an engine height of 129 um the core is 127.7 um
-high on the row grid and 110.0 um wide, 14,048 um2, so the start is 52.2%. The die is 11 um higher than an
-engine, for the 10 um spine and the top's margin. The east region is sized
-from the area of its own cells at 60% utilization and at least 48 um.
+An engine's core must hold its scan-inserted cells and macros (1,580 um2) at
+52% start utilization. The first netlist held 5,750 um2 of cells, which takes
+14,096 um2. Growing the width alone would stretch the die to about 10:1, so
+the height grows too and the die stays near 7:1. With an engine height of 129
+um the core is 127.71 um high on the row grid and 110.0 um wide, 14,048 um2.
+The netlist of run 14 holds 5,794 um2 of cells, so the start is 52.5%, half a
+point above the requirement's 52%. The engines stand on the spine at y = 15
+um, and the top keeps a 1 um margin above them, so the die is 16 um higher
+than an engine. The spine was 10 um high in run 14, where the top's global
+routing ended with 7,370 overflows, all on horizontal layers inside the spine.
+It carries the forward, return and configuration chains with their spine
+stages, the clock trunk and the reset copies, and with 15 um the placed top of
+run 15 routed globally without overflow. The east region is sized from the
+area of its own cells at 60% utilization over the die's height and is at least
+48 um wide, so a higher die makes it narrower.
 
 The sizes of both revisions are listed below. Revision B takes 7% of the
 height off the north edge, rounded down to the 0.27 um row grid, and every
-engine loses the same height.
+engine loses the same height. The spine and the margin keep theirs, so an
+engine loses 8.0% of its height and starts at 57.1% rather than the 56% that
+the requirements expect. The 15 um spine accounts for 0.3 points of that.
+The east region keeps revision A's width, so its cells start at 64.6% of
+its area in revision B against 60% in revision A.
 
 ================== ======================= =======================
 Item               Revision A              Revision B
 ================== ======================= =======================
-Die height         140 um                  130.14 um
+Die height         145 um                  134.73 um
 Die width          10.08 + 7 x 113.184     as revision A
                    + 111.1 + east region
-Engine outline     111.1 x 129 um          111.1 x 119.14 um
-Engine start util. 52.2%                   56.4%
+Engine outline     111.1 x 129 um          111.1 x 118.73 um
+Engine start util. 52.5%                   57.1%
 West region width  10 um                   10 um
 East region width  at least 48 um, from    as revision A
                    its cells at 60%
-Spine height       10 um                   10 um
+Spine height       15 um                   15 um
 Channels           2.084 um, no rows       2.084 um, no rows
 ================== ======================= =======================
 
 The engines are placed on the 0.144 um grid that their M3 and M5 pin tracks
 share, so the row starts at 10.08 um and steps by 113.184 um, and each
 channel is 2.084 um wide. The channels hold no rows, because the taps' halo
-removes them. With the netlist of run 14 the east region is 88.0 um wide
-and the die 1,001.47 x 140 um (7.2:1); run 08 had measured 1,000.47 um
-before synthesis kept the register arrays at their own width (run 13). The
-first stitcher had made the east region 152.1 um wide (run 04).
+removes them. With the netlist of run 14 and a 140 um die the east region
+was 88.0 um wide and the die 1,001.47 um. At 145 um, with the netlist of
+run 16, it is 84.0 um wide and the die 997.47 x 145 um (6.9:1). The first
+stitcher had made the east region 152.1 um wide (run 04).
 
 Inside an engine the two block buffers face each other across a central
 datapath column, the west one mirrored so that both pin edges face the
@@ -858,8 +870,8 @@ Pins:
 ================== ============ =========================================
 Interface          Edge         Place
 ================== ============ =========================================
-s_axis_*           west         below 78 um
-m_axis_*           east         below 78 um
+s_axis_*           west         below 80 um
+m_axis_*           east         below 80 um
 peak_*             north        above the east region
 ahb_*, hclk,       south        below the east region
 hresetn
@@ -867,8 +879,8 @@ clk_dsp, rst_dsp_n south        middle of the die
 scan_*, test_mode  south        under the engines
 ================== ============ =========================================
 
-The stream pins stay below 80 um, so that revision B keeps them at the same
-coordinates. Engines route on M1 to M6, the top on M1 to M7 in its own
+The stream pins end below 78 um, under the 80 um bound, so that revision B
+keeps them at the same coordinates. Engines route on M1 to M6, the top on M1 to M7 in its own
 regions and on M7 over the engines. M8 and M9 carry power.
 
 12 Size
@@ -923,20 +935,22 @@ each 256x64 and 0.6 mW for each 64x28, beside their Liberty clock energy of
 The bump array is modelled by scripts/feed_points.py, which reads the top's
 grid and writes the feed points into signoff/cfr_top.power.toml: pads in
 columns 25 um apart from x = 25 um, with the rails alternating along each
-row and up each column, and two rows 50 um apart about the die's middle.
-Each pad feeds its rail's M9 strap under it at three points 6 um apart.
+row and up each column, and two rows 50 um apart about the die's middle,
+at y = 47.5 um and 97.5 um in revision A. Each pad feeds its rail's M9 strap
+under it at three points 6 um apart. The bumps belong to the chip, so
+revision B keeps the rows at the same coordinates, 5.135 um further from its
+shorter die's middle.
 make signoff fails if the committed file no longer matches the grid.
 
 14 RTL freeze
 =============
 
-The candidate for the RTL freeze is the RTL of commit 0e1e547, which later
-commits have not changed. It was implemented in run 14 with the synthesis
-of commit a434fd7, which keeps register arrays at their own width. The
-engine built from it is signed off, and the RTL comparison passes on both
-the routed engine and the placed top. The measured die outline is
-1,001.47 x 140 um (run 14). The top's global routing overflowed in the
-10 um spine in that run, so the die height may still grow with the spine,
-while the engine's outline stays. From here an RTL change needs a reason from a
-report, a review or a failing test, and the run or test is named in its
-commit message and in runs/.
+The candidate for the RTL freeze is the RTL of commit bd2f8a8. It differs
+from the first candidate, 0e1e547, only in the tag pipe, which now decodes
+the edge regions a stage early, because the top's setup paths of run 14 all
+ran through that decode into the stitcher. The engine's RTL is unchanged
+since 0e1e547, so the engine signed off in run 14 stands, and the top of
+run 16 is built from bd2f8a8. The measured die outline is 997.47 x 145 um
+(run 16), with the 15 um spine of section 11. From here an RTL change needs
+a reason from a report, a review or a failing test, and the run or test is
+named in its commit message and in runs/.
