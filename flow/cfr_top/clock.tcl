@@ -26,6 +26,8 @@ proc top_buffer {name master x y input output} {
   return $buffer
 }
 
+# Verilog shares one name space between a module's instances and nets, so
+# a buffer and the net that it drives never take the same name
 proc top_clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -98,7 +100,7 @@ foreach {direction limit} [list -1 [expr {2.0 * $unit}] 1 [expr {[$die xMax] - 2
     }
     incr step
     set side [expr {$direction < 0 ? "west" : "east"}]
-    set output [top_clock_net clk_dsp_trunk_${side}_$step]
+    set output [top_clock_net clk_dsp_${side}_$step]
     top_buffer clk_dsp_trunk_${side}_$step $::trunk_master $x [expr {$trunk_y * $unit}] $input $output
     lappend trunk_nodes [list $x $output]
     set input $output
@@ -209,7 +211,7 @@ proc top_delay_chain {region count} {
   lassign [$tap_input getAvgXY] ok x y
   set chain {}
   for {set k 1} {$k <= $count} {incr k} {
-    set output [top_clock_net clk_dsp_delay_${region}_$k]
+    set output [top_clock_net clk_dsp_${region}_delay_$k]
     lappend chain [top_buffer clk_dsp_delay_${region}_$k $delay_master $x $y $input $output]
     set input $output
   }
