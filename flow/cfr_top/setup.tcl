@@ -59,6 +59,38 @@ set level_padding       0
 # Glue between the units lives in the east region with the stitcher
 set level_loose_cells   east
 
+# The legalizer stops with DPL-0017 on a region's cells that lie off the
+# site and row grid near the region's edge, as repair leaves its buffers.
+# Before each detailed_placement, every movable cell of a region is moved to
+# the nearest site and row inside it.
+proc level_snap_to_regions {args} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSpacing]
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set region [lindex [[$group getRegion] getBoundaries] 0]
+    set cell [$inst getBBox]
+    set width [expr {[$cell xMax] - [$cell xMin]}]
+    set x0 [$core xMin]
+    set y0 [$core yMin]
+    set x_low  [expr {$x0 + int(ceil(([$region xMin] - $x0) / double($site))) * $site}]
+    set x_high [expr {$x0 + int(floor(([$region xMax] - $x0 - $width) / double($site))) * $site}]
+    set y_low  [expr {$y0 + int(ceil(([$region yMin] - $y0) / double($row))) * $row}]
+    set y_high [expr {$y0 + int(floor(([$region yMax] - $y0) / double($row))) * $row - $row}]
+    set x [expr {$x0 + int(round(([$cell xMin] - $x0) / double($site))) * $site}]
+    set y [expr {$y0 + int(round(([$cell yMin] - $y0) / double($row))) * $row}]
+    $inst setLocation [expr {min(max($x, $x_low), $x_high)}] [expr {min(max($y, $y_low), $y_high)}]
+  }
+}
+if {[info commands detailed_placement] ne ""} {
+  trace add execution detailed_placement enter level_snap_to_regions
+}
+
 
 # ----------------------------------------------------------------------------
 # Routing
