@@ -53,8 +53,8 @@ clean:
 # names is built first.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha1sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha1sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha1sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Runs one tool with its log, and prints the log's tail when it fails
@@ -367,24 +367,35 @@ ci-early-top: $(TOP)/synth.v $(ENGINE)/cfr_engine.lef
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS, the sign-off command on each, then the project's own
-# checks on the final databases. Every step runs even when an earlier one
-# fails, and the target fails if any did. SIGNOFF_RECORD=--record renews
-# runs/signoff.csv.
+# Both levels to GDS and the sign-off command on the engine, whose result
+# the top's sign-off reads. Then the top's sign-off and the project's own
+# checks on the final databases run side by side, SIGNOFF_JOBS at a time,
+# each with its log in build/signoff_steps. Every step runs even when
+# another fails, and the target fails if any did. SIGNOFF_RECORD=--record
+# renews runs/signoff.csv.
 SIGNOFF_RECORD :=
-SIGNOFF_STEPS  := signoff-engine signoff-top feed-points check-engine check-top vt-final clocks-final \
+SIGNOFF_FIRST  := signoff-engine
+SIGNOFF_STEPS  := signoff-top feed-points check-engine check-top vt-final clocks-final \
                   xcheck-final scan-engine scan-engine-planted scan-top scan-top-planted flat-timing
+SIGNOFF_JOBS   := 4
+SIGNOFF_LOGS   := $(BUILD)/signoff_steps
 
 .PHONY: signoff signoff-engine signoff-top feed-points check-top vt-final clocks-final xcheck-final
 
 signoff: $(ENGINE_HANDOFF) $(TOP)/final.gds
-	@failed=; \
-	for step in $(SIGNOFF_STEPS); do \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); failed=; \
+	for step in $(SIGNOFF_FIRST); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	printf '%s\n' $(SIGNOFF_STEPS) | xargs -P $(SIGNOFF_JOBS) -I STEP sh -c \
+	  '$(MAKE) --no-print-directory STEP > $(SIGNOFF_LOGS)/STEP.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/STEP.rc'; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; tail -n 5 $(SIGNOFF_LOGS)/$$step.log; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$step.rc 2>/dev/null)" = 0 ] || failed="$$failed $$step"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed, or failed only on its listed open items"
+	echo "signoff: every step passed"
 
 signoff-engine: $(ENGINE_HANDOFF)
 	$(SIGNOFF) signoff/cfr_engine.toml $(SIGNOFF_RECORD)
@@ -392,7 +403,6 @@ signoff-engine: $(ENGINE_HANDOFF)
 signoff-top: $(TOP)/final.gds $(ENGINE_HANDOFF)
 	$(SIGNOFF) signoff/cfr_top.toml $(SIGNOFF_RECORD)
 
-# The feed points in the top's power settings follow its grid
 # The feed points in the top's power settings follow its grid, and a file
 # with one point moved must fail
 feed-points: $(TOP)/final.odb
