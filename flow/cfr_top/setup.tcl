@@ -53,7 +53,10 @@ set level_static_inputs {scan_en test_mode}
 # Placement
 # ----------------------------------------------------------------------------
 
-set level_density       0.78
+# The stitcher's core packed to 84% in 10 um bins at 0.78, and the tree's
+# 4,119 hold buffers filled those bins to 97%, so that legalization moved
+# cells on its select paths by up to 9 um (run 16)
+set level_density       0.70
 set level_padding       0
 
 # Glue between the units lives in the east region with the stitcher
