@@ -49,8 +49,14 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
                         route      (tree)    (tree)      (tree)                                the spine (14_full_pass.rst)
 15   77d1061 cfr_top    global     -30.8     not read    not read 0        not run not read    15 um spine routes globally
                         route                                                                  (15_spine_probe.rst)
+16   041dbd5 cfr_engine make only  +25.4     0           +5.1     0        0       6,121       engine rebuilt from an empty folder
+                                                                                               equals run 14; SIGNOFF PASS again
+16   041dbd5 cfr_top    global     -82.6     -3,474      +0.1     0        not run 9,907       tree -29.1 ps; legalization after
+                        route                                                                  repair cost 93 ps; stopped at the
+                                                                                               -60 ps floor (16_top_spine.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
-11_engine_routed.png (run 11) and 14_engine_routed.png (run 14).
+11_engine_routed.png (run 11), 14_engine_routed.png (run 14) and
+16_top_clock.png (run 16, the top after the clock stage).
 signoff.csv holds the figures that the sign-off command recorded in run 14.
