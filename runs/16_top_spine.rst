@@ -3,14 +3,14 @@ Run 16: the top on a 15 um spine, to global route
 =================================================
 
 Commit 041dbd5, ``make final-top`` in a clean worktree with four threads,
-which stopped at the route stage's setup floor. The run carries four changes since run 14: the
-15 um spine and 145 um die (6beee3f, reviewed in section 4 of the design
-review), the tag pipe's early decode of the edge regions (bd2f8a8), clock
-nets named apart from their buffers (dc643b5) and the move of grouped cells
-onto the grid before legalization (041dbd5). The engine's build folder of
-run 14 was copied into the worktree, and make redid none of its stages,
-because none of their stamped inputs had changed. The sign-off command ran
-on the engine again from that worktree, at 041dbd5, with the same result
+which stopped at the route stage's setup floor. The run carries four changes
+since run 14: the 15 um spine and 145 um die (6beee3f, reviewed in section 4
+of the design review), the tag pipe's early decode of the edge regions
+(bd2f8a8), clock nets named apart from their buffers (dc643b5) and the move of
+grouped cells onto the grid before legalization (041dbd5). The engine's build
+folder of run 14 was copied into the worktree, and make redid none of its
+stages, because none of their stamped inputs had changed. The sign-off command
+ran on the engine again from that worktree, at 041dbd5, with the same result
 as in run 14.
 
 1 Engine rebuilt from an empty folder

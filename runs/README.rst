@@ -54,9 +54,12 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 16   041dbd5 cfr_top    global     -82.6     -3,474      +0.1     0        not run 9,907       tree -29.1 ps; legalization after
                         route                                                                  repair cost 93 ps; stopped at the
                                                                                                -60 ps floor (16_top_spine.rst)
+17   9d13411 cfr_top    global     +3.6      0           0.0      0        not run 9,916       density 0.70; tree +1.5 ps; detailed
+                        route                                                                  routing started (17_top_density.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
-11_engine_routed.png (run 11), 14_engine_routed.png (run 14) and
-16_top_clock.png (run 16, the top after the clock stage).
+11_engine_routed.png (run 11), 14_engine_routed.png (run 14),
+16_top_clock.png and 17_top_clock.png (runs 16 and 17, the top after the
+clock stage).
 signoff.csv holds the figures that the sign-off command recorded in run 14.

@@ -15,7 +15,9 @@ the pulse and reads status and counters.
 The picture shows cfr_top placed (run 08): the eight engine partitions in a
 row over the spine, the west region at the left and the east region with the
 stitcher and host interface at the right. The routed engine of run 14 is in
-[runs/14_engine_routed.png](runs/14_engine_routed.png).
+[runs/14_engine_routed.png](runs/14_engine_routed.png), and the top on its
+15 um spine after the clock stage of run 17 in
+[runs/17_top_clock.png](runs/17_top_clock.png).
 
 The engine partition is signed off (SIGNOFF PASS in run 14); the top level
 is not. The figures below come from the runs named in
@@ -26,11 +28,13 @@ is not. The figures below come from the runs named in
 | Throughput | 2.0 samples per cycle | 2 | run 14, a43be3e |
 | Latency | constant, at most 1,200 cycles | 952 in every bench run | run 14, a43be3e |
 | clk_dsp at SS, 5% OCV, engine routed | 941 ps | setup +25.4 ps, hold at FF +5.1 ps | run 14, a43be3e |
-| clk_dsp at SS, 5% OCV, top at placement | 941 ps, WNS no worse than -47 ps | -27.3 ps (ideal clocks) | run 14, a43be3e |
+| clk_dsp at SS, 5% OCV, top at placement | 941 ps, WNS no worse than -47 ps | -108.7 ps with ideal clocks and before timing repair (open; -27.3 ps in run 14) | run 17, 9d13411 |
+| clk_dsp at SS, 5% OCV, top after the clock tree | 941 ps | +1.5 ps, hold at FF -0.4 ps | run 17, 9d13411 |
+| clk_dsp at SS, 5% OCV, top at global route | 941 ps | +3.6 ps, hold at FF 0.0 ps, after repair and legalization | run 17, 9d13411 |
 | Size | about 225,000 cells, 32 SRAMs | 8 x 45,132 + 54,985 = 416,041 placed cells, 32 SRAMs | run 14, a43be3e |
 | Top's own cells | at most 34,000 | 54,129 at synthesis (open) | run 14, a43be3e |
-| Engine start utilization | 52% | 52.2% | run 07 (0e1e547), unchanged outline |
-| Outline | about 7:1, long axis east-west | 1,001.47 x 140 um, 7.2:1 | run 14, a43be3e |
+| Engine start utilization | 52% | 52.5% | run 14, a43be3e |
+| Outline | about 7:1, long axis east-west | 997.47 x 145 um, 6.9:1 | run 16, 041dbd5 |
 | Channels | at most 10 um | 2.084 um, no rows | run 14, a43be3e |
 | SLVT share | at most 32% of cells | engine 0.5% routed; top 0.0% placed | run 14, a43be3e |
 | Mutants | 85% of 30, 70% of 20 in control | engine check passes in sign-off; top 30 of 30 and 20 of 20 | runs 14 and 10 (776aacf) |
@@ -38,37 +42,44 @@ is not. The figures below come from the runs named in
 | Engine IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 14, a43be3e |
 | Engine power, TT | near 2 W/mm2 for the block | 15.54 mW, 1.08 W/mm2 of the engine's die (8.53 mW in the SRAMs) | run 14, a43be3e |
 | Engine DRC, LVS, RTL comparison | clean | pass; DRC on 36 of 156 windows, 0 markers beyond the stock rule classes | run 14, a43be3e |
-| Top routing, GDS, IR drop, sign-off | as the specification | placed and clocked; global routing overflows in the 10 um spine, so no detailed routing, GDS or sign-off run yet (open) | run 14, b56c61f |
+| Top routing, GDS, IR drop, sign-off | as the specification | global routing without overflow on the 15 um spine and no antenna violation; detailed routing, GDS and sign-off not yet done (open) | run 17, 9d13411 |
 
 ## Status
 
 Closed: the specification, the reference model and the self-checking
 testbench; the RTL of both levels at full size with G = 2; the sign-off
 command's lock, design, bench, coverage and mutant checks at both levels,
-which CI runs; both levels placed by make at 941 ps within the
-specification's bound at placement; the engine partition from RTL to GDS,
-signed off by the sign-off command with every check passing (run 14); the
-project's own checks on the routed engine, each seen to fail once on a bad
-input: flat timing, scan shift, the four-state reset simulation, the Vt
-mix and clock insertion and skew.
+which CI runs; the engine partition from RTL to GDS, signed off by the
+sign-off command with every check passing (run 14, and again at 041dbd5 in
+run 16, where the engine rebuilt from an empty build folder gave the same
+netlist, DEF, LEF and Liberty, and the same SPEF and GDS apart from their
+dates); the project's own checks on the routed engine, each seen to fail
+once on a bad input: flat timing, scan shift, the four-state reset
+simulation, the Vt mix and clock insertion and skew.
 
-The RTL freeze candidate is the RTL of commit 0e1e547, unchanged since and
-implemented in run 14 with the synthesis of a434fd7, with the die outline
-measured there, 1,001.47 x 140 um. From here an RTL change needs a reason
-from a report, a review or a failing test.
+The RTL freeze candidate is the RTL of commit bd2f8a8. It changed only the
+tag pipe since the first candidate (0e1e547), because the top's failing
+setup paths of run 14 all ran through the stitcher's region decode. The
+die outline measured with it is 997.47 x 145 um (run 16), with the 15 um
+spine that the top's global routing needed (runs 14 and 15, design review
+section 4). From here an RTL change needs a reason from a report, a review
+or a failing test.
 
 Open, each with its figure in signoff/pending or above:
 
-* The top's own cells (54,129) exceed the ceiling of 34,000.
-* The top is placed and clocked on the engine's hand-off views (run 14),
-  but global routing overflows where every east-west signal crosses the
-  engine row through the 10 um spine on M2, M4 and M6: 2,558 overflows
-  after ten rounds with the flow's layer adjustments, 398 with lower ones.
-  A spine of 15 um (die 145 um high) routed globally with none (run 15),
-  and is the next floorplan change, once reviewed. So the top has no
-  detailed routing, GDS, IR-drop run or sign-off run yet, and `make
-  signoff` has not run to its end. Its clk_dsp insertion, 564 ps at SS,
-  exceeds the project's own 280 ps (signoff/pending).
+* The top's own cells exceed the ceiling of 34,000 (54,129 at synthesis in
+  run 14).
+* The top routes globally without overflow on the 15 um spine. In run 16
+  legalization after timing repair cost 93 ps of setup in the stitcher's
+  densely packed core. With the placement density lowered to 0.70, run 17
+  reached global routing at +3.6 ps of setup and 0.0 ps of hold, and its
+  detailed routing had started but not ended when this was written. So the
+  top has no routed database, GDS, IR-drop run or sign-off run yet, and
+  `make signoff` has not run to its end. Its clk_dsp insertion, 572 ps at
+  SS, exceeds the project's own 280 ps, and its skew at SS, 96.7 ps after
+  the tree of run 17, the project's own 94.1 ps. About 4,500 hold buffers,
+  mostly on scan paths between the stitcher's clock-gated stores, crowd
+  its core (runs/17_top_density.rst).
 * The engine's DRC ran on 36 of its 156 windows, as the sign-off command
   draws them, and its power and IR drop rest on the memories'
   typical-only views and stated power, so they are estimates.
@@ -122,8 +133,11 @@ four threads.
 | `signoff` | both levels to GDS, the sign-off command on each, then the project's own checks |
 | `pictures` | small pictures of the placed levels |
 
-`make signoff` runs every step even when one fails, and fails if any did.
-`SIGNOFF_RECORD=--record` renews runs/signoff.csv.
+`make signoff` runs the engine's sign-off first, since the top's reads its
+result, and then the top's sign-off and the own checks four at a time, each
+with its log in build/signoff_steps. It runs every step even when one
+fails, and fails if any did. `SIGNOFF_RECORD=--record` renews
+runs/signoff.csv.
 
 ## Layout of the repository
 
