@@ -949,8 +949,8 @@ The candidate for the RTL freeze is the RTL of commit bd2f8a8. It differs
 from the first candidate, 0e1e547, only in the tag pipe, which now decodes
 the edge regions a stage early, because the top's setup paths of run 14 all
 ran through that decode into the stitcher. The engine's RTL is unchanged
-since 0e1e547, so the engine signed off in run 14 stands, and the top of
-run 16 is built from bd2f8a8. The measured die outline is 997.47 x 145 um
-(run 16), with the 15 um spine of section 11. From here an RTL change needs
+since 0e1e547, so the engine signed off in run 14 stands, and the tops of
+runs 16 and 17 are built from the RTL of bd2f8a8. The measured die outline
+is 997.47 x 145 um (runs 16 and 17), with the 15 um spine of section 11. From here an RTL change needs
 a reason from a report, a review or a failing test, and the run or test is
 named in its commit message and in runs/.
