@@ -32,7 +32,7 @@ is not. The figures below come from the runs named in
 | clk_dsp at SS, 5% OCV, top after the clock tree | 941 ps | +1.5 ps, hold at FF -0.4 ps | run 17, 9d13411 |
 | clk_dsp at SS, 5% OCV, top at global route | 941 ps | +3.6 ps, hold at FF 0.0 ps, after repair and legalization | run 17, 9d13411 |
 | Size | about 225,000 cells, 32 SRAMs | 8 x 45,132 + 54,985 = 416,041 placed cells, 32 SRAMs | run 14, a43be3e |
-| Top's own cells | at most 34,000 | 54,129 at synthesis (open) | run 14, a43be3e |
+| Top's own cells | at most 34,000 | 53,178 at synthesis, 51,217 without buffers and ties (open) | run 17, 9d13411 |
 | Engine start utilization | 52% | 52.5% | run 14, a43be3e |
 | Outline | about 7:1, long axis east-west | 997.47 x 145 um, 6.9:1 | run 16, 041dbd5 |
 | Channels | at most 10 um | 2.084 um, no rows | run 14, a43be3e |
@@ -67,8 +67,8 @@ or a failing test.
 
 Open, each with its figure in signoff/pending or above:
 
-* The top's own cells exceed the ceiling of 34,000 (54,129 at synthesis in
-  run 14).
+* The top's own cells exceed the ceiling of 34,000 (53,178 at synthesis in
+  run 17).
 * The top routes globally without overflow on the 15 um spine. In run 16
   legalization after timing repair cost 93 ps of setup in the stitcher's
   densely packed core. With the placement density lowered to 0.70, run 17
