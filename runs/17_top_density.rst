@@ -52,8 +52,11 @@ on a scan input, and about 2,400 of those in the stitcher's clock-gated
 stores (pulse taps 963, tail buffer 759, head buffer 675). The chains pass
 between flops behind different clock gates, whose branches the tree does
 not balance against each other, so each such step needs its own delay.
-Ordering the chains by clock branch, or balancing the gated branches, would
-remove most of them. Neither was tried in this run.
+In the placed top of this run, 4,325 of the 13,652 scan steps join flops on
+different clock nets, 3,621 of them between two of the stitcher's clock
+gates, since the chains are stitched by location. Ordering the chains by
+clock branch, or balancing the gated branches, would remove most of those
+steps. Neither was tried in this run.
 
 A scratch variant of this commit with the east region sized for 55% rather
 than 60% (a die 1,004.47 um wide, not committed) reached +7.3 ps after the
