@@ -63,5 +63,15 @@ than 60% (a die 1,004.47 um wide, not committed) reached +7.3 ps after the
 tree with 3,701 hold buffers, and was stopped at global routing, since the
 committed outline had met the floor.
 
-Detailed routing started at the end of this record. Its result, the ECO
-stage, GDS and the top's sign-off are not part of it.
+Detailed routing started after the floor check. Its first pass ended after
+31 min with 18,367 violations, most of them on M2 and M3 (end-of-line
+keep-out 4,683 on M2, shorts 1,110 on M2 and 410 on M3), and the later
+passes had not ended when this record was written:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18367.
+   [INFO DRT-0267] cpu time = 01:57:46, elapsed time = 00:31:11, memory = 10116.63 (MB), peak = 10372.31 (MB)
+
+The routed result, the ECO stage, GDS and the top's sign-off are not part
+of this record.
