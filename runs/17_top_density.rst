@@ -65,8 +65,9 @@ committed outline had met the floor.
 
 Detailed routing started after the floor check. Its first pass ended after
 31 min with 18,367 violations, most of them on M2 and M3 (end-of-line
-keep-out 4,683 on M2, shorts 1,110 on M2 and 410 on M3), and the later
-passes had not ended when this record was written:
+keep-out 4,683 on M2, shorts 1,110 on M2 and 410 on M3). The second pass
+was at 90% with 5,603 violations after 21 min when this record was written,
+and the stop of the session ends it:
 
 .. code-block:: text
 
