@@ -74,12 +74,13 @@ Open, each with its figure in signoff/pending or above:
   densely packed core. With the placement density lowered to 0.70, run 17
   reached global routing at +3.6 ps of setup and 0.0 ps of hold. Its
   detailed routing ended its first pass with 18,367 violations, and its
-  second pass was at 5,603 when this was written. So the top has no routed database, GDS,
-  IR-drop run or sign-off run yet, and `make signoff` has not run to its
-  end. Its clk_dsp insertion, 572 ps at SS, exceeds the project's own 280
-  ps, and its skew at SS, 96.7 ps after the tree of run 17, the project's
-  own 94.1 ps. About 4,500 hold buffers, mostly on scan paths between the
-  stitcher's clock-gated stores, crowd its core (runs/17_top_density.rst).
+  second pass was at 5,603 when this was written. So the top has no routed
+  database, GDS, IR-drop run or sign-off run yet, and `make signoff` has not
+  run to its end. Its clk_dsp insertion, 572 ps at SS, exceeds the project's
+  own 280 ps, and its skew at SS, 96.7 ps after the tree of run 17, the
+  project's own 94.1 ps. About 4,500 hold buffers, mostly on scan paths
+  between the stitcher's clock-gated stores, crowd its core
+  (runs/17_top_density.rst).
 * The engine's DRC ran on 36 of its 156 windows, as the sign-off command
   draws them, and its power and IR drop rest on the memories'
   typical-only views and stated power, so they are estimates.
