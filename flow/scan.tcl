@@ -155,6 +155,58 @@ proc scan_serpentine {flops band direction} {
   return $order
 }
 
+# Flops of one clock net stay together, because gated branches differ in
+# insertion by tens of ps and a shift step between two of them needs hold
+# buffers. Each net's flops run as one serpentine, north or south. From the
+# scan input on, the next run is the one whose nearer end lies closest.
+proc scan_order_by_clock {flops band start} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [scan_clock_net [lindex $flop 0]] $flop
+  }
+  if {[dict size $groups] < 2} {
+    return [scan_order $flops $band]
+  }
+
+  set runs {}
+  dict for {net members} $groups {
+    set north [scan_serpentine $members $band 1]
+    lappend runs [list $north [lreverse $north]]
+  }
+
+  set order {}
+  set here $start
+  while {[llength $runs] > 0} {
+    set best ""
+    for {set i 0} {$i < [llength $runs]} {incr i} {
+      foreach run [lindex $runs $i] {
+        set distance [scan_distance $here [lrange [lindex $run 0] 1 2]]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set chosen $i
+          set chosen_run $run
+        }
+      }
+    }
+    lappend order {*}$chosen_run
+    set here [lrange [lindex $chosen_run end] 1 2]
+    set runs [lreplace $runs $chosen $chosen]
+  }
+  return $order
+}
+
+proc scan_clock_net {name} {
+  set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return [$net getName]
+}
+
+proc scan_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 # A chain must not end on a synchronizer, so the last plain flop is moved
 # to the end when the placement order puts a synchronizer there.
 proc scan_fix_end {order avoid} {
@@ -171,7 +223,9 @@ proc scan_fix_end {order avoid} {
 # cut by x into strips of equal count, one strip per chain, in the order of
 # the chains' ports along the south edge.
 proc scan_stitch {chains limit avoid report} {
+  global level_scan_by_clock
   set block [ord::get_db_block]
+  set by_clock [expr {[info exists level_scan_by_clock] && $level_scan_by_clock}]
   set band [expr {int(5.0 * [$block getDbUnitsPerMicron])}]
 
   set by_domain {}
@@ -179,6 +233,8 @@ proc scan_stitch {chains limit avoid report} {
     dict lappend by_domain $domain $ports
   }
 
+  set steps 0
+  set crossings 0
   set handle [open $report w]
   puts $handle [format "%-6s %-14s %-14s %-8s %s" chain scan_in scan_out flops domain]
   dict for {domain port_list} $by_domain {
@@ -193,17 +249,31 @@ proc scan_stitch {chains limit avoid report} {
     for {set k 0} {$k < $chains_here} {incr k} {
       set first [expr {$k * $count / $chains_here}]
       set last [expr {($k + 1) * $count / $chains_here - 1}]
-      set order [scan_order [lrange $flops $first $last] $band]
-      set order [scan_fix_end $order $avoid]
       lassign [lindex $ports_by_x $k] scan_in scan_out
+      if {$by_clock} {
+        set box [[$block findBTerm $scan_in] getBBox]
+        set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set order [scan_order_by_clock [lrange $flops $first $last] $band $start]
+      } else {
+        set order [scan_order [lrange $flops $first $last] $band]
+      }
+      set order [scan_fix_end $order $avoid]
       scan_link $block $order $scan_in $scan_out
       puts $handle [format "%-6d %-14s %-14s %-8d %s" $k $scan_in $scan_out [llength $order] $domain]
       foreach flop $order {
         puts $handle "    [lindex $flop 0]"
       }
+
+      for {set i 1} {$i < [llength $order]} {incr i} {
+        incr steps
+        if {[scan_clock_net [lindex $order $i 0]] ne [scan_clock_net [lindex $order $i-1 0]]} {
+          incr crossings
+        }
+      }
     }
   }
   close $handle
+  puts "scan: $crossings of $steps shift steps join flops on different clock nets"
 }
 
 proc scan_sort_ports {port_list} {
@@ -274,7 +344,7 @@ proc scan_module_flops {netlist top modules} {
   set children {}
   set module ""
   foreach line [split $text \n] {
-    if {[regexp {^module\s+(\S+)} $line -> name]} {
+    if {[regexp {^module\s+([^\s(]+)} $line -> name]} {
       set module [string trimleft $name \\]
       dict set children $module {}
     } elseif {[regexp {^\s+(\S+)\s+(\S+)\s+\($} $line -> type name]} {

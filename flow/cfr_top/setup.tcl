@@ -49,6 +49,12 @@ set level_chain_limit   1500
 set level_synchronizers {cfr_sync* cfr_reset_sync*}
 set level_static_inputs {scan_en test_mode}
 
+# The stitcher's pulse taps and edge buffers sit behind clock gates and lie
+# interleaved. Stitched by location alone, 4,325 of 13,744 shift steps
+# joined different clock nets, and most of the tree's 4,490 hold buffers
+# went on scan inputs (run 17). Each chain takes one clock net at a time.
+set level_scan_by_clock 1
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
