@@ -179,3 +179,67 @@ define_pdn_grid -name engines -macro -cells cfr_engine
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Straps below the engines' pins
+# ----------------------------------------------------------------------------
+
+# The spine's M5 straps end 0.13 um below the engines. Where one lies among
+# an engine's south pins (M3 and M5, 0.288 um apart), the router cannot
+# leave the pins beside it, and run 17 kept 137 markers there. Those straps
+# and their via stacks stop 2 um short of the engines. The rails above
+# are fed from the straps beside the pin rows.
+set trim_depth [um 2.0]
+set pin_zones {}
+foreach engine $engines {
+  set box [$engine getBBox]
+  set x1 [$box xMax]
+  set x2 [$box xMin]
+  foreach iterm [$engine getITerms] {
+    set pin_box [$iterm getBBox]
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      if {[$pin_box yMin] == [$box yMin]} {
+        set x1 [expr {min($x1, [$pin_box xMin])}]
+        set x2 [expr {max($x2, [$pin_box xMax])}]
+      }
+    }
+  }
+  lappend pin_zones [list [expr {$x1 - [um 1.0]}] [expr {$x2 + [um 1.0]}] [$box yMin]]
+}
+
+set trimmed 0
+foreach name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    set cuts {}
+    foreach sbox [$swire getWires] {
+      set layer [$sbox getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ne "M5"} {
+        continue
+      }
+      set middle [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      foreach zone $pin_zones {
+        lassign $zone zone_x1 zone_x2 engine_y
+        if {$middle > $zone_x1 && $middle < $zone_x2 && [$sbox yMax] <= $engine_y
+            && [$sbox yMax] > $engine_y - $trim_depth} {
+          lappend cuts [list $sbox [$sbox xMin] [$sbox xMax] [expr {$engine_y - $trim_depth}]]
+        }
+      }
+    }
+    foreach cut $cuts {
+      lassign $cut sbox x1 x2 end
+      set y1 [$sbox yMin]
+      set width [expr {$x2 - $x1}]
+      set type [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] $x1 $y1 $x2 $end $type $::odb::dbSBox_VERTICAL $width
+      foreach via [$swire getWires] {
+        if {[$via isVia] && [$via yMax] > $end
+            && ([$via xMin] + [$via xMax]) / 2 > $x1 && ([$via xMin] + [$via xMax]) / 2 < $x2} {
+          odb::dbSBox_destroy $via
+        }
+      }
+      incr trimmed
+    }
+  }
+}
+puts "grid: $trimmed M5 straps stop 2 um below the engines' pins"
