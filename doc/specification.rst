@@ -788,7 +788,10 @@ top's flops from 586 to 901 ps.
 The design is fully scanned. Flip-flops are mapped to cells with a scan twin
 (SDFHx*), swapped and stitched by the project's scan script in order of
 placement. Each chain holds flops of one clock domain only, at most 1,500 of
-them, and no chain ends on the first stage of a synchronizer.
+them, and no chain ends on the first stage of a synchronizer. At the top,
+each chain walks the flops of one clock net (a clock gate's output or the
+root) before the next, because a shift step between two gated branches
+needs hold buffers.
 
 ================ ========= ======== ==========================================
 Level            Domain    Chains   Ports
@@ -925,7 +928,10 @@ through the stitcher. This stands as an open item in signoff/pending.
 ========
 
 Each engine has M1 and M2 rails and M5 and M6 straps, with its supply pins on
-M6. The top adds straps on M7, M8 and M9 over the whole die, and is fed at
+M6. The top's own regions have M1 and M2 rails and M5 and M6 straps too.
+Below each engine's row of south pins the spine's M5 straps stop 2 um short
+of the engine, so that the pins can be reached. The top adds straps on M7,
+M8 and M9 over the whole die, and is fed at
 points on the M9 straps under 16 um bump pads at a pitch of 50 um for each
 rail. The static IR-drop limit of 3% per rail is shared as 0.5% in the engine
 (fed over all its M6 pins) and 2.5% at the top. The SRAMs count 2.5 mW for

@@ -52,7 +52,7 @@ on a scan input, and about 2,400 of those in the stitcher's clock-gated
 stores (pulse taps 963, tail buffer 759, head buffer 675). The chains pass
 between flops behind different clock gates, whose branches the tree does
 not balance against each other, so each such step needs its own delay.
-In the placed top of this run, 4,325 of the 13,652 scan steps join flops on
+In the placed top of this run, 4,325 of the 13,744 scan steps join flops on
 different clock nets, 3,621 of them between two of the stitcher's clock
 gates, since the chains are stitched by location. Ordering the chains by
 clock branch, or balancing the gated branches, would remove most of those
@@ -63,16 +63,41 @@ than 60% (a die 1,004.47 um wide, not committed) reached +7.3 ps after the
 tree with 3,701 hold buffers, and was stopped at global routing, since the
 committed outline had met the floor.
 
-Detailed routing started after the floor check. Its first pass ended after
-31 min with 18,367 violations, most of them on M2 and M3 (end-of-line
-keep-out 4,683 on M2, shorts 1,110 on M2 and 410 on M3). The second pass
-was at 90% with 5,603 violations after 21 min when this record was written,
-and the stop of the session ends it:
+Detailed routing started after the floor check. The session that started
+it stopped during its second pass, so the route stage was run again from
+the tree's database (the same global routes and repair, +3.6 ps and
+0.0 ps). Its first pass ended with 18,367 violations, most of them on M2
+and M3 (end-of-line keep-out 4,683 on M2, shorts 1,110 on M2 and 410 on
+M3), and the seventh with 138. The router then ran to its limit of 64
+passes without clearing them, and the route stage took 3 h 40 min:
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 18367.
-   [INFO DRT-0267] cpu time = 01:57:46, elapsed time = 00:31:11, memory = 10116.63 (MB), peak = 10372.31 (MB)
+   [INFO DRT-0199]   Number of violations = 211.
+   Viol/Layer          M4     V4     M5
+   CutSpcTbl            0     38      0
+   Metal Spacing       40      0     32
+   Short                0      0     30
+   eolKeepOut          40      0     31
 
-The routed result, the ECO stage, GDS and the top's sign-off are not part
-of this record.
+Every one of the markers lies at an engine's south edge (y = 14.8 to
+15.0 um), 202 of them between a net on an engine's pin and VDD. The
+spine's M5 straps ended 0.13 um below the engines, and where a strap lay
+among an engine's south pins (M3 and M5, 0.288 um apart, over 40 um in the
+middle of each engine) the router could not leave the pins beside it. Run
+19 stops those straps 2 um short of the engines.
+
+The routed database, timed on its own extracted parasitics:
+
+.. code-block:: text
+
+   setup WNS, slow                    34.2 ps
+   hold WNS, fast                     -6.9 ps
+   hold TNS, fast                    -28.7 ps
+   router markers                      211
+   antenna nets                          0
+
+The picture of the routed top is runs/17_top_routed.png. The ECO stage of
+this run was started after the route stage and had repaired hold with 263
+buffers when this record was written. The run has no GDS or sign-off run,
+since run 19 replaces it.

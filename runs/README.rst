@@ -4,12 +4,14 @@ Arucast-CFR runs
 
 Every run below was made with four OpenROAD threads from the commit named,
 in an empty build folder unless the record says otherwise. Timing is at
-941 ps with ideal clocks, 5% OCV (10% on the SRAMs) and 28 ps of setup
-uncertainty, setup at the slow corner and hold at the fast one, before hold
-repair, except in runs 09, 11 and 14, which are routed and timed on
-extracted parasitics after hold repair. Overflow and DRC figures need
-global and detailed routing, which only those runs reached; the DRC column
-counts violations beyond the stock block's classes.
+941 ps with 5% OCV (10% on the SRAMs) and 28 ps of setup uncertainty, setup
+at the slow corner and hold at the fast one. Placement rows are timed with
+ideal clocks before hold repair, global-route rows after repair on
+global-route parasitics, and the engine's routed rows (09, 11, 14, 16) on
+extracted parasitics after hold repair. Run 17's routed row is timed on
+extracted parasitics before the ECO's hold repair. The DRC column counts
+sign-off's markers beyond the stock block's classes, and for run 17 the
+router's own markers.
 
 The table lists each run that decided something, failed ones too.
 
@@ -54,8 +56,12 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 16   041dbd5 cfr_top    global     -82.6     -3,474      +0.1     0        not run 9,907       tree -29.1 ps; legalization after
                         route                                                                  repair cost 93 ps; stopped at the
                                                                                                -60 ps floor (16_top_spine.rst)
-17   9d13411 cfr_top    global     +3.6      0           0.0      0        not run 9,916       density 0.70; tree +1.5 ps; detailed
-                        route                                                                  routing started (17_top_density.rst)
+17   9d13411 cfr_top    detailed   +34.2     0           -6.9     0        211     9,916       density 0.70; tree +1.5 ps; global
+                        route                            (before                               route +3.6 ps; 211 router markers at
+                                                         ECO)                                  the engines' pins (17_top_density.rst)
+18   f70d6c0 cfr_top    global     +5.9      0           -3.7     0        not run 9,678       chains by clock net: 1,353 hold
+                        route                                                                  buffers in the tree instead of 4,490
+                                                                                               (18_top_scan_order.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
