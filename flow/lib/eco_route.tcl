@@ -94,11 +94,53 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 
-if {[llength $changed] > 0} {
-  detailed_route \
-    -output_drc $out_dir/eco_drc.rpt \
-    -drc_report_iter_step 10 \
-    -verbose 1
+# Detailed routing can stop on a pin without an access point (DRT-1231) on
+# a cell that repair did not touch (run 17). The nets of each such cell lose
+# their wires too, and routing starts again, at most five times. The pins
+# are read from this stage's log, which the flow writes.
+proc eco_stuck_cells {log start} {
+  set handle [open $log]
+  seek $handle $start
+  set text [read $handle]
+  close $handle
+  set cells {}
+  foreach {line pin} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no cell $name for pin $pin"
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+set log $out_dir/eco.log
+set retries 0
+while {[llength $changed] > 0} {
+  set start [file size $log]
+  if {![catch {detailed_route -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
+    break
+  }
+  set stuck [eco_stuck_cells $log $start]
+  if {$message ne "DRT-1231" || [llength $stuck] == 0 || [incr retries] > 5} {
+    error "eco: detailed routing failed: $message"
+  }
+  global_route -start_incremental
+  foreach inst $stuck {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] $net
+      }
+    }
+    puts "eco: nets of [$inst getName] routed again after DRT-1231"
+  }
+  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 }
 check_antennas -report_file $out_dir/eco_antennas.rpt
 if {![design_is_routed]} {
@@ -128,4 +170,5 @@ set handle [open $out_dir/eco.rpt a]
 report_line_to $handle "%-28s %10d" "cells added or resized" [llength $changed]
 report_line_to $handle "%-28s %10d" "nets routed again" [dict size $touched]
 report_line_to $handle "%-28s %10d" "router markers" $markers
+report_line_to $handle "%-28s %10d" "routing restarts" $retries
 close $handle
