@@ -97,6 +97,15 @@ The routed database, timed on its own extracted parasitics:
    router markers                      211
    antenna nets                          0
 
+The project's scan shift (``make scan-top`` with the routed database)
+flushed every chain of the routed top together with the engine's routed
+netlist, and the planted cut failed its own chain only:
+
+.. code-block:: text
+
+   scan_shift: PASS cfr_top, 48 chains, 57704 flops
+   scan_shift: planted cut_chain caught, only chain 32 differs
+
 The picture of the routed top is runs/17_top_routed.png. The ECO stage of
 this run was started after the route stage and had repaired hold with 263
 buffers when this record was written. The run has no GDS or sign-off run,

@@ -8,10 +8,10 @@ in an empty build folder unless the record says otherwise. Timing is at
 at the slow corner and hold at the fast one. Placement rows are timed with
 ideal clocks before hold repair, global-route rows after repair on
 global-route parasitics, and the engine's routed rows (09, 11, 14, 16) on
-extracted parasitics after hold repair. Run 17's routed row is timed on
-extracted parasitics before the ECO's hold repair. The DRC column counts
-sign-off's markers beyond the stock block's classes, and for run 17 the
-router's own markers.
+extracted parasitics after hold repair. The top's routed rows (17, 19) are
+timed on extracted parasitics before the ECO's hold repair. The DRC column
+counts sign-off's markers beyond the stock block's classes, and for runs
+17 and 19 the router's own markers.
 
 The table lists each run that decided something, failed ones too.
 
@@ -62,6 +62,9 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 18   f70d6c0 cfr_top    global     +5.9      0           -3.7     0        not run 9,678       chains by clock net: 1,353 hold
                         route                                                                  buffers in the tree instead of 4,490
                                                                                                (18_top_scan_order.rst)
+19   6258c3f cfr_top    detailed   +26.2     0           -3.4     0        0       9,681       M5 straps stop 2 um below the
+                        route                            (before                               engines' pins; 0 router markers
+                                                         ECO)                                  after 7 passes (19_top_routed.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),

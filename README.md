@@ -15,9 +15,9 @@ the pulse and reads status and counters.
 The picture shows cfr_top placed (run 08): the eight engine partitions in a
 row over the spine, the west region at the left and the east region with the
 stitcher and host interface at the right. The routed engine of run 14 is in
-[runs/14_engine_routed.png](runs/14_engine_routed.png), and the top on its
-15 um spine after the clock stage of run 17 in
-[runs/17_top_clock.png](runs/17_top_clock.png).
+[runs/14_engine_routed.png](runs/14_engine_routed.png), and the top routed
+on its 15 um spine in run 19 in
+[runs/19_top_routed.png](runs/19_top_routed.png).
 
 The engine partition is signed off (SIGNOFF PASS in run 14); the top level
 is not. The figures below come from the runs named in
@@ -28,9 +28,10 @@ is not. The figures below come from the runs named in
 | Throughput | 2.0 samples per cycle | 2 | run 14, a43be3e |
 | Latency | constant, at most 1,200 cycles | 952 in every bench run | run 14, a43be3e |
 | clk_dsp at SS, 5% OCV, engine routed | 941 ps | setup +25.4 ps, hold at FF +5.1 ps | run 14, a43be3e |
-| clk_dsp at SS, 5% OCV, top at placement | 941 ps, WNS no worse than -47 ps | -108.7 ps with ideal clocks and before timing repair (open; -27.3 ps in run 14) | run 17, 9d13411 |
-| clk_dsp at SS, 5% OCV, top after the clock tree | 941 ps | +1.5 ps, hold at FF -0.4 ps | run 17, 9d13411 |
-| clk_dsp at SS, 5% OCV, top at global route | 941 ps | +3.6 ps, hold at FF 0.0 ps, after repair and legalization | run 17, 9d13411 |
+| clk_dsp at SS, 5% OCV, top at placement | 941 ps, WNS no worse than -47 ps | -108.7 ps with ideal clocks and before timing repair (open; -27.3 ps in run 14) | run 19, 6258c3f |
+| clk_dsp at SS, 5% OCV, top after the clock tree | 941 ps | +6.1 ps, hold at FF +0.6 ps, 1,353 hold buffers | run 19, 6258c3f |
+| clk_dsp at SS, 5% OCV, top at global route | 941 ps | +7.0 ps, hold at FF -6.9 ps, after repair and legalization | run 19, 6258c3f |
+| clk_dsp at SS, 5% OCV, top routed | 941 ps | +26.2 ps, hold at FF -3.4 ps before the routed ECO (open) | run 19, 6258c3f |
 | Size | about 225,000 cells, 32 SRAMs | 8 x 45,132 + 54,985 = 416,041 placed cells, 32 SRAMs | run 14, a43be3e |
 | Top's own cells | at most 34,000 | 53,178 at synthesis, 51,217 without buffers and ties (open) | run 17, 9d13411 |
 | Engine start utilization | 52% | 52.5% | run 14, a43be3e |
@@ -42,7 +43,8 @@ is not. The figures below come from the runs named in
 | Engine IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 14, a43be3e |
 | Engine power, TT | near 2 W/mm2 for the block | 15.54 mW, 1.08 W/mm2 of the engine's die (8.53 mW in the SRAMs) | run 14, a43be3e |
 | Engine DRC, LVS, RTL comparison | clean | pass; DRC on 36 of 156 windows, 0 markers beyond the stock rule classes | run 14, a43be3e |
-| Top routing, GDS, IR drop, sign-off | as the specification | global routing without overflow on the 15 um spine and no antenna violation; detailed routing, GDS and sign-off not yet done (open) | run 17, 9d13411 |
+| Top routing, GDS, IR drop, sign-off | as the specification | global routing without overflow, detailed routing with 0 router markers and 0 antenna nets; ECO, GDS, IR drop and sign-off not yet run to their end (open) | run 19, 6258c3f |
+| Top scan shift | every chain flushed | 48 chains, 57,704 flops, on the routed netlist before the ECO; a cut chain fails | run 17, 9d13411 |
 
 ## Status
 
@@ -69,18 +71,17 @@ Open, each with its figure in signoff/pending or above:
 
 * The top's own cells exceed the ceiling of 34,000 (53,178 at synthesis in
   run 17).
-* The top routes globally without overflow on the 15 um spine. In run 16
-  legalization after timing repair cost 93 ps of setup in the stitcher's
-  densely packed core. With the placement density lowered to 0.70, run 17
-  reached global routing at +3.6 ps of setup and 0.0 ps of hold. Its
-  detailed routing ended its first pass with 18,367 violations, and its
-  second pass was at 5,603 when this was written. So the top has no routed
-  database, GDS, IR-drop run or sign-off run yet, and `make signoff` has not
-  run to its end. Its clk_dsp insertion, 572 ps at SS, exceeds the project's
-  own 280 ps, and its skew at SS, 96.7 ps after the tree of run 17, the
-  project's own 94.1 ps. About 4,500 hold buffers, mostly on scan paths
-  between the stitcher's clock-gated stores, crowd its core
-  (runs/17_top_density.rst).
+* The top has been routed without router markers (run 19), but its ECO
+  stage, GDS, IR-drop run and sign-off run have not finished, so
+  `make signoff` has not run to its end on a routed top. Run 17's detailed
+  routing had stalled at 211 markers where the spine's M5 straps met the
+  engines' south pins. Those straps now stop 2 um short of the engines,
+  and the top's chains are ordered by clock net, which cut the tree's hold
+  buffers from 4,490 to 1,353 (runs/18_top_scan_order.rst,
+  runs/19_top_routed.rst). On the routed database of run 19 its clk_dsp
+  insertion, 565 ps at SS, exceeds the project's own 280 ps, and its skew
+  at SS, 129.5 ps, the project's own 94.1 ps. Placement, timed with ideal clocks
+  before repair, reads -108.7 ps against the specification's -47 ps.
 * The engine's DRC ran on 36 of its 156 windows, as the sign-off command
   draws them, and its power and IR drop rest on the memories'
   typical-only views and stated power, so they are estimates.
