@@ -59,12 +59,13 @@ touched. The ECO stage now routes the nets of such a cell again and
 restarts, and this run's ECO stage was started on commit 7dfe5e6, which
 differs from 6258c3f in that stage's script and in documents only. It
 inserted 129 hold buffers and routed 258 nets again. Its first detailed
-routing pass ended with 113 violations, and the second was at half way
-when the session's runs were stopped, so the run has no ECO database, GDS,
+routing pass ended with 113 violations, and the second was at 90% with 40
+when the runs were stopped, so the run has no ECO database, GDS,
 IR-drop run or sign-off run. No DRT-1231 had come up by then.
 
 The restart itself was tried on run 17's routed database in a scratch
 folder with the same script. DRT-1231 came at 40% of the first pass on
 the same flop as before, that flop's nets were routed again, and the
-second detailed routing passed pin access and had started its first pass
-when the runs were stopped. Whether it clears that pin is not known.
+second detailed routing went past 40% of its first pass without DRT-1231
+(3,419 violations at that point) when the runs were stopped. How that
+routing ends is not known.
