@@ -208,6 +208,8 @@ foreach engine $engines {
 }
 
 set trimmed 0
+set removed_vias 0
+set removed_pads 0
 foreach name {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
     set cuts {}
@@ -221,25 +223,37 @@ foreach name {VDD VSS} {
         lassign $zone zone_x1 zone_x2 engine_y
         if {$middle > $zone_x1 && $middle < $zone_x2 && [$sbox yMax] <= $engine_y
             && [$sbox yMax] > $engine_y - $trim_depth} {
-          lappend cuts [list $sbox [$sbox xMin] [$sbox xMax] [expr {$engine_y - $trim_depth}]]
+          lappend cuts [list $sbox [$sbox xMin] [$sbox xMax] [expr {$engine_y - $trim_depth}] $engine_y]
         }
       }
     }
     foreach cut $cuts {
-      lassign $cut sbox x1 x2 end
+      lassign $cut sbox x1 x2 end engine_y
       set y1 [$sbox yMin]
       set width [expr {$x2 - $x1}]
       set type [$sbox getWireShapeType]
       odb::dbSBox_destroy $sbox
       odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M5] $x1 $y1 $x2 $end $type $::odb::dbSBox_VERTICAL $width
-      foreach via [$swire getWires] {
-        if {[$via isVia] && [$via yMax] > $end
-            && ([$via xMin] + [$via xMax]) / 2 > $x1 && ([$via xMin] + [$via xMax]) / 2 < $x2} {
-          odb::dbSBox_destroy $via
+      # The strap's via stacks in the part taken away go with it: the vias
+      # from the rails and from M6, and the M3 pads between them. Only
+      # shapes that lie wholly inside the strap's width and that part are
+      # taken, so the straps' stacks elsewhere, such as those at the
+      # die's north edge, stay (run 19 lost those and left the pads apart).
+      foreach shape [$swire getWires] {
+        if {[$shape xMin] < $x1 || [$shape xMax] > $x2
+            || [$shape yMin] < $end || [$shape yMax] > $engine_y} {
+          continue
+        }
+        if {[$shape isVia]} {
+          odb::dbSBox_destroy $shape
+          incr removed_vias
+        } elseif {[[$shape getTechLayer] getName] in {M3 M4}} {
+          odb::dbSBox_destroy $shape
+          incr removed_pads
         }
       }
       incr trimmed
     }
   }
 }
-puts "grid: $trimmed M5 straps stop 2 um below the engines' pins"
+puts "grid: $trimmed M5 straps stop 2 um below the engines' pins; $removed_vias vias and $removed_pads pads of their stacks removed"
