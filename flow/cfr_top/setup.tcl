@@ -68,6 +68,11 @@ set level_padding       0
 # Glue between the units lives in the east region with the stitcher
 set level_loose_cells   east
 
+# Constants (engine numbers, the first spine stage's open inputs) reach
+# loads all along the die: after global placement each load gets its own
+# tie cell beside it
+set level_tie_per_load  1
+
 # The legalizer stops with DPL-0017 on a region's cells that lie off the
 # site and row grid near the region's edge, as repair leaves its buffers.
 # Before each detailed_placement, every movable cell of a region is moved to
