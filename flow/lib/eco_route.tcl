@@ -15,6 +15,23 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/route.spef
 }
+
+# The ports' budgets start at a reference register's clock pin, the one
+# nearest the mean arrival (at_mean_arrival), chosen when the SDC is read.
+# Read before the parasitics, the choice came from arrivals without wires:
+# in run 19 this stage took u_input_stage/in_data[0]_reg where sign-off
+# took a stitcher register, and its hold at the ports read +4.0 ps where
+# sign-off read -24.0 ps. The SDC is read again on the routed parasitics.
+proc eco_read_sdc_again {} {
+  array unset ::clock_arrival::chosen
+  flow_read_sdc
+  set_propagated_clock [all_clocks]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    puts "eco: port budgets of $clock start at $pin"
+  }
+}
+eco_read_sdc_again
 report_placement $out_dir/eco_before.rpt
 
 # ----------------------------------------------------------------------------
@@ -159,6 +176,7 @@ write_spef $out_dir/eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out_dir/eco.spef
 }
+eco_read_sdc_again
 
 report_placement $out_dir/eco.rpt
 report_paths $out_dir/eco_paths.rpt
