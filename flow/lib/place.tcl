@@ -38,18 +38,19 @@ flow_save place_global
 # Repair
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
-
 # Synthesis gives each module one tie cell a level. Where a level's
 # constants reach loads along the whole die (the top's engine numbers and
 # the first spine stage, 140 pins over 968 um from one cell in run 19, 494
 # pins over the slew limit), each load gets a tie cell of its own beside it.
+# Parasitics are estimated after, since new cells leave them stale (EST-0104).
 if {[info exists level_tie_per_load] && $level_tie_per_load} {
   foreach tie [list $kit_tie_low $kit_tie_high] {
     lassign $tie tie_cell tie_port
     repair_tie_fanout [lindex [get_lib_pins */$tie_cell/$tie_port] 0]
   }
 }
+
+estimate_parasitics -placement
 
 # Ports under case analysis are skipped by buffer_ports
 buffer_ports -inputs -outputs
