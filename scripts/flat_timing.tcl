@@ -351,10 +351,27 @@ proc deselected {name} {
 
 # check_timing_cmd takes, in order: no input delay, no output delay,
 # multiple clocks, no clock, unconstrained endpoints, loops, generated clocks
+#
+# In shift, test_mode is released (read_constraints). A level that holds it
+# by case analysis gives it no input delay, so the clock gates' SE pins,
+# which test_mode drives, have no arrival at all (run 19 listed 144 of them
+# at the top; the engine alone gives test_mode a budget). Such a pin is
+# counted apart. Any other source on an SE pin shows in function, where
+# test_mode is held at 0 and the pin would otherwise be constant.
+proc released_gate_enable {name} {
+  if {$::mode ne "shift" || ![llength [get_ports -quiet test_mode]]
+      || ![regexp {^(.*)/SE$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [sta::find_instance $inst_name]
+  return [expr {$inst ne "NULL" && [string match ICG* [[$inst cell] name]]}]
+}
+
 proc check_endpoints {} {
   set faults {}
   set unconstrained {}
   set deselected 0
+  set released 0
   foreach error [sta::check_timing_cmd 0 0 0 1 1 1 0] {
     if {![string match "*unconstrained endpoints*" [lindex $error 0]]} {
       lappend faults "[lindex $error 0] [lrange $error 1 5]"
@@ -363,6 +380,8 @@ proc check_endpoints {} {
     foreach name [lrange $error 1 end] {
       if {[deselected $name]} {
         incr deselected
+      } elseif {[released_gate_enable $name]} {
+        incr released
       } else {
         lappend unconstrained $name
       }
@@ -377,6 +396,9 @@ proc check_endpoints {} {
   set text [expr {[llength $faults] ? [join $faults {; }] : "every endpoint constrained and clocked, no loops"}]
   if {$deselected > 0} {
     append text ", $deselected scan flop D inputs deselected by SE"
+  }
+  if {$released > 0} {
+    append text ", $released clock gates' SE pins driven by the released test_mode"
   }
   check endpoints [expr {[llength $faults] == 0}] $text
 }
