@@ -85,7 +85,7 @@ Sign-off
 ``make signoff SIGNOFF_FIRST= SIGNOFF_JOBS=3`` in the same worktree: the
 engine's sign-off had passed there before (SIGNOFF PASS, 27 checks), so it
 was left out, and three steps ran at a time instead of four to leave cores
-to other runs. The first attempt was stopped after a few minutes: the
+to other runs. The first attempt was stopped after 25 minutes: the
 engine's stages had been kept with ``make -o``, which make does not hand
 to the steps' own make calls, so three steps started the engine's ECO stage
 at once in one folder. The engine's input stamps were written again from

@@ -9,7 +9,8 @@ at the slow corner and hold at the fast one. Placement rows are timed with
 ideal clocks before hold repair, global-route rows after repair on
 global-route parasitics, and the engine's routed rows (09, 11, 14, 16) on
 extracted parasitics after hold repair. The top's routed rows (17, 19) are
-timed on extracted parasitics before the ECO's hold repair. The DRC column
+timed on extracted parasitics before the ECO's hold repair, and its sign-off
+rows by the sign-off command on its own parasitics (hold at FF). The DRC column
 counts sign-off's markers beyond the stock block's classes, and for runs
 17 and 19 the router's own markers.
 
@@ -65,10 +66,17 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 19   6258c3f cfr_top    detailed   +26.2     0           -3.4     0        0       9,681       M5 straps stop 2 um below the
                         route                            (before                               engines' pins; 0 router markers
                                                          ECO)                                  after 7 passes (19_top_routed.rst)
+19   7dfe5e6 cfr_top    sign-off   +26.2     0           -24.0    0        0       9,690       ECO 0 markers; sign-off fails grid,
+                                                                                               ir, slack, clocks, electrical
+                                                                                               (19_top_routed.rst)
+21   8aae741 cfr_top    placement  -108.7    -9,955      -0.5     not run  not run 9,071       grid stacks trimmed only where cut;
+                                                                                               a tie cell per load
+                                                                                               (21_top_fixes_placed.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
 11_engine_routed.png (run 11), 14_engine_routed.png (run 14),
 16_top_clock.png and 17_top_clock.png (runs 16 and 17, the top after the
-clock stage).
+clock stage), 17_top_routed.png and 19_top_routed.png (runs 17 and 19,
+routed), 19_top_final.png (run 19, after the ECO and fill).
 signoff.csv holds the figures that the sign-off command recorded in run 14.

@@ -17,10 +17,12 @@ row over the spine, the west region at the left and the east region with the
 stitcher and host interface at the right. The routed engine of run 14 is in
 [runs/14_engine_routed.png](runs/14_engine_routed.png), and the top routed
 on its 15 um spine in run 19 in
-[runs/19_top_routed.png](runs/19_top_routed.png).
+[runs/19_top_routed.png](runs/19_top_routed.png), and after its ECO and
+fill in [runs/19_top_final.png](runs/19_top_final.png).
 
 The engine partition is signed off (SIGNOFF PASS in run 14); the top level
-is not. The figures below come from the runs named in
+is not: its first complete sign-off run (run 19) passed 23 checks and failed
+five, each listed in signoff/pending with its cause. The figures below come from the runs named in
 [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run, commit |
@@ -31,7 +33,9 @@ is not. The figures below come from the runs named in
 | clk_dsp at SS, 5% OCV, top at placement | 941 ps, WNS no worse than -47 ps | -108.7 ps with ideal clocks and before timing repair (open; -27.3 ps in run 14) | run 19, 6258c3f |
 | clk_dsp at SS, 5% OCV, top after the clock tree | 941 ps | +6.1 ps, hold at FF +0.6 ps, 1,353 hold buffers | run 19, 6258c3f |
 | clk_dsp at SS, 5% OCV, top at global route | 941 ps | +7.0 ps, hold at FF -6.9 ps, after repair and legalization | run 19, 6258c3f |
-| clk_dsp at SS, 5% OCV, top routed | 941 ps | +26.2 ps, hold at FF -3.4 ps before the routed ECO (open) | run 19, 6258c3f |
+| clk_dsp at SS, 5% OCV, top routed | 941 ps | +26.2 ps, hold at FF -3.4 ps before the routed ECO | run 19, 6258c3f |
+| clk_dsp, top signed off (sign-off's own parasitics) | 941 ps, hold at every corner | setup +26.2 ps; hold -24.0 ps at FF on 82 endpoints that take a port, -1.7 ps at SS on one (open; the flow's ECO read +4.0 ps) | run 19, 7dfe5e6 |
+| Flat timing of the whole hierarchy | 941 ps | setup +26.2 ps; hold -25.6 ps at FF (function), -36.6 ps (shift), at registers that take a port (open) | run 19, 7dfe5e6 |
 | Size | about 225,000 cells, 32 SRAMs | 8 x 45,132 + 54,985 = 416,041 placed cells, 32 SRAMs | run 14, a43be3e |
 | Top's own cells | at most 34,000 | 53,178 at synthesis, 51,217 without buffers and ties (open) | run 17, 9d13411 |
 | Engine start utilization | 52% | 52.5% | run 14, a43be3e |
@@ -43,8 +47,11 @@ is not. The figures below come from the runs named in
 | Engine IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 14, a43be3e |
 | Engine power, TT | near 2 W/mm2 for the block | 15.54 mW, 1.08 W/mm2 of the engine's die (8.53 mW in the SRAMs) | run 14, a43be3e |
 | Engine DRC, LVS, RTL comparison | clean | pass; DRC on 36 of 156 windows, 0 markers beyond the stock rule classes | run 14, a43be3e |
-| Top routing, GDS, IR drop, sign-off | as the specification | global routing without overflow, detailed routing with 0 router markers and 0 antenna nets; ECO, GDS, IR drop and sign-off not yet run to their end (open) | run 19, 6258c3f |
-| Top scan shift | every chain flushed | 48 chains, 57,704 flops, on the routed netlist before the ECO; a cut chain fails | run 17, 9d13411 |
+| Top routing, GDS | as the specification | global routing without overflow; detailed routing and the ECO with 0 router markers and 0 antenna nets; GDS written | run 19, 6258c3f and 7dfe5e6 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC on 300 of 1,500 windows, LVS, equivalence, routing among them), size open, grid, ir, slack, clocks and electrical fail (open) | run 19, 7dfe5e6 |
+| Top IR drop | at most 2.5% | not measured: the grid was not one piece (open) | run 19, 7dfe5e6 |
+| Top power, TT | near 2 W/mm2 | 149.85 mW, 124.33 mW of it in the eight engines | run 19, 7dfe5e6 |
+| Top scan shift | every chain flushed | 48 chains, 57,704 flops, on the final netlist; a cut chain fails | run 19, 7dfe5e6 |
 
 ## Status
 
@@ -71,17 +78,24 @@ Open, each with its figure in signoff/pending or above:
 
 * The top's own cells exceed the ceiling of 34,000 (53,178 at synthesis in
   run 17).
-* The top has been routed without router markers (run 19), but its ECO
-  stage, GDS, IR-drop run and sign-off run have not finished, so
-  `make signoff` has not run to its end on a routed top. Run 17's detailed
-  routing had stalled at 211 markers where the spine's M5 straps met the
-  engines' south pins. Those straps now stop 2 um short of the engines,
-  and the top's chains are ordered by clock net, which cut the tree's hold
-  buffers from 4,490 to 1,353 (runs/18_top_scan_order.rst,
-  runs/19_top_routed.rst). On the routed database of run 19 its clk_dsp
-  insertion, 565 ps at SS, exceeds the project's own 280 ps, and its skew
-  at SS, 129.5 ps, the project's own 94.1 ps. Placement, timed with ideal clocks
-  before repair, reads -108.7 ps against the specification's -47 ps.
+* The top has been taken to GDS and through the whole sign-off (run 19,
+  runs/19_top_routed.rst): SIGNOFF FAIL, with 23 checks passing. Five fail,
+  each with its cause in signoff/pending: grid (the trimmed M5 straps below
+  the engines' pins had lost their via stacks at the die's north edge and
+  left pads apart, so the grid is not one piece), ir (not run for that
+  reason), electrical (one tie cell drove 140 pins along the die, 9.35 ns of
+  slew), slack (hold -24.0 ps at FF at registers that take a port: the ECO
+  stage had chosen the ports' reference register before reading the
+  parasitics) and clocks (a chain's first flop 90 ps after the mean
+  arrival, and three spine clock pins at 67.4 ps of slew at TT). The first
+  three have fixes in the flow (13b4432, 0d54347, 8aae741, c6eb339); the
+  grid and tie fixes were seen on the floorplan and placement of run 21,
+  and the ECO fix in a probe on run 19's database; none has yet been
+  through routing and sign-off. Flat timing fails on the same hold misses.
+  On the final top its clk_dsp insertion, 565 ps at SS, exceeds the
+  project's own 280 ps, and its skew at SS, 129.5 ps, the project's own
+  94.1 ps. Placement, timed with ideal clocks before repair, reads
+  -108.7 ps against the specification's -47 ps.
 * The engine's DRC ran on 36 of its 156 windows, as the sign-off command
   draws them, and its power and IR drop rest on the memories'
   typical-only views and stated power, so they are estimates.
