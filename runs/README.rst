@@ -72,6 +72,9 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 21   8aae741 cfr_top    placement  -108.7    -9,955      -0.5     not run  not run 9,071       grid stacks trimmed only where cut;
                                                                                                a tie cell per load
                                                                                                (21_top_fixes_placed.rst)
+22   c6eb339 cfr_top    sign-off   +26.2     0           +4.0     0        0       not read    probe: ECO fix on run 19's routed
+     (probe)            (slack                                                                 top; slack passes
+                        only)                                                                  (22_top_eco_probe.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),

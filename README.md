@@ -90,8 +90,9 @@ Open, each with its figure in signoff/pending or above:
   arrival, and three spine clock pins at 67.4 ps of slew at TT). The first
   three have fixes in the flow (13b4432, 0d54347, 8aae741, c6eb339); the
   grid and tie fixes were seen on the floorplan and placement of run 21,
-  and the ECO fix in a probe on run 19's database; none has yet been
-  through routing and sign-off. Flat timing fails on the same hold misses.
+  but have not yet been through routing and sign-off. The ECO fix, run by
+  hand on run 19's routed top (run 22, a probe), added 289 hold buffers
+  and sign-off's slack check then passed with hold +4.0 ps at FF. Flat timing fails on the same hold misses.
   On the final top its clk_dsp insertion, 565 ps at SS, exceeds the
   project's own 280 ps, and its skew at SS, 129.5 ps, the project's own
   94.1 ps. Placement, timed with ideal clocks before repair, reads
