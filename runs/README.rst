@@ -2,7 +2,7 @@
 Arucast-CFR runs
 =================
 
-Every run below was made with four OpenROAD threads from the commit named,
+Every run below was made with four OpenROAD threads (run 20 with eight) from the commit named,
 in an empty build folder unless the record says otherwise. Timing is at
 941 ps with 5% OCV (10% on the SRAMs) and 28 ps of setup uncertainty, setup
 at the slow corner and hold at the fast one. Placement rows are timed with
@@ -69,6 +69,10 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 19   7dfe5e6 cfr_top    sign-off   +26.2     0           -24.0    0        0       9,690       ECO 0 markers; sign-off fails grid,
                                                                                                ir, slack, clocks, electrical
                                                                                                (19_top_routed.rst)
+20   35f81c5 both       make       +22.0     0           -3.1     0        0       9,690       clean checkout, 8 threads: engine
+                        signoff                                                                SIGNOFF PASS; top fails grid, ir,
+                                                                                               slack, clocks, electrical; flat
+                                                                                               timing fails (20_clean_signoff.rst)
 21   8aae741 cfr_top    placement  -108.7    -9,955      -0.5     not run  not run 9,071       grid stacks trimmed only where cut;
                                                                                                a tie cell per load
                                                                                                (21_top_fixes_placed.rst)
@@ -82,4 +86,5 @@ Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
 16_top_clock.png and 17_top_clock.png (runs 16 and 17, the top after the
 clock stage), 17_top_routed.png and 19_top_routed.png (runs 17 and 19,
 routed), 19_top_final.png (run 19, after the ECO and fill).
-signoff.csv holds the figures that the sign-off command recorded in run 14.
+signoff.csv holds the figures that the sign-off command recorded in run 20
+(both levels, make signoff from a clean checkout of 35f81c5).

@@ -35,7 +35,7 @@ five, each listed in signoff/pending with its cause. The figures below come from
 | clk_dsp at SS, 5% OCV, top at global route | 941 ps | +7.0 ps, hold at FF -6.9 ps, after repair and legalization | run 19, 6258c3f |
 | clk_dsp at SS, 5% OCV, top routed | 941 ps | +26.2 ps, hold at FF -3.4 ps before the routed ECO | run 19, 6258c3f |
 | clk_dsp, top signed off (sign-off's own parasitics) | 941 ps, hold at every corner | setup +26.2 ps; hold -24.0 ps at FF on 82 endpoints that take a port, -1.7 ps at SS on one (open; the flow's ECO read +4.0 ps) | run 19, 7dfe5e6 |
-| Flat timing of the whole hierarchy | 941 ps | setup +26.2 ps; hold -25.6 ps at FF (function), -36.6 ps (shift), at registers that take a port (open) | run 19, 7dfe5e6 |
+| Flat timing of the whole hierarchy | 941 ps | setup +22.0 ps; hold -15.6 ps at FF (function), -14.9 ps (shift), at registers that take a port (open); run 19: +26.2, -25.6 and -36.6 ps | run 20, 35f81c5 |
 | Size | about 225,000 cells, 32 SRAMs | 8 x 45,132 + 54,985 = 416,041 placed cells, 32 SRAMs | run 14, a43be3e |
 | Top's own cells | at most 34,000 | 53,178 at synthesis, 51,217 without buffers and ties (open) | run 17, 9d13411 |
 | Engine start utilization | 52% | 52.5% | run 14, a43be3e |
@@ -49,6 +49,7 @@ five, each listed in signoff/pending with its cause. The figures below come from
 | Engine DRC, LVS, RTL comparison | clean | pass; DRC on 36 of 156 windows, 0 markers beyond the stock rule classes | run 14, a43be3e |
 | Top routing, GDS | as the specification | global routing without overflow; detailed routing and the ECO with 0 router markers and 0 antenna nets; GDS written | run 19, 6258c3f and 7dfe5e6 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC on 300 of 1,500 windows, LVS, equivalence, routing among them), size open, grid, ir, slack, clocks and electrical fail (open) | run 19, 7dfe5e6 |
+| `make signoff` from a clean checkout | both levels to GDS, every check | both levels rebuilt to GDS; engine SIGNOFF PASS; top SIGNOFF FAIL with 23 checks passing and grid, ir, slack (hold -3.1 ps at FF), clocks and electrical failing; the own checks pass except flat timing (hold -15.6 ps at FF) (open) | run 20, 35f81c5 |
 | Top IR drop | at most 2.5% | not measured: the grid was not one piece (open) | run 19, 7dfe5e6 |
 | Top power, TT | near 2 W/mm2 | 149.85 mW, 124.33 mW of it in the eight engines | run 19, 7dfe5e6 |
 | Top scan shift | every chain flushed | 48 chains, 57,704 flops, on the final netlist; a cut chain fails | run 19, 7dfe5e6 |
@@ -78,6 +79,12 @@ Open, each with its figure in signoff/pending or above:
 
 * The top's own cells exceed the ceiling of 34,000 (53,178 at synthesis in
   run 17).
+* `make signoff` has run to its end from a clean checkout of 35f81c5
+  (run 20, runs/20_clean_signoff.rst): both levels rebuilt to GDS, the
+  engine signed off, the top SIGNOFF FAIL on the five checks below, and
+  every own check passing except flat timing. It ran with eight OpenROAD
+  threads, and its engine sign-off step was run by the same make target
+  while the top routed. The fixes below came after it.
 * The top has been taken to GDS and through the whole sign-off (run 19,
   runs/19_top_routed.rst): SIGNOFF FAIL, with 23 checks passing. Five fail,
   each with its cause in signoff/pending: grid (the trimmed M5 straps below
@@ -93,9 +100,9 @@ Open, each with its figure in signoff/pending or above:
   but have not yet been through routing and sign-off. The ECO fix, run by
   hand on run 19's routed top (run 22, a probe), added 289 hold buffers
   and sign-off's slack check then passed with hold +4.0 ps at FF. Flat timing fails on the same hold misses.
-  On the final top its clk_dsp insertion, 565 ps at SS, exceeds the
-  project's own 280 ps, and its skew at SS, 129.5 ps, the project's own
-  94.1 ps. Placement, timed with ideal clocks before repair, reads
+  On the final top its clk_dsp insertion, 565 ps at SS (573 ps in run 20),
+  exceeds the project's own 280 ps, and its skew at SS, 129.5 ps (107.5 ps
+  in run 20), the project's own 94.1 ps. Placement, timed with ideal clocks before repair, reads
   -108.7 ps against the specification's -47 ps.
 * The engine's DRC ran on 36 of its 156 windows, as the sign-off command
   draws them, and its power and IR drop rest on the memories'
