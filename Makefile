@@ -141,8 +141,8 @@ $(TOP)/place.odb: $(TOP)/place.inputs
 	$(call run,place,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl)
 
 $(TOP)/clock.inputs: $(TOP)/place.odb FORCE
-	$(call stamp,$(TOP)/place.odb $(TOP_SDC) $(TOP_BLOCKS) $(SESSION) flow/lib/clock.tcl \
-	  flow/cfr_top/setup.tcl flow/cfr_top/clock.tcl flow/cfr_top/eco.tcl)
+	$(call stamp,$(TOP)/place.odb $(TOP)/scan_chains.rpt $(TOP_SDC) $(TOP_BLOCKS) $(SESSION) flow/lib/clock.tcl \
+	  flow/scan.tcl flow/cfr_top/setup.tcl flow/cfr_top/clock.tcl flow/cfr_top/eco.tcl)
 
 $(TOP)/clock.odb: $(TOP)/clock.inputs
 	$(call run,clock,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/clock.tcl)
@@ -287,7 +287,9 @@ SCAN_SHIFT   := python3 scripts/scan_shift.py
 SCAN_ENGINE_DB     ?= $(firstword $(wildcard $(ENGINE)/final.odb) $(ENGINE)/place.odb)
 SCAN_ENGINE_CHAINS ?= $(ENGINE)/scan_chains.rpt
 SCAN_TOP_DB        ?= $(firstword $(wildcard $(TOP)/final.odb) $(TOP)/place.odb)
-SCAN_TOP_CHAINS    ?= $(TOP)/scan_chains.rpt
+# The top's clock stage may rotate chains so that their ends sit near the
+# mean clock arrival, and writes the chains as they then stand
+SCAN_TOP_CHAINS    ?= $(if $(wildcard $(TOP)/final.odb),$(TOP)/scan_chains_clock.rpt,$(TOP)/scan_chains.rpt)
 
 .PHONY: scan-engine scan-top scan-engine-planted scan-top-planted
 

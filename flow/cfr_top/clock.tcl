@@ -161,6 +161,78 @@ clock_tree_synthesis \
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Long nets of the tree
+# ----------------------------------------------------------------------------
+
+# The builder's clusters hold within 40 um, but each spine region's last
+# leaf took the scattered flops that no cluster held: eight sinks over 105 to
+# 118 um on one BUFx12f, whose far pins exceeded sign-off's 60 ps clock slew
+# at the typical corner (69.6 ps in the run of 35f81c5). A net of the
+# builder's wider than top_leaf_span um is cut at its sinks' median x; its
+# buffer moves to the centre of one half, and a twin fed from the same net
+# takes the other.
+set top_leaf_span 80.0
+
+proc top_span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc top_split_leaves {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend sinks [list $x $y $iterm]
+        lappend points [list $x $y]
+      }
+    }
+    lassign [$driver getAvgXY] ok x y
+    if {[llength $sinks] < 2 || [top_span [concat $points [list [list $x $y]]]] <= $limit} {
+      continue
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set west [lrange $sinks 0 [expr {$half - 1}]]
+    set east [lrange $sinks $half end]
+
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    incr ::top_splits
+    set name [$buffer getName]_split_$::top_splits
+    set output [top_clock_net [$net getName]_split_$::top_splits]
+    lassign [top_centre [lmap sink $east {lindex $sink 2}]] east_x east_y
+    foreach sink $east {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    top_buffer $name [$buffer getMaster] $east_x $east_y $input $output
+    lassign [top_centre [lmap sink $west {lindex $sink 2}]] west_x west_y
+    $buffer setLocation [expr {round($west_x)}] [expr {round($west_y)}]
+    puts [format "clock: %s split, %d and %d sinks" [$net getName] [llength $west] [llength $east]]
+    incr split
+  }
+  return $split
+}
+
+set top_splits 0
+for {set round 0} {$round < 3 && [top_split_leaves $top_leaf_span] > 0} {incr round} {}
+
+# ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
@@ -227,6 +299,7 @@ set buffer_delay 25.0
 dict for {region arrival} $base {
   dict set counts $region [expr {max(0, int(floor(($latest - $arrival) / $buffer_delay + 0.5)))}]
 }
+set top_splits 0
 for {set round 0} {$round < 3} {incr round} {
   dict for {region count} $counts {
     top_delay_chain $region $count
@@ -316,3 +389,238 @@ foreach iterm $engine_pins {
   set name [[$iterm getInst] getName]
   puts [format "clock: %s pin at %.1f ps, wanted %.1f" $name [get_property [get_pins $name/clk_dsp] arrival_max_rise] $target]
 }
+
+# ----------------------------------------------------------------------------
+# Scan chain ends
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 5% of the period of
+# its clock's mean arrival, at each corner, and a chain's first and last
+# flops are such registers. The stitcher picks them by placement alone: in
+# the run of 35f81c5 the chain of scan_in[34] began on a spine flop 72.6 ps
+# after the mean at SS and ended on one 61.3 ps after it. Once the tree
+# stands, a chain whose end lies more than top_chain_end_ps from its clock's
+# mean arrival is rotated: it starts at the flop k whose arrival, and that of
+# flop k-1, which becomes its last, lie within top_chain_candidate_ps of the
+# mean, the pair that adds the least wire, and its old last flop feeds its
+# old first. The chains as they then stand are traced from the database and
+# written to scan_chains_clock.rpt in the stitcher's format.
+source $flow_dir/scan.tcl
+set top_chain_end_ps 30.0
+set top_chain_candidate_ps 15.0
+
+proc top_is_bterm {object} {
+  return [string match *dbBTerm* $object]
+}
+
+# The scan inputs and output ports that a net reaches, through buffers
+proc top_scan_sinks {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match BUF* $master]} {
+      lappend found {*}[top_scan_sinks [[$inst findITerm Y] getNet]]
+    } elseif {($pin eq "SI" && [string match SDFH* $master]) \
+                || ($pin eq "A2" && [string match *_scan_mux [$inst getName]])} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# A chain in shift order, as {flop pin} pairs, pin the one that takes its
+# scan input
+proc top_scan_trace {scan_in scan_out} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $scan_in] getNet]
+  set flops {}
+  while {1} {
+    set pins {}
+    set ends {}
+    foreach sink [top_scan_sinks $net] {
+      if {[top_is_bterm $sink]} {
+        if {[$sink getName] eq $scan_out} {
+          lappend ends $sink
+        }
+      } else {
+        lappend pins $sink
+      }
+    }
+    if {[llength $ends] == 1 && [llength $pins] == 0} {
+      return $flops
+    }
+    if {[llength $pins] != 1 || [llength $ends] != 0} {
+      error "clock: after [llength $flops] flops the chain of $scan_in reaches [llength $pins] scan inputs and [llength $ends] of $scan_out"
+    }
+    set pin [lindex $pins 0]
+    set inst [$pin getInst]
+    if {[string match *_scan_mux [$inst getName]]} {
+      set inst [$block findInst [string range [$inst getName] 0 end-9]]
+    }
+    lappend flops [list $inst $pin]
+    set net [[$inst findITerm QN] getNet]
+    if {[llength $flops] > 100000} {
+      error "clock: the chain of $scan_in loops"
+    }
+  }
+}
+
+# The pin or port on the last flop's output net that leads to the scan
+# output: walked back from the port through buffers that drive nothing else
+proc top_scan_out_sink {scan_out} {
+  set sink [[ord::get_db_block] findBTerm $scan_out]
+  set net [$sink getNet]
+  while {1} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads != 1 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $sink
+    }
+    set sink [[$driver getInst] findITerm A]
+    set net [$sink getNet]
+  }
+}
+
+proc top_location {object} {
+  if {[top_is_bterm $object]} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$object getAvgXY] ok x y
+  return [list $x $y]
+}
+
+proc top_um {a b} {
+  return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) \
+    / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc top_clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+proc top_domain_mean {domain} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $domain] -clock_pins] {
+    if {![string match u_engine_* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return [top_mean_arrival $pins]
+}
+
+# The stitcher's report, as {index scan_in scan_out domain flops}
+proc top_read_chains {report} {
+  set chains {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\d+)\s+(\S+)\s+(\S+)\s+\d+\s+(\S+)$} $line -> index scan_in scan_out domain]} {
+      lappend chains [list $index $scan_in $scan_out $domain {}]
+    } elseif {[string match "    *" $line] && [llength $chains] > 0} {
+      set last [lindex $chains end]
+      lset chains end 4 [concat [lindex $last 4] [list [string trim $line]]]
+    }
+  }
+  close $handle
+  if {[llength $chains] == 0} {
+    error "clock: $report lists no chains"
+  }
+  return $chains
+}
+
+proc top_rotate_chain {scan_in scan_out flops k} {
+  lassign [lindex $flops 0] first first_pin
+  lassign [lindex $flops $k] head head_pin
+  lassign [lindex $flops end] last last_pin
+  set out_sink [top_scan_out_sink $scan_out]
+  set in_net [$first_pin getNet]
+  set head_net [$head_pin getNet]
+  set last_net [[$last findITerm QN] getNet]
+  $head_pin disconnect
+  $head_pin connect $in_net
+  $first_pin disconnect
+  $first_pin connect $last_net
+  $out_sink disconnect
+  $out_sink connect $head_net
+}
+
+set synchronizers [scan_module_flops $::env(NETLIST) $level_top $level_synchronizers]
+set means [dict create]
+set rotated 0
+set report [open $out_dir/scan_chains_clock.rpt w]
+puts $report [format "%-6s %-14s %-14s %-8s %s" chain scan_in scan_out flops domain]
+foreach chain [top_read_chains $out_dir/scan_chains.rpt] {
+  lassign $chain index scan_in scan_out domain names
+  set flops [top_scan_trace $scan_in $scan_out]
+  if {[lmap flop $flops {[lindex $flop 0] getName}] ne $names} {
+    error "clock: the chain of $scan_in in the database differs from scan_chains.rpt"
+  }
+  if {![dict exists $means $domain]} {
+    dict set means $domain [top_domain_mean $domain]
+  }
+  set mean [dict get $means $domain]
+  set arrivals [lmap flop $flops {expr {[top_clock_arrival [lindex $flop 0]] - $mean}}]
+  set n [llength $flops]
+  set first_off [lindex $arrivals 0]
+  set last_off [lindex $arrivals end]
+  puts [format "clock: chain of %s ends %.1f and %.1f ps off its clock's mean of %.1f ps" $scan_in $first_off $last_off $mean]
+  if {$n > 2 && max(abs($first_off), abs($last_off)) > $top_chain_end_ps} {
+    set in_driver [[[lindex $flops 0 1] getNet] getFirstOutput]
+    if {$in_driver eq "NULL"} {
+      set in_at [top_location [[ord::get_db_block] findBTerm $scan_in]]
+    } else {
+      set in_at [top_location $in_driver]
+    }
+    set out_at [top_location [top_scan_out_sink $scan_out]]
+    set wrap [top_um [top_location [[lindex $flops end 0] findITerm QN]] [top_location [lindex $flops 0 1]]]
+    set best -1
+    set best_cost 0
+    for {set k 1} {$k < $n} {incr k} {
+      set tail [lindex $flops $k-1 0]
+      if {abs([lindex $arrivals $k]) > $top_chain_candidate_ps || abs([lindex $arrivals $k-1]) > $top_chain_candidate_ps \
+            || [dict exists $synchronizers [$tail getName]]} {
+        continue
+      }
+      set cost [expr {$wrap + [top_um $in_at [top_location [lindex $flops $k 1]]] \
+        + [top_um [top_location [$tail findITerm QN]] $out_at]}]
+      if {$best < 0 || $cost < $best_cost} {
+        set best $k
+        set best_cost $cost
+      }
+    }
+    if {$best < 0} {
+      error [format "clock: the chain of %s ends %.1f and %.1f ps off its mean, and no pair of its flops lies within %.1f ps" \
+        $scan_in $first_off $last_off $top_chain_candidate_ps]
+    }
+    top_rotate_chain $scan_in $scan_out $flops $best
+    puts [format "clock: chain of %s ended %.1f and %.1f ps off the mean, now %.1f and %.1f, %.0f um of wire" $scan_in \
+      $first_off $last_off [lindex $arrivals $best] [lindex $arrivals $best-1] $best_cost]
+    incr rotated
+    set expected [lmap flop [concat [lrange $flops $best end] [lrange $flops 0 $best-1]] {[lindex $flop 0] getName}]
+    set flops [top_scan_trace $scan_in $scan_out]
+    if {[lmap flop $flops {[lindex $flop 0] getName}] ne $expected} {
+      error "clock: the chain of $scan_in traces otherwise than rotated"
+    }
+  }
+  puts $report [format "%-6d %-14s %-14s %-8d %s" $index $scan_in $scan_out [llength $flops] $domain]
+  foreach flop $flops {
+    puts $report "    [[lindex $flop 0] getName]"
+  }
+}
+close $report
+puts "clock: $rotated scan chains rotated"
