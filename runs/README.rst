@@ -79,6 +79,9 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 22   c6eb339 cfr_top    sign-off   +26.2     0           +4.0     0        0       not read    probe: ECO fix on run 19's routed
      (probe)            (slack                                                                 top; slack passes
                         only)                                                                  (22_top_eco_probe.rst)
+23   5dd71e1 cfr_top    tree       not read  not read    not read not run  not run not read    probe on run 20's placement: 10
+     (probe)            stage                                                                  long tree nets split, 1 chain
+                        only                                                                   rotated (23_top_clock_probe.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
