@@ -780,7 +780,11 @@ is fed through a tap buffer from the trunk or tree net whose arrival is the
 top flops' mean arrival less the insertion in the engine's slow view, so
 that the engines' flops are clocked with the top's. hclk has its own tree
 in the east region. The tree builder alone, over the 7:1 die, spread the
-top's flops from 586 to 901 ps.
+top's flops from 586 to 901 ps. Any net of the builder's wider than 80 um
+(half-perimeter of its sinks and driver) is cut at its sinks' median x and
+given a twin buffer fed from the same net, since each spine region's last
+leaf had gathered its scattered flops over up to 118 um and their clock
+slew at TT exceeded 60 ps (the run of 35f81c5).
 
 10 Test
 =======
@@ -791,7 +795,12 @@ placement. Each chain holds flops of one clock domain only, at most 1,500 of
 them, and no chain ends on the first stage of a synchronizer. At the top,
 each chain walks the flops of one clock net (a clock gate's output or the
 root) before the next, because a shift step between two gated branches
-needs hold buffers.
+needs hold buffers. A chain's first and last flops are registers on port
+paths, which must lie within 5% of the period of the mean clock arrival, so
+once the top's tree is built a chain whose end lies more than 30 ps from it
+is rotated to begin and end on a neighbouring pair of its flops within 15 ps
+of it; the top's clock stage writes the chains as they then stand
+(scan_chains_clock.rpt), and the top's scan shift simulation reads that.
 
 ================ ========= ======== ==========================================
 Level            Domain    Chains   Ports
