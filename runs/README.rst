@@ -82,6 +82,10 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 23   5dd71e1 cfr_top    tree       not read  not read    not read not run  not run not read    probe on run 20's placement: 10
      (probe)            stage                                                                  long tree nets split, 1 chain
                         only                                                                   rotated (23_top_clock_probe.rst)
+24   d4a755e cfr_top    detailed   +14.0     not read    -10.4    0        not run not read    tree fixes from make (8 threads);
+                        route      (global               (global                               27 nets split, 2 chains rotated;
+                        (cut off)  route)                route)                                machine stopped in detailed routing
+                                                                                               (24_top_cut_off.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
