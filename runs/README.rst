@@ -2,7 +2,8 @@
 Arucast-CFR runs
 =================
 
-Every run below was made with four OpenROAD threads (run 20 with eight) from the commit named,
+Every run below was made with four OpenROAD threads (runs 20 and 24 with
+eight, run 25 with twelve) from the commit named,
 in an empty build folder unless the record says otherwise. Timing is at
 941 ps with 5% OCV (10% on the SRAMs) and 28 ps of setup uncertainty, setup
 at the slow corner and hold at the fast one. Placement rows are timed with
@@ -86,12 +87,19 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
                         route      (global               (global                               27 nets split, 2 chains rotated;
                         (cut off)  route)                route)                                machine stopped in detailed routing
                                                                                                (24_top_cut_off.rst)
+25   c5f7015 cfr_engine make       +25.4     0           +5.1     0        0       6,121       clean checkout, 12 threads: engine
+                        signoff                                                                SIGNOFF PASS, figures of run 14
+25   c5f7015 cfr_top    detailed   +35.3     0           -7.7     0        0       9,708       fixes from make: 27 tree nets split,
+                        route                            (before                               2 chains rotated; 0 router markers;
+                                                         ECO)                                  ECO and sign-off not finished
+                                                                                               (25_clean_route.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
 11_engine_routed.png (run 11), 14_engine_routed.png (run 14),
 16_top_clock.png and 17_top_clock.png (runs 16 and 17, the top after the
 clock stage), 17_top_routed.png and 19_top_routed.png (runs 17 and 19,
-routed), 19_top_final.png (run 19, after the ECO and fill).
+routed), 19_top_final.png (run 19, after the ECO and fill),
+25_top_routed.png (run 25, routed before its ECO).
 signoff.csv holds the figures that the sign-off command recorded in run 20
 (both levels, make signoff from a clean checkout of 35f81c5).

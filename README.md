@@ -18,7 +18,9 @@ stitcher and host interface at the right. The routed engine of run 14 is in
 [runs/14_engine_routed.png](runs/14_engine_routed.png), and the top routed
 on its 15 um spine in run 19 in
 [runs/19_top_routed.png](runs/19_top_routed.png), and after its ECO and
-fill in [runs/19_top_final.png](runs/19_top_final.png).
+fill in [runs/19_top_final.png](runs/19_top_final.png); the top routed
+with the fixes below in run 25 is in
+[runs/25_top_routed.png](runs/25_top_routed.png).
 
 The engine partition is signed off (SIGNOFF PASS in run 14); the top level
 is not: its first complete sign-off run (run 19) passed 23 checks and failed
@@ -31,9 +33,9 @@ five, each listed in signoff/pending with its cause. The figures below come from
 | Latency | constant, at most 1,200 cycles | 952 in every bench run | run 14, a43be3e |
 | clk_dsp at SS, 5% OCV, engine routed | 941 ps | setup +25.4 ps, hold at FF +5.1 ps | run 14, a43be3e |
 | clk_dsp at SS, 5% OCV, top at placement | 941 ps, WNS no worse than -47 ps | -108.7 ps with ideal clocks and before timing repair (open; -27.3 ps in run 14) | run 19, 6258c3f |
-| clk_dsp at SS, 5% OCV, top after the clock tree | 941 ps | +6.1 ps, hold at FF +0.6 ps, 1,353 hold buffers | run 19, 6258c3f |
-| clk_dsp at SS, 5% OCV, top at global route | 941 ps | +7.0 ps, hold at FF -6.9 ps, after repair and legalization | run 19, 6258c3f |
-| clk_dsp at SS, 5% OCV, top routed | 941 ps | +26.2 ps, hold at FF -3.4 ps before the routed ECO | run 19, 6258c3f |
+| clk_dsp at SS, 5% OCV, top after the clock tree | 941 ps | +2.2 ps, hold at FF +2.0 ps, 27 long tree nets split, 2 chains rotated | run 25, c5f7015 |
+| clk_dsp at SS, 5% OCV, top at global route | 941 ps | +14.0 ps, hold at FF -10.4 ps, after repair and legalization, no overflow | run 25, c5f7015 |
+| clk_dsp at SS, 5% OCV, top routed | 941 ps | +35.3 ps, hold at FF -7.7 ps before the routed ECO, 0 router markers | run 25, c5f7015 |
 | clk_dsp, top signed off (sign-off's own parasitics) | 941 ps, hold at every corner | setup +26.2 ps; hold -24.0 ps at FF on 82 endpoints that take a port, -1.7 ps at SS on one (open; the flow's ECO read +4.0 ps) | run 19, 7dfe5e6 |
 | Flat timing of the whole hierarchy | 941 ps | setup +22.0 ps; hold -15.6 ps at FF (function), -14.9 ps (shift), at registers that take a port (open); run 19: +26.2, -25.6 and -36.6 ps | run 20, 35f81c5 |
 | Size | about 225,000 cells, 32 SRAMs | 8 x 45,132 + 54,985 = 416,041 placed cells, 32 SRAMs | run 14, a43be3e |
@@ -85,6 +87,13 @@ Open, each with its figure in signoff/pending or above:
   every own check passing except flat timing. It ran with eight OpenROAD
   threads, and its engine sign-off step was run by the same make target
   while the top routed. The fixes below came after it.
+* Run 25 (runs/25_clean_route.rst) rebuilt both levels from a clean
+  checkout of c5f7015 with the fixes below and the tree stage's long-net
+  split and chain-end rotation: the engine again SIGNOFF PASS with the
+  figures of run 14, and the top routed with no overflow and 0 router
+  markers, +35.3 ps and hold -7.7 ps at FF before its ECO. Its ECO stage
+  and the sign-off steps did not finish within the run's time, so
+  none of the fixes has been judged by the sign-off command yet.
 * The top has been taken to GDS and through the whole sign-off (run 19,
   runs/19_top_routed.rst): SIGNOFF FAIL, with 23 checks passing. Five fail,
   each with its cause in signoff/pending: grid (the trimmed M5 straps below
