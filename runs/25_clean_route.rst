@@ -72,7 +72,10 @@ at FF) and inserted 225 hold buffers (+5.0 ps in its own repair). Its
 detailed routing stopped with DRT-1231 (a scan-enable pin of
 u_stitcher/u_pulse.g_tap[53].value[17]_reg without an access point), and
 the stage routed that register's nets again, as it is written to do,
-starting over from pin access.
+starting over from pin access. That second routing began at 14:59 UTC, and
+its first pass counted 6,071 markers at 70% of the die ten minutes later, so
+it seems to redo far more than the touched nets' wires (its first attempt had
+counted 17 markers at 20%); the cause was not read.
 
 The run was stopped during that second routing of the ECO stage, for lack
 of time, so the top has no final database, GDS or sign-off from it. None of
