@@ -121,7 +121,7 @@ TOP_ENV        := LEVEL=cfr_top OUT_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_
 TOP_BLOCKS     := $(filter-out cfr_engine,$(ENGINE_VIEWS)) $(ENGINE)/handoff/cfr_engine.gds
 
 $(TOP)/synth.inputs: FORCE
-	$(call stamp,$(RTL) flow/synth.tcl flow/abc.script $(KIT) flow/cfr_top/setup.tcl)
+	$(call stamp,$(RTL) flow/synth.tcl flow/abc_nf.script $(KIT) flow/cfr_top/setup.tcl)
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(call run,synth,cfr_top,$(TOP_ENV) $(YOSYS) -l $(TOP)/synth.yosys.log -c flow/synth.tcl)

@@ -109,7 +109,11 @@ puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.9"
 close $handle
 
-abc -script $flow_dir/abc.script -D $level_period_ps {*}$abc_libs {*}$dont_use -constr $abc_constr
+# A level may name its own mapping script (cfr_top: abc_nf.script)
+if {![info exists level_abc_script]} {
+  set level_abc_script abc.script
+}
+abc -script $flow_dir/$level_abc_script -D $level_period_ps {*}$abc_libs {*}$dont_use -constr $abc_constr
 
 splitnets
 opt_clean -purge

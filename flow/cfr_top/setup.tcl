@@ -8,6 +8,11 @@ set level_rtl           [concat rtl/cfr_pkg.sv [lsearch -all -inline -not -exact
 set level_black_boxes   {cfr_engine}
 set level_period_ps     941
 
+# Mapping script of synthesis (flow/). map -B 0.9 left 51,217 cells without
+# buffers and ties, over the size check's 1.5 times the planned 34,000;
+# &nf maps the same RTL to 41,643 (abc_nf.script)
+set level_abc_script    abc_nf.script
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
