@@ -900,7 +900,8 @@ regions and on M7 over the engines. M8 and M9 carry power.
 
 The plan counted 26,000 cells an engine and 17,000 of the top's own, 225,000
 in all. The counts of the full-size design are listed below (runs 07 and 08
-in runs/).
+in runs/, and the top's after the mapping of run 26; the whole design's are
+those of runs 07 and 08).
 
 ========================= ============ ============ ============
 Level                     Plan         Synthesis    Placed
@@ -908,6 +909,8 @@ Level                     Plan         Synthesis    Placed
 cfr_engine                26,000       43,999       44,644
 cfr_top, own cells        17,000       53,017       53,882
 of which the stitcher                  40,647
+cfr_top, run 26           17,000       43,921       45,158
+of which the stitcher                  34,032
 Whole design              225,000      405,009      411,034
 ========================= ============ ============ ============
 
@@ -916,6 +919,14 @@ generators (7,517 each), the peak detector (6,185) and the delay line
 (5,131). The arithmetic is mapped for delay at 941 ps, which keeps the
 engine's worst setup slack positive at placement. The first stitcher held
 95,147 cells (run 04), and its rework brought the top from 107,429 to 53,017.
+
+The top's mapping changed in run 26 (efba6b7). The delay mapping that the
+engine keeps (map -B 0.9) gave the top 53,178 cells at synthesis, 51,217
+of them other than buffers and ties, over the sign-off size check's bar of
+1.5 times the planned 34,000 for the top's own cells. The same RTL, mapped
+by &nf to the same 941 ps bound, gives 43,921 cells, 41,643 of them other
+than buffers and ties, and 45,158 placed cells, with a worst setup slack
+at placement of -39.4 ps against -108.7 ps before. No RTL changed.
 
 G stays at 2. G = 2 misses 225,000 placed cells by more than 15%, but so
 does G = 1. Without one pulse generator (7,517 cells) an engine holds about
@@ -930,8 +941,9 @@ the right records of an edge, 128 at G = 2 against the 128 words of a
 block, and 192 at G = 3, which would miss the head of the next block.
 cfr_stitcher stops elaboration for a larger G.
 
-The top's own cells exceed the specification's ceiling of 34,000, mainly
-through the stitcher. This stands as an open item in signoff/pending.
+The top's own cells still exceed the planned 17,000 and the ceiling of
+34,000, mainly through the stitcher (31,987 of the 41,643 after the
+mapping of run 26), but lie under the sign-off size check's 51,000.
 
 13 Power
 ========

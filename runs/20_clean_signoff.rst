@@ -7,9 +7,12 @@ empty worktree whose build folder was an empty folder, and started with::
 
    make -j2 signoff THREADS=8 SIGNOFF_RECORD=--record
 
-Eight OpenROAD threads instead of the four of every other run, to finish
-within the working day; other runs shared the machine's 15 cores for most
-of the time, so the stage times below are not those of an idle machine.
+THREADS=8 was meant to give eight OpenROAD threads instead of the four of
+every other run, but the flow's session script set four threads over the
+command line's (found after run 26), so every stage of this run ran with
+four threads; only the own checks' sta runs took eight. Other runs shared
+the machine's 15 cores for most of the time, so the stage times below are
+not those of an idle machine.
 
 The engine's sign-off step was run on its own while the top routed
 (``make signoff-engine SIGNOFF_RECORD=--record THREADS=8``, the same
@@ -33,7 +36,7 @@ Top
 
 ================================ ============ ============
 Figure                           Run 19       Run 20
-                                 (4 threads)  (8 threads)
+                                 (4 threads)  (THREADS=8)
 ================================ ============ ============
 Placement WNS, slow (ideal)      -108.7 ps    -108.7 ps
 Clock stage WNS / hold           +6.1 / +0.6  +6.1 / +0.6

@@ -3,7 +3,9 @@ Run 24: the tree stage's fixes from make, cut off in detailed routing
 ==========================================================================
 
 A make run in a worktree of 1900d99, pulled to d4a755e before the top's
-tree stage, with eight OpenROAD threads. Its build folder began as a copy of
+tree stage, with THREADS=8, though its stages ran with four OpenROAD
+threads (the flow's session script set four over the command line's,
+found after run 26). Its build folder began as a copy of
 run 20's, so make redid only the stages whose inputs' content had changed
 (the engine's ECO script, the top's floorplan, placement and tree stage).
 The machine it ran on was stopped during the top's detailed routing, and

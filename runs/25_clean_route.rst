@@ -7,10 +7,11 @@ empty folder, and started with::
 
    make -j2 signoff SIGNOFF_FIRST= THREADS=12 SIGNOFF_RECORD=--record
 
-Twelve OpenROAD threads, since nothing else ran on the machine for most
-of the run. The router used about four cores on average all the same
-(cpu time 2 h 02 min in 31 min of its first pass), so the top's routing
-took no less time than with eight threads. The engine's sign-off step ran
+THREADS=12, since nothing else ran on the machine for most of the run.
+The router used about four cores on average all the same (cpu time 2 h
+02 min in 31 min of its first pass): the flow's session script set four
+threads over the command line's (found after run 26), so every stage of
+this run, as of runs 20 and 24, ran with four threads. The engine's sign-off step ran
 by its own make target (``make signoff-engine SIGNOFF_RECORD=--record
 THREADS=12``) as soon as the engine's hand-off views were written, while
 the top was placed, as in run 20.
@@ -38,7 +39,7 @@ Top
 
 =================================== ============ ============
 Figure                              Run 20       Run 25
-                                    (8 threads)  (12 threads)
+                                    (THREADS=8)  (THREADS=12)
 =================================== ============ ============
 Placed standard cells               not read     54,310
 Placement WNS, slow (ideal)         -108.7 ps    -108.7 ps
@@ -60,7 +61,7 @@ of scan_in[33] (ends -12.9 and +45.7 ps off the mean clk_dsp arrival of
 638.4 ps, then -12.8 and -12.9 ps, 495 um of wire) and scan_in[34] (+24.2
 and +34.4 ps, then -14.4 and -14.4 ps, 546 um); the other chains' ends lie
 within 26.3 ps of the mean. These figures equal run 24's, whose placement
-and tree stage were made with eight threads.
+and tree stage were started with THREADS=8 (four threads in fact, as here).
 
 The top's routing stage took 8,144 s: pin access 23 minutes, then seven
 passes of the detailed router (10,291, 2,237, 1,764, 68, 11, 11 and 0

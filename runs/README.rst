@@ -2,8 +2,10 @@
 Arucast-CFR runs
 =================
 
-Every run below was made with four OpenROAD threads (runs 20 and 24 with
-eight, run 25 with twelve) from the commit named,
+Every run below was made with four OpenROAD threads from the commit named:
+runs 20, 24, 25 and 26 were started with THREADS=8, 8, 12 and 8, but the
+flow's session script set four threads over the command line's until
+the commit after efba6b7, so their stages ran with four as well. Each run was made
 in an empty build folder unless the record says otherwise. Timing is at
 941 ps with 5% OCV (10% on the SRAMs) and 28 ps of setup uncertainty, setup
 at the slow corner and hold at the fast one. Placement rows are timed with
@@ -70,7 +72,7 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 19   7dfe5e6 cfr_top    sign-off   +26.2     0           -24.0    0        0       9,690       ECO 0 markers; sign-off fails grid,
                                                                                                ir, slack, clocks, electrical
                                                                                                (19_top_routed.rst)
-20   35f81c5 both       make       +22.0     0           -3.1     0        0       9,690       clean checkout, 8 threads: engine
+20   35f81c5 both       make       +22.0     0           -3.1     0        0       9,690       clean checkout, THREADS=8: engine
                         signoff                                                                SIGNOFF PASS; top fails grid, ir,
                                                                                                slack, clocks, electrical; flat
                                                                                                timing fails (20_clean_signoff.rst)
@@ -83,11 +85,11 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 23   5dd71e1 cfr_top    tree       not read  not read    not read not run  not run not read    probe on run 20's placement: 10
      (probe)            stage                                                                  long tree nets split, 1 chain
                         only                                                                   rotated (23_top_clock_probe.rst)
-24   d4a755e cfr_top    detailed   +14.0     not read    -10.4    0        not run not read    tree fixes from make (8 threads);
+24   d4a755e cfr_top    detailed   +14.0     not read    -10.4    0        not run not read    tree fixes from make (THREADS=8);
                         route      (global               (global                               27 nets split, 2 chains rotated;
                         (cut off)  route)                route)                                machine stopped in detailed routing
                                                                                                (24_top_cut_off.rst)
-25   c5f7015 cfr_engine make       +25.4     0           +5.1     0        0       6,121       clean checkout, 12 threads: engine
+25   c5f7015 cfr_engine make       +25.4     0           +5.1     0        0       6,121       clean checkout, THREADS=12: engine
                         signoff                                                                SIGNOFF PASS, figures of run 14
 25   c5f7015 cfr_top    detailed   +35.3     0           -7.7     0        0       9,708       fixes from make: 27 tree nets split,
                         route                            (before                               2 chains rotated; 0 router markers;

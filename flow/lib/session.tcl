@@ -9,7 +9,9 @@ source $flow_dir/$::env(LEVEL)/setup.tcl
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir
 
-set_thread_count 4
+# The thread count is the command line's (-threads, THREADS in the
+# Makefile). Until this comment's commit the session set four here, so every
+# stage of runs 20, 24, 25 and 26 ran with four threads whatever THREADS said.
 
 # ----------------------------------------------------------------------------
 # Views

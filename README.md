@@ -84,8 +84,10 @@ Open, each with its figure in signoff/pending or above:
 * `make signoff` has run to its end from a clean checkout of 35f81c5
   (run 20, runs/20_clean_signoff.rst): both levels rebuilt to GDS, the
   engine signed off, the top SIGNOFF FAIL on the five checks below, and
-  every own check passing except flat timing. It ran with eight OpenROAD
-  threads, and its engine sign-off step was run by the same make target
+  every own check passing except flat timing. It was started with
+  THREADS=8, but its stages ran with four OpenROAD threads (the session
+  script set four over the command line's until the commit after
+  efba6b7), and its engine sign-off step was run by the same make target
   while the top routed. The fixes below came after it.
 * Run 25 (runs/25_clean_route.rst) rebuilt both levels from a clean
   checkout of c5f7015 with the fixes below and the tree stage's long-net
@@ -152,7 +154,7 @@ the floorplan and scan check on the placed engine. `.ci/run` calls it.
 
 Each stage is a make target that saves a database under build/flow/LEVEL/
 and is redone when the content of its inputs changes. OpenROAD runs with
-four threads.
+THREADS threads, four unless make is given another count.
 
 | Target | Result |
 |---|---|
