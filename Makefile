@@ -161,10 +161,10 @@ $(TOP)/route.odb: $(TOP)/route.inputs
 
 $(TOP)/eco.inputs: $(TOP)/route.odb FORCE
 	$(call stamp,$(TOP)/route.odb $(TOP)/route.spef $(TOP_SDC) $(TOP_BLOCKS) $(SESSION) \
-	  flow/lib/eco_route.tcl flow/cfr_top/setup.tcl)
+	  flow/lib/eco_route.tcl flow/lib/eco.sh flow/cfr_top/setup.tcl)
 
 $(TOP)/eco.odb: $(TOP)/eco.inputs
-	$(call run,eco,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/eco_route.tcl)
+	$(call run,eco,cfr_top,$(TOP_ENV) sh flow/lib/eco.sh $(OPENROAD) flow/lib/eco_route.tcl)
 
 $(TOP)/final.inputs: $(TOP)/eco.odb FORCE
 	$(call stamp,$(TOP)/eco.odb $(TOP_BLOCKS) $(SESSION) flow/lib/finish.tcl flow/lib/stream.py \
@@ -192,11 +192,11 @@ $(ENGINE)/route.odb: $(ENGINE)/route.inputs
 
 # Hold that the routed wires took is repaired on the routed database
 $(ENGINE)/eco.inputs: $(ENGINE)/route.odb FORCE
-	$(call stamp,$(ENGINE)/route.odb $(ENGINE)/route.spef $(ENGINE_SDC) $(SESSION) flow/lib/eco_route.tcl \
+	$(call stamp,$(ENGINE)/route.odb $(ENGINE)/route.spef $(ENGINE_SDC) $(SESSION) flow/lib/eco_route.tcl flow/lib/eco.sh \
 	  flow/cfr_engine/setup.tcl)
 
 $(ENGINE)/eco.odb: $(ENGINE)/eco.inputs
-	$(call run,eco,cfr_engine,$(ENGINE_ENV) $(OPENROAD) flow/lib/eco_route.tcl)
+	$(call run,eco,cfr_engine,$(ENGINE_ENV) sh flow/lib/eco.sh $(OPENROAD) flow/lib/eco_route.tcl)
 
 $(ENGINE)/final.inputs: $(ENGINE)/eco.odb FORCE
 	$(call stamp,$(ENGINE)/eco.odb $(SESSION) flow/lib/finish.tcl flow/lib/stream.py \

@@ -142,9 +142,16 @@ place_pins -hor_layers M4 -ver_layers {M5 M3} -min_distance 2 -min_distance_in_t
 # Taps
 # ----------------------------------------------------------------------------
 
+# The spine's M5 straps stop this far below the engines (see below), and
+# the rows in that strip are cut with the halo, so that no cell sits on
+# rails that only the channels' straps feed. Those rails ran 123 um between
+# the channels under each engine's pins, and in run 25 the rows at 13.2 to
+# 14.9 um dropped 28 to 34 mV (VDD 4.86%, VSS 5.00% against 2.5%), where
+# every other row dropped at most 16.5 mV.
+set strap_trim_um 2.0
 tapcell -distance $level_tap_distance \
   -tapcell_master $kit_tap -endcap_master $kit_tap \
-  -halo_width_x [expr {$level_channel / 2.0}] -halo_width_y 0
+  -halo_width_x [expr {$level_channel / 2.0}] -halo_width_y $strap_trim_um
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -188,8 +195,9 @@ pdngen
 # an engine's south pins (M3 and M5, 0.288 um apart), the router cannot
 # leave the pins beside it, and run 17 kept 137 markers there. Those straps
 # and their via stacks stop 2 um short of the engines. The rails above
-# are fed from the straps beside the pin rows.
-set trim_depth [um 2.0]
+# are fed from the straps beside the pin rows, and the rows below the
+# straps' ends are cut (taps, above).
+set trim_depth [um $strap_trim_um]
 set pin_zones {}
 foreach engine $engines {
   set box [$engine getBBox]

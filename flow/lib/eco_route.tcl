@@ -7,14 +7,20 @@ source $flow_dir/lib/layout.tcl
 source $flow_dir/lib/report.tcl
 flow_clock_start
 
+# A session that flow/lib/eco.sh starts again for detailed routing (see
+# below) takes the database and the state that the one before it saved
+set eco_retry [info exists ::env(ECO_RETRY)]
+
 set ::clock_tree_built 1
-flow_open $out_dir/route.odb
+if {$eco_retry} {
+  source $out_dir/eco_retry.tcl
+  flow_open $out_dir/eco_retry.odb
+} else {
+  file delete $out_dir/eco_retry.tcl $out_dir/eco_retry.odb
+  flow_open $out_dir/route.odb
+}
 flow_dont_use
 set_propagated_clock [all_clocks]
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $out_dir/route.spef
-}
 
 # The ports' budgets start at a reference register's clock pin, the one
 # nearest the mean arrival (at_mean_arrival), chosen when the SDC is read.
@@ -31,90 +37,101 @@ proc eco_read_sdc_again {} {
     puts "eco: port budgets of $clock start at $pin"
   }
 }
-eco_read_sdc_again
-report_placement $out_dir/eco_before.rpt
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
 set top_layer [lindex $level_route_layers 1]
 set_routing_layers -signal $level_signal_bottom-$top_layer -clock $level_clock_bottom-$top_layer
 foreach {layer adjustment} $level_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
 
-# Hold is repaired with scan_en free, as in the earlier stages, and only
-# where the routed wires took the margin that those stages left. The margin
-# is kept for the top's flat timing, which reads a block's hold a few ps
-# worse than the block alone.
-set hold_margin 5
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
-set_case_analysis 0 [get_ports scan_en]
-if {[report_slack slow max] < 0} {
-  repair_timing -setup -setup_margin 0
-}
-
-# ----------------------------------------------------------------------------
-# Placement of new and resized cells
-# ----------------------------------------------------------------------------
-
-# Cells that repair left alone are locked, so that legalization moves only
-# the new and resized ones and the rest of the wiring stands
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {!$eco_retry} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/route.spef
   }
-}
-puts "eco: [llength $changed] cells added or resized"
+  eco_read_sdc_again
+  report_placement $out_dir/eco_before.rpt
 
-flow_fences_adopt
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  # ----------------------------------------------------------------------------
+  # Repair
+  # ----------------------------------------------------------------------------
 
-# ----------------------------------------------------------------------------
-# Routing of the touched nets
-# ----------------------------------------------------------------------------
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
 
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  global_route -start_incremental
+
+  # Hold is repaired with scan_en free, as in the earlier stages, and only
+  # where the routed wires took the margin that those stages left. The margin
+  # is kept for the top's flat timing, which reads a block's hold a few ps
+  # worse than the block alone.
+  set hold_margin 5
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  set_case_analysis 0 [get_ports scan_en]
+  if {[report_slack slow max] < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+
+  # ----------------------------------------------------------------------------
+  # Placement of new and resized cells
+  # ----------------------------------------------------------------------------
+
+  # Cells that repair left alone are locked, so that legalization moves only
+  # the new and resized ones and the rest of the wiring stands
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  puts "eco: [llength $changed] cells added or resized"
+
+  flow_fences_adopt
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
+
+  # ----------------------------------------------------------------------------
+  # Routing of the touched nets
+  # ----------------------------------------------------------------------------
+
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 
 # Detailed routing can stop on a pin without an access point (DRT-1231) on
 # a cell that repair did not touch (run 17). The nets of each such cell lose
 # their wires too, and routing starts again, at most five times. The pins
-# are read from this stage's log, which the flow writes.
+# are read from this stage's log, which the flow writes. Each new start is
+# a new session on the database saved here (exit code 3, which
+# flow/lib/eco.sh takes as a request for one): a second detailed_route in
+# the same session began a full routing of the die (run 25: 18,407 markers
+# after its first pass, where the first attempt had 17 at a fifth of it),
+# and ended with 26 markers.
 proc eco_stuck_cells {log start} {
   set handle [open $log]
   seek $handle $start
@@ -135,29 +152,41 @@ proc eco_stuck_cells {log start} {
   return $cells
 }
 
+if {!$eco_retry} {
+  set retries 0
+  set changed_count [llength $changed]
+  set touched [dict keys $touched]
+}
+
 set log $out_dir/eco.log
-set retries 0
-while {[llength $changed] > 0} {
+if {$changed_count > 0} {
   set start [file size $log]
-  if {![catch {detailed_route -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
-    break
-  }
-  set stuck [eco_stuck_cells $log $start]
-  if {$message ne "DRT-1231" || [llength $stuck] == 0 || [incr retries] > 5} {
-    error "eco: detailed routing failed: $message"
-  }
-  global_route -start_incremental
-  foreach inst $stuck {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set touched [$net getName] $net
-      }
+  if {[catch {detailed_route -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
+    set stuck [eco_stuck_cells $log $start]
+    if {$message ne "DRT-1231" || [llength $stuck] == 0 || [incr retries] > 5} {
+      error "eco: detailed routing failed: $message"
     }
-    puts "eco: nets of [$inst getName] routed again after DRT-1231"
+    # The nets keep the guides of their global routes in the database
+    foreach inst $stuck {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend touched [$net getName]
+        }
+      }
+      puts "eco: nets of [$inst getName] routed again after DRT-1231"
+    }
+    flow_save eco_retry
+    set handle [open $out_dir/eco_retry.tcl w]
+    puts $handle [list set ::flow_started $::flow_started]
+    puts $handle [list set retries $retries]
+    puts $handle [list set changed_count $changed_count]
+    puts $handle [list set touched [lsort -unique $touched]]
+    close $handle
+    puts "eco: detailed routing starts again in a new session ($retries)"
+    exit 3
   }
-  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
 }
 check_antennas -report_file $out_dir/eco_antennas.rpt
 if {![design_is_routed]} {
@@ -185,8 +214,8 @@ if {[file exists $out_dir/eco_drc.rpt]} {
   set markers [regexp -all -line {^violation type} [exec cat $out_dir/eco_drc.rpt]]
 }
 set handle [open $out_dir/eco.rpt a]
-report_line_to $handle "%-28s %10d" "cells added or resized" [llength $changed]
-report_line_to $handle "%-28s %10d" "nets routed again" [dict size $touched]
+report_line_to $handle "%-28s %10d" "cells added or resized" $changed_count
+report_line_to $handle "%-28s %10d" "nets routed again" [llength [lsort -unique $touched]]
 report_line_to $handle "%-28s %10d" "router markers" $markers
 report_line_to $handle "%-28s %10d" "routing restarts" $retries
 close $handle

@@ -61,12 +61,18 @@ foreach port $level_static_inputs {
   }
 }
 
-# scan_en is held at 0 by case analysis, which hides its nets from repair.
-# Released for the repair, it gets buffers like any other net. Its timing
-# belongs to mode shift at 10 ns.
-unset_case_analysis [get_ports scan_en]
+# scan_en and test_mode are held at 0 by case analysis, which hides their
+# nets from repair. Released for the repair, they get buffers like any
+# other net. Their timing belongs to mode shift at 10 ns. Until test_mode
+# was released here too, the top's test_mode net ran from one BUFx4 over
+# 974 um to 102 clock gates' SE pins, at 4.3 ns of slew (run 25).
+foreach port $level_static_inputs {
+  unset_case_analysis [get_ports $port]
+}
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+foreach port $level_static_inputs {
+  set_case_analysis 0 [get_ports $port]
+}
 
 # ----------------------------------------------------------------------------
 # Legal placement

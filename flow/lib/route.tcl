@@ -33,11 +33,15 @@ report_placement $out_dir/route_global_before.rpt
 # Each repair moves cells, so the nets that legalization touched are
 # routed again before the next estimate. Global-route parasitics read the
 # engine's pass-buffer select 30% below its routed slew (234 against
-# 331 ps), so repair keeps that margin. scan_en is released as in
-# placement, so that its nets are repaired too.
-unset_case_analysis [get_ports scan_en]
+# 331 ps), so repair keeps that margin. scan_en and test_mode are
+# released as in placement, so that their nets are repaired too.
+foreach port $level_static_inputs {
+  unset_case_analysis [get_ports $port]
+}
 repair_design -slew_margin 30
-set_case_analysis 0 [get_ports scan_en]
+foreach port $level_static_inputs {
+  set_case_analysis 0 [get_ports $port]
+}
 global_route -start_incremental
 flow_fences_adopt
 detailed_placement
