@@ -55,8 +55,11 @@ that must not stall the fabric reads the pulse while IDLE reads 1.
 4 Outline and pins
 ==================
 
-The block is a hard macro of 997.47 x 145 um in revision A (run 16), with
-the long axis east-west. Revision B is planned at 997.47 x 134.73 um, with
+The block is a hard macro of 992.47 x 145 um in revision A since the top's
+mapping of efba6b7 (run 26; 997.47 x 145 um in runs 16 to 25), with the
+long axis east-west; the east region's width follows the top's cell area,
+so the width is settled only with the signed-off netlist. Revision B is
+planned at the revision A width and 134.73 um high, with
 the strip taken off the north edge and every pin at its revision A
 coordinates. The stream input is on the west edge and the output on the east
 edge, both below 80 um, the peak count on the north edge above

@@ -868,8 +868,10 @@ share, so the row starts at 10.08 um and steps by 113.184 um, and each
 channel is 2.084 um wide. The channels hold no rows, because the taps' halo
 removes them. With the netlist of run 14 and a 140 um die the east region
 was 88.0 um wide and the die 1,001.47 um. At 145 um, with the netlist of
-run 16, it is 84.0 um wide and the die 997.47 x 145 um (6.9:1). The first
-stitcher had made the east region 152.1 um wide (run 04).
+run 16, it is 84.0 um wide and the die 997.47 x 145 um (6.9:1); with the
+top mapped by &nf (run 26, efba6b7) it is 79.0 um wide and the die
+992.47 x 145 um (6.8:1). The first stitcher had made the east region
+152.1 um wide (run 04).
 
 Inside an engine the two block buffers face each other across a central
 datapath column, the west one mirrored so that both pin edges face the
@@ -951,7 +953,10 @@ mapping of run 26), but lie under the sign-off size check's 51,000.
 Each engine has M1 and M2 rails and M5 and M6 straps, with its supply pins on
 M6. The top's own regions have M1 and M2 rails and M5 and M6 straps too.
 Below each engine's row of south pins the spine's M5 straps stop 2 um short
-of the engine, so that the pins can be reached. The top adds straps on M7,
+of the engine, so that the pins can be reached, and the spine's rows in
+that strip are cut, so that no cell sits on rails that only the straps in
+the channels, 123 um apart, feed: in run 25 those rows dropped 34 mV (VDD
+4.86%, VSS 5.00%), every other row at most 16.5 mV. The top adds straps on M7,
 M8 and M9 over the whole die, and is fed at
 points on the M9 straps under 16 um bump pads at a pitch of 50 um for each
 rail. The static IR-drop limit of 3% per rail is shared as 0.5% in the engine
@@ -978,6 +983,7 @@ the edge regions a stage early, because the top's setup paths of run 14 all
 ran through that decode into the stitcher. The engine's RTL is unchanged
 since 0e1e547, so the engine signed off in run 14 stands, and the tops of
 runs 16 and 17 are built from the RTL of bd2f8a8. The measured die outline
-is 997.47 x 145 um (runs 16 and 17), with the 15 um spine of section 11. From here an RTL change needs
+was 997.47 x 145 um (runs 16 to 25) and is 992.47 x 145 um since the
+top's mapping of efba6b7 (run 26), with the 15 um spine of section 11. From here an RTL change needs
 a reason from a report, a review or a failing test, and the run or test is
 named in its commit message and in runs/.

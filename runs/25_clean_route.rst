@@ -79,12 +79,91 @@ it seems to redo far more than the touched nets' wires (its first attempt had
 counted 17 markers at 20%); the cause was not read.
 
 The run was stopped during that second routing of the ECO stage, for lack
-of time, so the top has no final database, GDS or sign-off from it. None of
-the fixes for grid, ir, electrical, slack, clocks and flat timing has been
-judged by the sign-off command or the own checks yet; each stays open in
-signoff/pending.
+of time. Its build folder was kept, and the same command was started again
+in the same worktree at 15:33 UTC (log make_signoff2.log there): make found
+no ECO database and redid the ECO stage from the routed database, then the
+finish stage and the sign-off steps. Nothing was built outside make.
+
+ECO and finish
+--------------
+
+The second ECO stage did what the first had done: 209 hold endpoints
+(-10.5 ps at FF), 225 hold buffers, 447 nets to route again, DRT-1231 on the
+same pin at 20% of the first pass, and a second routing in the same
+session. That routing counted 18,407 markers after its first pass, about
+as many as the top's full routing (10,291), and ended with 26 markers after
+its last: in one session, a second detailed_route after a failed one
+routes the whole die again. The stage took 8,078 s and reported:
+
+=================================== ============
+Figure (flow's own parasitics)      Run 25 ECO
+=================================== ============
+Cells added or resized              225
+Nets routed again                   452
+Routing restarts                    1
+Router markers at the end           26
+Setup WNS, slow                     +37.0 ps
+Hold WNS, fast                      -4.4 ps (2 endpoints)
+Standard cells                      58,789
+=================================== ============
+
+The hold misses are those that the second routing made after the hold
+repair had run. Since 63db873, the ECO stage saves its
+database and routes again in a new OpenROAD session (flow/lib/eco.sh);
+that has not yet been run from make.
+
+Sign-off
+--------
+
+The engine: SIGNOFF PASS, 27 checks, the figures of run 14 (above).
+
+The top, ``signoff run signoff/cfr_top.toml --record`` from ``make
+signoff``: SIGNOFF FAIL, 23 checks passed (DRC on 300 of 1,500 windows with
+0 markers beyond the stock rule classes, LVS, equivalence, RTL comparison,
+routing, gate-level simulation, power 150.11 mW at TT among them). It
+failed or left open:
+
+=============== ==================================================================
+Check           Result
+=============== ==================================================================
+grid            every item passes; fails only because the pending row for the
+                cut-off via stacks is no longer needed: the grid is one piece
+clocks          every item passes; fails only because the pending rows for the
+                port skew and the spine clock slews are no longer needed
+size            51,217 cells without buffers and ties against 51,000 (open); the
+                top's netlist here is that of runs 17 to 20
+ir              VDD 4.86% (34 mV at u_spine_4/ret_data_out[59]_reg, 516.4, 13.2
+                um) and VSS 5.00% (35 mV at wire4919, 288.5, 14.0 um) against
+                2.5% (open): the first measurement of the top's IR drop
+slack           hold -14.9 ps at SS on 3 endpoints (u_spine_0/ret_threshold_out[1]
+                to u_spine_1), -1.8 ps at TT on 1, -4.4 ps at FF on 2, in both
+                modes (open); setup +37.0 ps
+electrical      109 pins over the 320 ps slew at SS, worst 4.34 ns at the SE pins
+                of u_stitcher/u_tail_buffer's clock gates (open): the test_mode
+                net, one BUFx4 driving 102 clock gates' SE pins over 974 um, and
+                the reset synchronizers' bypass gates after it
+=============== ==================================================================
+
+The test_mode net was left unbuffered because test_mode is held at 0 by
+case analysis in the flow's SDC, which hides the net from repair_design,
+as scan_en's nets were hidden before run 05; the sign-off command times
+its slew. The placement and routing stages now release test_mode for
+repair_design as they release scan_en (63db873), not
+yet run from make.
+
+The own checks (build/signoff_steps): floorplan and scan check 34 of 34
+(top) and 28 of 28 (engine), each with its planted fault caught; scan shift
+of all 48 chains and 57,704 flops of the final top, and of the engine's 4
+chains, each with its planted fault caught; four-state reset simulation
+pass; Vt mix 0.5% SLVT; feed points match the grid (a moved point fails);
+clock insertion and skew of the engine pass, the top's clk_dsp insertion
+mean 596.0 ps at SS and 385.9 ps at FF and skew 116.9 ps at SS stay open
+(skew at FF 69.7 ps passes); flat timing fails on hold, -14.9 ps at SS and
+-4.4 ps at FF, in both modes, with setup +28.9 ps (the planted missing
+parasitics are caught). runs/signoff.csv holds this run's recorded figures.
 
 runs/25_top_routed.png is the routed top before its ECO, drawn by
 flow/lib/picture.tcl from this run's route.odb at 960 pixels: the eight
 engines over the spine, the west region at the left and the routed east
-region at the right.
+region at the right. runs/25_top_final.png is the final top after the ECO
+and fill, drawn the same way from final.odb.

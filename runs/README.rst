@@ -5,7 +5,7 @@ Arucast-CFR runs
 Every run below was made with four OpenROAD threads from the commit named:
 runs 20, 24, 25 and 26 were started with THREADS=8, 8, 12 and 8, but the
 flow's session script set four threads over the command line's until
-the commit after efba6b7, so their stages ran with four as well. Each run was made
+42cb31f, so their stages ran with four as well. Each run was made
 in an empty build folder unless the record says otherwise. Timing is at
 941 ps with 5% OCV (10% on the SRAMs) and 28 ps of setup uncertainty, setup
 at the slow corner and hold at the fast one. Placement rows are timed with
@@ -92,9 +92,19 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 25   c5f7015 cfr_engine make       +25.4     0           +5.1     0        0       6,121       clean checkout, THREADS=12: engine
                         signoff                                                                SIGNOFF PASS, figures of run 14
 25   c5f7015 cfr_top    detailed   +35.3     0           -7.7     0        0       9,708       fixes from make: 27 tree nets split,
-                        route                            (before                               2 chains rotated; 0 router markers;
-                                                         ECO)                                  ECO and sign-off not finished
+                        route                            (before                               2 chains rotated; 0 router markers
+                                                         ECO)                                  (25_clean_route.rst)
+25   c5f7015 cfr_top    make       +37.0     0           -14.9    0        0       9,725       ECO routed the die again after
+                        signoff                          (SS)                                  DRT-1231; grid and clocks fixed;
+                                                                                               size, ir, slack, electrical open
                                                                                                (25_clean_route.rst)
+26   efba6b7 cfr_top    placement  -39.4     -288        -0.2     not run  not run 8,440       top mapped by &nf: 41,643 cells
+                                                                                               without buffers and ties; OOM killed
+                                                                                               its first routing (26_top_nf.rst)
+27   63db873 cfr_top    ECO        +35.3     0           +1.7     0        0       not read    probes: ECO in a new session on
+     (probe)            (probe)                                                                run 25's routed top, 0 markers;
+                                                                                               test_mode repaired; rows cut under
+                                                                                               the engines (27_flow_probes.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
@@ -102,6 +112,7 @@ Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
 16_top_clock.png and 17_top_clock.png (runs 16 and 17, the top after the
 clock stage), 17_top_routed.png and 19_top_routed.png (runs 17 and 19,
 routed), 19_top_final.png (run 19, after the ECO and fill),
-25_top_routed.png (run 25, routed before its ECO).
-signoff.csv holds the figures that the sign-off command recorded in run 20
-(both levels, make signoff from a clean checkout of 35f81c5).
+25_top_routed.png (run 25, routed before its ECO), 25_top_final.png (run
+25, after the ECO and fill).
+signoff.csv holds the figures that the sign-off command recorded in run 25
+(both levels, make signoff from a clean checkout of c5f7015).

@@ -15,17 +15,17 @@ cfr_engine,timed_endpoints,22666
 cfr_engine,wire_length_um,174983
 cfr_top,bench_latency_cycles,952
 cfr_top,bench_samples_per_cycle,2
-cfr_top,cell_area_um2,9690.39
+cfr_top,cell_area_um2,9724.74
 cfr_top,core_area_um2,143385
 cfr_top,die_area_um2,144633
 cfr_top,excepted_endpoints,1586
 cfr_top,exceptions,19
-cfr_top,hold_slack_ns,-0.003104
+cfr_top,hold_slack_ns,-0.01494
 cfr_top,latency_spread_cycles,0
 cfr_top,max_delays_ns,13.941
 cfr_top,period_ns,0.941
-cfr_top,power_mw,149.851
-cfr_top,setup_slack_ns,0.02201
+cfr_top,power_mw,150.113
+cfr_top,setup_slack_ns,0.036962
 cfr_top,synth_cells,53178
 cfr_top,timed_endpoints,57806
-cfr_top,wire_length_um,573010
+cfr_top,wire_length_um,572343

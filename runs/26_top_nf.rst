@@ -1,0 +1,72 @@
+=====================================================================
+Run 26: the top mapped by &nf, from make
+=====================================================================
+
+Commit efba6b7, in a worktree whose build folder began with a copy of run
+25's engine folder (``cp -a``, dates kept) and nothing of the top. The
+top's synthesis script changed at efba6b7 (the top maps with &nf,
+flow/abc_nf.script); the engine's stages did not, and make redid only the
+engine's synthesis, because flow/synth.tcl changed, which wrote the same
+netlist byte for byte (sha1 db50f41), so every later engine stage and its
+hand-off views stand as run 25 made them. The top's synthesis, floorplan
+and placement were made by ``make place-top THREADS=4`` as a probe at the
+files of efba6b7 (the probe's script comment differs only), and then::
+
+   make -j2 signoff SIGNOFF_FIRST= THREADS=8 SIGNOFF_RECORD=--record
+
+which redid the top's synthesis (same netlist, since only a comment of
+flow/abc_nf.script had changed) and went on from the tree stage. Every
+OpenROAD stage ran with four threads (the session script set four). The
+engine's sign-off is run 25's.
+
+Synthesis and placement
+-----------------------
+
+=================================== ============ ============
+Figure                              Run 25       Run 26
+                                    map -B 0.9   &nf
+=================================== ============ ============
+Synthesized cells                   53,178       43,921
+without buffers and ties            51,217       41,643
+of which the stitcher               (40,810)     31,987
+East region width                   84.0 um      79.0 um
+Die                                 997.47 um    992.47 um
+Placed standard cells               54,310       45,158
+Placement WNS / TNS (ideal)         -108.7 /     -39.4 /
+                                    -9,955 ps    -288 ps
+Placement stage run time            1,332 s      805 s
+Tree stage WNS / hold               +2.2 / +2.0  -212.4 / -1.3
+Tree nets split                     27           20
+Chains rotated                      2            2
+Global route before repair          -28.1 /      -26.1 / -2.8
+                                    -13.8
+Global route WNS / hold             +14.0 /      +5.4 / +5.0
+                                    -10.4
+Global route overflow               0            0
+Cells after global route            58,564       49,998
+=================================== ============ ============
+
+The sign-off size check, run alone on this netlist (``signoff run
+signoff/cfr_top.toml --only size``), counted 43,921 synthesized cells and
+passed the count (at most 51,000 without buffers and ties); it failed
+only on the pending row cfr_top:size, which it no longer needed and which
+was then removed.
+
+The tree stage's -212.4 ps is one scan path: it rotated the chain of
+scan_in[35] (ends +35.2 and +1.7 ps off the mean clk_dsp arrival of
+613.6 ps, then +1.5 and +2.6 ps), which left 726 um of wire from the
+port's buffers to the chain's new first flop,
+u_stitcher/u_pulse.g_tap[52].value[15]_reg/SI, with 967 ps of slew. The
+routing stage's repair_design, with scan_en released, buffered it: the
+top at global route reads +5.4 ps and hold +5.0 ps at FF, after repair.
+
+Detailed routing
+----------------
+
+The first routing stage was killed by the machine's out-of-memory killer
+at 60% of its first pass (9,436 markers then), together with a probe of
+the ECO stage on run 25's database, while run 25's sign-off steps ran: two
+routers of about 10 GB each, a third OpenROAD session and the sign-off's
+own tools passed the machine's 47 GiB. make was started again with the
+same command; it redid the routing stage from the tree stage's database,
+and the global route figures above came out the same.

@@ -18,13 +18,15 @@ stitcher and host interface at the right. The routed engine of run 14 is in
 [runs/14_engine_routed.png](runs/14_engine_routed.png), and the top routed
 on its 15 um spine in run 19 in
 [runs/19_top_routed.png](runs/19_top_routed.png), and after its ECO and
-fill in [runs/19_top_final.png](runs/19_top_final.png); the top routed
-with the fixes below in run 25 is in
-[runs/25_top_routed.png](runs/25_top_routed.png).
+fill in [runs/19_top_final.png](runs/19_top_final.png); the top of run
+25, from a clean checkout with the fixes below, routed is in
+[runs/25_top_routed.png](runs/25_top_routed.png) and final in
+[runs/25_top_final.png](runs/25_top_final.png).
 
-The engine partition is signed off (SIGNOFF PASS in run 14); the top level
-is not: its first complete sign-off run (run 19) passed 23 checks and failed
-five, each listed in signoff/pending with its cause. The figures below come from the runs named in
+The engine partition is signed off (SIGNOFF PASS in run 14, and again in
+run 25); the top level is not: its latest complete sign-off run (run 25)
+passed 23 checks and failed six, four of them open items listed in
+signoff/pending with their causes. The figures below come from the runs named in
 [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run, commit |
@@ -32,16 +34,16 @@ five, each listed in signoff/pending with its cause. The figures below come from
 | Throughput | 2.0 samples per cycle | 2 | run 14, a43be3e |
 | Latency | constant, at most 1,200 cycles | 952 in every bench run | run 14, a43be3e |
 | clk_dsp at SS, 5% OCV, engine routed | 941 ps | setup +25.4 ps, hold at FF +5.1 ps | run 14, a43be3e |
-| clk_dsp at SS, 5% OCV, top at placement | 941 ps, WNS no worse than -47 ps | -108.7 ps with ideal clocks and before timing repair (open; -27.3 ps in run 14) | run 19, 6258c3f |
+| clk_dsp at SS, 5% OCV, top at placement | 941 ps, WNS no worse than -47 ps | -39.4 ps with ideal clocks and before timing repair, the top mapped by &nf (-108.7 ps in runs 19 to 25) | run 26, efba6b7 |
 | clk_dsp at SS, 5% OCV, top after the clock tree | 941 ps | +2.2 ps, hold at FF +2.0 ps, 27 long tree nets split, 2 chains rotated | run 25, c5f7015 |
 | clk_dsp at SS, 5% OCV, top at global route | 941 ps | +14.0 ps, hold at FF -10.4 ps, after repair and legalization, no overflow | run 25, c5f7015 |
 | clk_dsp at SS, 5% OCV, top routed | 941 ps | +35.3 ps, hold at FF -7.7 ps before the routed ECO, 0 router markers | run 25, c5f7015 |
-| clk_dsp, top signed off (sign-off's own parasitics) | 941 ps, hold at every corner | setup +26.2 ps; hold -24.0 ps at FF on 82 endpoints that take a port, -1.7 ps at SS on one (open; the flow's ECO read +4.0 ps) | run 19, 7dfe5e6 |
-| Flat timing of the whole hierarchy | 941 ps | setup +22.0 ps; hold -15.6 ps at FF (function), -14.9 ps (shift), at registers that take a port (open); run 19: +26.2, -25.6 and -36.6 ps | run 20, 35f81c5 |
+| clk_dsp, top signed off (sign-off's own parasitics) | 941 ps, hold at every corner | setup +37.0 ps; hold -14.9 ps at SS on 3 spine endpoints, -1.8 ps at TT, -4.4 ps at FF (open; the ECO's second routing came after its hold repair) | run 25, c5f7015 |
+| Flat timing of the whole hierarchy | 941 ps | setup +28.9 ps; hold -14.9 ps at SS and -4.4 ps at FF in both modes (open) | run 25, c5f7015 |
 | Size | about 225,000 cells, 32 SRAMs | 8 x 45,132 + 54,985 = 416,041 placed cells, 32 SRAMs | run 14, a43be3e |
-| Top's own cells | at most 34,000 | 53,178 at synthesis, 51,217 without buffers and ties (open) | run 17, 9d13411 |
+| Top's own cells | at most 34,000 | 43,921 at synthesis, 41,643 without buffers and ties (open; under the size check's 51,000; 51,217 in runs 17 to 25) | run 26, efba6b7 |
 | Engine start utilization | 52% | 52.5% | run 14, a43be3e |
-| Outline | about 7:1, long axis east-west | 997.47 x 145 um, 6.9:1 | run 16, 041dbd5 |
+| Outline | about 7:1, long axis east-west | 992.47 x 145 um, 6.8:1 (997.47 x 145 um in runs 16 to 25) | run 26, efba6b7 |
 | Channels | at most 10 um | 2.084 um, no rows | run 14, a43be3e |
 | SLVT share | at most 32% of cells | engine 0.5% routed; top 0.0% placed | run 14, a43be3e |
 | Mutants | 85% of 30, 70% of 20 in control | engine check passes in sign-off; top 30 of 30 and 20 of 20 | runs 14 and 10 (776aacf) |
@@ -49,12 +51,12 @@ five, each listed in signoff/pending with its cause. The figures below come from
 | Engine IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 14, a43be3e |
 | Engine power, TT | near 2 W/mm2 for the block | 15.54 mW, 1.08 W/mm2 of the engine's die (8.53 mW in the SRAMs) | run 14, a43be3e |
 | Engine DRC, LVS, RTL comparison | clean | pass; DRC on 36 of 156 windows, 0 markers beyond the stock rule classes | run 14, a43be3e |
-| Top routing, GDS | as the specification | global routing without overflow; detailed routing and the ECO with 0 router markers and 0 antenna nets; GDS written | run 19, 6258c3f and 7dfe5e6 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC on 300 of 1,500 windows, LVS, equivalence, routing among them), size open, grid, ir, slack, clocks and electrical fail (open) | run 19, 7dfe5e6 |
-| `make signoff` from a clean checkout | both levels to GDS, every check | both levels rebuilt to GDS; engine SIGNOFF PASS; top SIGNOFF FAIL with 23 checks passing and grid, ir, slack (hold -3.1 ps at FF), clocks and electrical failing; the own checks pass except flat timing (hold -15.6 ps at FF) (open) | run 20, 35f81c5 |
-| Top IR drop | at most 2.5% | not measured: the grid was not one piece (open) | run 19, 7dfe5e6 |
-| Top power, TT | near 2 W/mm2 | 149.85 mW, 124.33 mW of it in the eight engines | run 19, 7dfe5e6 |
-| Top scan shift | every chain flushed | 48 chains, 57,704 flops, on the final netlist; a cut chain fails | run 19, 7dfe5e6 |
+| Top routing, GDS | as the specification | global routing without overflow; detailed routing with 0 router markers; the ECO's second routing left 26, which sign-off's routing and DRC checks pass; 0 antenna nets; GDS written | run 25, c5f7015 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC on 300 of 1,500 windows, LVS, equivalence, RTL comparison, routing among them); grid and clocks fail only on pending rows no longer needed; size, ir, slack and electrical open | run 25, c5f7015 |
+| `make signoff` from a clean checkout | both levels to GDS, every check | both levels rebuilt to GDS; engine SIGNOFF PASS; top SIGNOFF FAIL as above; the own checks pass except flat timing (hold -14.9 ps at SS) (open) | run 25, c5f7015 |
+| Top IR drop | at most 2.5% | VDD 4.86%, VSS 5.00%, in the spine's rows above the trimmed straps (open) | run 25, c5f7015 |
+| Top power, TT | near 2 W/mm2 | 150.11 mW, 124.32 mW of it in the eight engines | run 25, c5f7015 |
+| Top scan shift | every chain flushed | 48 chains, 57,704 flops, on the final netlist; a cut chain fails | run 25, c5f7015 |
 
 ## Status
 
@@ -72,49 +74,60 @@ simulation, the Vt mix and clock insertion and skew.
 The RTL freeze candidate is the RTL of commit bd2f8a8. It changed only the
 tag pipe since the first candidate (0e1e547), because the top's failing
 setup paths of run 14 all ran through the stitcher's region decode. The
-die outline measured with it is 997.47 x 145 um (run 16), with the 15 um
+die outline measured with it is 992.47 x 145 um since the top's mapping
+of efba6b7 (run 26; 997.47 x 145 um in runs 16 to 25), with the 15 um
 spine that the top's global routing needed (runs 14 and 15, design review
 section 4). From here an RTL change needs a reason from a report, a review
 or a failing test.
 
 Open, each with its figure in signoff/pending or above:
 
-* The top's own cells exceed the ceiling of 34,000 (53,178 at synthesis in
-  run 17).
-* `make signoff` has run to its end from a clean checkout of 35f81c5
-  (run 20, runs/20_clean_signoff.rst): both levels rebuilt to GDS, the
-  engine signed off, the top SIGNOFF FAIL on the five checks below, and
-  every own check passing except flat timing. It was started with
-  THREADS=8, but its stages ran with four OpenROAD threads (the session
-  script set four over the command line's until the commit after
-  efba6b7), and its engine sign-off step was run by the same make target
-  while the top routed. The fixes below came after it.
-* Run 25 (runs/25_clean_route.rst) rebuilt both levels from a clean
-  checkout of c5f7015 with the fixes below and the tree stage's long-net
-  split and chain-end rotation: the engine again SIGNOFF PASS with the
-  figures of run 14, and the top routed with no overflow and 0 router
-  markers, +35.3 ps and hold -7.7 ps at FF before its ECO. Its ECO stage
-  and the sign-off steps did not finish within the run's time, so
-  none of the fixes has been judged by the sign-off command yet.
-* The top has been taken to GDS and through the whole sign-off (run 19,
-  runs/19_top_routed.rst): SIGNOFF FAIL, with 23 checks passing. Five fail,
-  each with its cause in signoff/pending: grid (the trimmed M5 straps below
-  the engines' pins had lost their via stacks at the die's north edge and
-  left pads apart, so the grid is not one piece), ir (not run for that
-  reason), electrical (one tie cell drove 140 pins along the die, 9.35 ns of
-  slew), slack (hold -24.0 ps at FF at registers that take a port: the ECO
-  stage had chosen the ports' reference register before reading the
-  parasitics) and clocks (a chain's first flop 90 ps after the mean
-  arrival, and three spine clock pins at 67.4 ps of slew at TT). The first
-  three have fixes in the flow (13b4432, 0d54347, 8aae741, c6eb339); the
-  grid and tie fixes were seen on the floorplan and placement of run 21,
-  but have not yet been through routing and sign-off. The ECO fix, run by
-  hand on run 19's routed top (run 22, a probe), added 289 hold buffers
-  and sign-off's slack check then passed with hold +4.0 ps at FF. Flat timing fails on the same hold misses.
-  On the final top its clk_dsp insertion, 565 ps at SS (573 ps in run 20),
-  exceeds the project's own 280 ps, and its skew at SS, 129.5 ps (107.5 ps
-  in run 20), the project's own 94.1 ps. Placement, timed with ideal clocks before repair, reads
-  -108.7 ps against the specification's -47 ps.
+* Run 25 (runs/25_clean_route.rst) is the latest `make signoff` from a
+  clean checkout (c5f7015): both levels rebuilt to GDS, the engine again
+  SIGNOFF PASS with the figures of run 14, and the top SIGNOFF FAIL with 23
+  checks passing (DRC on 300 of 1,500 windows, LVS, equivalence, RTL
+  comparison, routing, gate-level simulation and power among them). The
+  fixes of runs 19 to 24 hold: the grid is one piece, the port skew and the
+  spine clock slews pass, and grid and clocks fail only because their
+  pending rows were no longer needed. Four stay open: size (51,217 cells
+  against 51,000, this run's netlist being that of runs 17 to 20), ir (VDD
+  4.86% and VSS 5.00% against 2.5%, the top's first IR measurement),
+  electrical (the test_mode net, one BUFx4 over 974 um to 102 clock gates'
+  SE pins, 4.34 ns of slew) and slack (hold -14.9 ps at SS and -4.4 ps at
+  FF on spine registers). Every own check passes except flat timing, which
+  fails on the same hold misses. The run was started with THREADS=12, but
+  its stages ran with four OpenROAD threads, as did those of runs 20, 24
+  and 26: the session script set four over the command line's until
+  42cb31f.
+* Causes and fixes after run 25 (63db873), each probed by hand (run 27,
+  runs/27_flow_probes.rst) and none yet run from make: the top's hold
+  misses came from the ECO stage's detailed routing, which stopped on a pin
+  without an access point (DRT-1231) and, started again in the same
+  session, routed the whole die again after the hold repair and left 26
+  router markers; the stage now routes again in a new session, which on
+  run 25's routed top ended with 0 markers and hold +1.7 ps at FF in the
+  flow's own timing. The
+  test_mode net was hidden from repair_design by case analysis; placement
+  and routing now release it as they release scan_en (on run 25's
+  placement, repair_design then put 10 buffers on it and left no slew
+  violation). The IR drop sits in the spine's rows between the trimmed M5
+  straps' ends and the engines (13.2 to 14.9 um), whose rails were fed only
+  from the channels' straps, 123 um apart; those rows now carry a
+  placement blockage, and every other row dropped at most 16.5 mV (2.4%)
+  in run 25.
+* Since efba6b7 the top is mapped by &nf instead of map -B 0.9: 41,643
+  cells without buffers and ties at synthesis. The sign-off size check,
+  run alone on that netlist (`--only size`), passed its cell count (at
+  most 51,000) and failed only on the pending row that it no longer
+  needed, since removed. The count is still
+  above the specification's ceiling of 34,000 for the top's own cells; its
+  placement reads -39.4 ps with ideal clocks before repair, against the
+  specification's -47 ps (-108.7 ps before). Run 26 builds the top with it
+  from make (runs/26_top_nf.rst).
+* The top's clk_dsp insertion, 596.0 ps at SS (run 25), exceeds the
+  project's own 280 ps, and its skew at SS, 116.9 ps, the project's own
+  94.1 ps: the top's flops are balanced with the engines' flops, which sit
+  266 ps behind their pins, at the end of a 500 um trunk.
 * The engine's DRC ran on 36 of its 156 windows, as the sign-off command
   draws them, and its power and IR drop rest on the memories'
   typical-only views and stated power, so they are estimates.
