@@ -70,3 +70,17 @@ routers of about 10 GB each, a third OpenROAD session and the sign-off's
 own tools passed the machine's 47 GiB. make was started again with the
 same command; it redid the routing stage from the tree stage's database,
 and the global route figures above came out the same.
+
+The second routing stage took 8,624 s (pin access, then eight passes of
+the detailed router: 16,924, 2,469, 1,648, 57, 9, 9, 9 and 0 markers),
+and left 49,998 cells, 0 markers and no antenna net. On its extracted
+parasitics the top reads setup -25.4 ps on one endpoint and hold -3.3 ps
+at FF, before the ECO stage. The setup endpoint is the rotated chain's
+first flop, u_stitcher/u_pulse.g_tap[52].value[15]_reg/SI; the rotation
+of scan_in[35]'s chain added 726 um of wire in all (from the port's
+driver to that flop, from the old last flop to the old first, and from
+the new last flop to scan_out[35]). Among the flop pairs
+within 15 ps of the mean clock arrival, the tree stage's rotation takes
+the one that adds the least wire, but it sets no bound on that wire and
+does not time the new first flop's input. This is a weakness of the
+rotation step as written.
