@@ -84,3 +84,23 @@ within 15 ps of the mean clock arrival, the tree stage's rotation takes
 the one that adds the least wire, but it sets no bound on that wire and
 does not time the new first flop's input. This is a weakness of the
 rotation step as written.
+
+ECO and finish
+--------------
+
+The ECO stage (the script of efba6b7, which starts detailed routing again
+in the same session after DRT-1231; it was not needed here) read the SDC
+again on the routed parasitics, which took
+u_stitcher/u_pulse.g_tap[1].value[22]_reg as the clk_dsp ports' reference
+register: setup +6.0 ps and hold -3.3 ps at FF before repair, on the
+same database and parasitics on which the routing stage, with the
+reference register that it chose when it read the SDC, had read
+-25.4 ps; which register that stage took was not read.
+It found 104 hold endpoints, inserted 99 hold buffers, routed 197 nets
+again in four passes (98, 6, 10 and 0 markers) with no restart, and ended
+at setup +6.0 ps and hold +4.6 ps at FF in the flow's own timing, 50,097
+cells and 0 markers, in 3,346 s. The finish stage took 64 s.
+
+runs/26_top_final.png is the final top, drawn by flow/lib/picture.tcl
+from this run's final.odb at 960 pixels: the east region is 5 um
+narrower than run 25's (runs/25_top_final.png).

@@ -113,6 +113,7 @@ Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
 clock stage), 17_top_routed.png and 19_top_routed.png (runs 17 and 19,
 routed), 19_top_final.png (run 19, after the ECO and fill),
 25_top_routed.png (run 25, routed before its ECO), 25_top_final.png (run
-25, after the ECO and fill).
+25, after the ECO and fill), 26_top_final.png (run 26, after the ECO and
+fill).
 signoff.csv holds the figures that the sign-off command recorded in run 25
 (both levels, make signoff from a clean checkout of c5f7015).
