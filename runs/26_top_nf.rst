@@ -104,3 +104,47 @@ cells and 0 markers, in 3,346 s. The finish stage took 64 s.
 runs/26_top_final.png is the final top, drawn by flow/lib/picture.tcl
 from this run's final.odb at 960 pixels: the east region is 5 um
 narrower than run 25's (runs/25_top_final.png).
+
+Sign-off
+--------
+
+``make signoff`` with SIGNOFF_FIRST empty ran the top's sign-off and the
+own checks only. The engine's own sign-off (run 25's, in run 25's build
+folder) was not in this build folder, so the top's levels check failed
+("no run of its own has judged this GDS"), and the top's power counted
+each engine only by what its Liberty view states: 25.59 mW in all,
+against 150.11 mW in run 25, where each engine counted with the 15.54 mW
+of its own run. The top's IR drop below rests on the same power, so the
+engines' share of it is missing.
+
+The top: SIGNOFF FAIL, 22 checks passed, among them DRC (300 of 1,500
+windows, 0 markers beyond the stock rule classes), LVS, equivalence, RTL
+comparison, routing, gate-level simulation and slack: setup +7.4 ps and
+hold +4.6 ps at every corner in both modes. size, grid, slack and clocks
+failed only on their pending rows, under which nothing failed any more
+(the size check counted 43,921 synthesized cells). levels failed as
+above. Two stay open:
+
+=============== ==================================================================
+Check           Result
+=============== ==================================================================
+electrical      111 pins over the 320 ps slew at SS, worst 4.13 ns at the SE pins
+                of u_stitcher/u_tail_buffer's clock gates: the test_mode net, as
+                in run 25 (fixed in 63db873, later than this run's commit)
+ir              VDD 5.06% (35.4 mV at wire6730, 288.5, 13.8 um) and VSS 4.68%
+                (32.8 mV at a spine clock buffer, 745.6, 14.0 um): the spine's rows
+                under the trimmed straps, as in run 25 (cut in 63db873)
+=============== ==================================================================
+
+The own checks: floorplan and scan check, scan shift of all 48 chains and
+57,704 flops (a cut chain caught), four-state reset simulation, Vt mix
+(0.5% SLVT) and feed points (a moved point caught) pass. Clock insertion
+and skew: clk_dsp skew 90.3 ps at SS and 52.3 ps at FF now pass the
+project's 94.1 ps, so its pending row failed as no longer needed; the
+insertion, mean 582.1 ps at SS and 378.9 ps at FF, stays open. Flat
+timing: setup +5.4 ps; hold -9.9 ps at FF in function (9 endpoints) and
+-3.3 ps in shift (3), at the SI pins of scan flops inside engines 0, 6
+and 7 and one splitter flop, which sign-off's slack check, timing the
+engines by their Liberty views, does not see; the cause is not yet read.
+runs/signoff.csv keeps run 25's figures, since run 26's power lacks the
+engines.

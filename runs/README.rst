@@ -101,6 +101,10 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 26   efba6b7 cfr_top    placement  -39.4     -288        -0.2     not run  not run 8,440       top mapped by &nf: 41,643 cells
                                                                                                without buffers and ties; OOM killed
                                                                                                its first routing (26_top_nf.rst)
+26   efba6b7 cfr_top    make       +7.4      0           +4.6     0        0       9,249       size, grid, slack, clocks pass;
+                        signoff                                                                electrical and ir open; levels:
+                                                                                               engine sign-off not in its folder
+                                                                                               (26_top_nf.rst)
 27   63db873 cfr_top    ECO        +35.3     0           +1.7     0        0       not read    probes: ECO in a new session on
      (probe)            (probe)                                                                run 25's routed top, 0 markers;
                                                                                                test_mode repaired; rows cut under

@@ -24,9 +24,9 @@ fill in [runs/19_top_final.png](runs/19_top_final.png); the top of run
 [runs/25_top_final.png](runs/25_top_final.png).
 
 The engine partition is signed off (SIGNOFF PASS in run 14, and again in
-run 25); the top level is not: its latest complete sign-off run (run 25)
-passed 23 checks and failed six, four of them open items listed in
-signoff/pending with their causes. The figures below come from the runs named in
+run 25); the top level is not: its latest sign-off run (run 26) passed 22
+checks; ir and electrical stay open, listed in signoff/pending with their
+causes, and the fixes for both (63db873) have not yet been run from make. The figures below come from the runs named in
 [runs/README.rst](runs/README.rst).
 
 | Target | Specification | Measured | Run, commit |
@@ -38,8 +38,8 @@ signoff/pending with their causes. The figures below come from the runs named in
 | clk_dsp at SS, 5% OCV, top after the clock tree | 941 ps | +2.2 ps, hold at FF +2.0 ps, 27 long tree nets split, 2 chains rotated | run 25, c5f7015 |
 | clk_dsp at SS, 5% OCV, top at global route | 941 ps | +14.0 ps, hold at FF -10.4 ps, after repair and legalization, no overflow | run 25, c5f7015 |
 | clk_dsp at SS, 5% OCV, top routed | 941 ps | +35.3 ps, hold at FF -7.7 ps before the routed ECO, 0 router markers | run 25, c5f7015 |
-| clk_dsp, top signed off (sign-off's own parasitics) | 941 ps, hold at every corner | setup +37.0 ps; hold -14.9 ps at SS on 3 spine endpoints, -1.8 ps at TT, -4.4 ps at FF (open; the ECO's second routing came after its hold repair) | run 25, c5f7015 |
-| Flat timing of the whole hierarchy | 941 ps | setup +28.9 ps; hold -14.9 ps at SS and -4.4 ps at FF in both modes (open) | run 25, c5f7015 |
+| clk_dsp, top signed off (sign-off's own parasitics) | 941 ps, hold at every corner | setup +7.4 ps, hold +4.6 ps, every corner and mode (run 25: hold -14.9 ps at SS after the ECO's second routing) | run 26, efba6b7 |
+| Flat timing of the whole hierarchy | 941 ps | setup +5.4 ps; hold -9.9 ps at FF in function and -3.3 ps in shift at scan flops inside engines 0, 6 and 7 (open) | run 26, efba6b7 |
 | Size | about 225,000 cells, 32 SRAMs | 8 x 45,132 + 54,985 = 416,041 placed cells, 32 SRAMs | run 14, a43be3e |
 | Top's own cells | at most 34,000 | 43,921 at synthesis, 41,643 without buffers and ties (open; under the size check's 51,000; 51,217 in runs 17 to 25) | run 26, efba6b7 |
 | Engine start utilization | 52% | 52.5% | run 14, a43be3e |
@@ -52,9 +52,9 @@ signoff/pending with their causes. The figures below come from the runs named in
 | Engine power, TT | near 2 W/mm2 for the block | 15.54 mW, 1.08 W/mm2 of the engine's die (8.53 mW in the SRAMs) | run 14, a43be3e |
 | Engine DRC, LVS, RTL comparison | clean | pass; DRC on 36 of 156 windows, 0 markers beyond the stock rule classes | run 14, a43be3e |
 | Top routing, GDS | as the specification | global routing without overflow; detailed routing with 0 router markers; the ECO's second routing left 26, which sign-off's routing and DRC checks pass; 0 antenna nets; GDS written | run 25, c5f7015 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC on 300 of 1,500 windows, LVS, equivalence, RTL comparison, routing among them); grid and clocks fail only on pending rows no longer needed; size, ir, slack and electrical open | run 25, c5f7015 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (DRC on 300 of 1,500 windows, LVS, equivalence, RTL comparison, routing, slack among them); size, grid, slack and clocks fail only on pending rows no longer needed; ir and electrical open; levels fails because the engine's own sign-off was not in the run's build folder | run 26, efba6b7 |
 | `make signoff` from a clean checkout | both levels to GDS, every check | both levels rebuilt to GDS; engine SIGNOFF PASS; top SIGNOFF FAIL as above; the own checks pass except flat timing (hold -14.9 ps at SS) (open) | run 25, c5f7015 |
-| Top IR drop | at most 2.5% | VDD 4.86%, VSS 5.00%, in the spine's rows above the trimmed straps (open) | run 25, c5f7015 |
+| Top IR drop | at most 2.5% | VDD 4.86%, VSS 5.00%, in the spine's rows above the trimmed straps (open; run 26, without the engines' own power: 5.06% and 4.68%) | run 25, c5f7015 |
 | Top power, TT | near 2 W/mm2 | 150.11 mW, 124.32 mW of it in the eight engines | run 25, c5f7015 |
 | Top scan shift | every chain flushed | 48 chains, 57,704 flops, on the final netlist; a cut chain fails | run 25, c5f7015 |
 
@@ -122,12 +122,20 @@ Open, each with its figure in signoff/pending or above:
   needed, since removed. The count is still
   above the specification's ceiling of 34,000 for the top's own cells; its
   placement reads -39.4 ps with ideal clocks before repair, against the
-  specification's -47 ps (-108.7 ps before). Run 26 builds the top with it
-  from make (runs/26_top_nf.rst).
-* The top's clk_dsp insertion, 596.0 ps at SS (run 25), exceeds the
-  project's own 280 ps, and its skew at SS, 116.9 ps, the project's own
-  94.1 ps: the top's flops are balanced with the engines' flops, which sit
-  266 ps behind their pins, at the end of a 500 um trunk.
+  specification's -47 ps (-108.7 ps before). Run 26 (runs/26_top_nf.rst)
+  built the top with it from make, on run 25's engine: routed with 0
+  markers, ECO without restart, and sign-off's size, grid, slack (setup
+  +7.4 ps, hold +4.6 ps) and clocks checks passing; electrical and ir stay
+  open with the causes above, and levels failed because the engine's own
+  sign-off was not in that run's build folder, which also left the
+  engines out of its power (25.59 mW) and IR figures. Flat timing fails
+  on hold at scan flops inside three engines (-9.9 ps at FF), whose cause
+  is not yet read.
+* The top's clk_dsp insertion, 582.1 ps at SS (run 26), exceeds the
+  project's own 280 ps: the top's flops are balanced with the engines'
+  flops, which sit 266 ps behind their pins, at the end of a 500 um trunk.
+  Its skew at SS, 90.3 ps in run 26, passes the project's 94.1 ps (116.9 ps
+  in run 25).
 * The engine's DRC ran on 36 of its 156 windows, as the sign-off command
   draws them, and its power and IR drop rest on the memories'
   typical-only views and stated power, so they are estimates.
