@@ -144,7 +144,12 @@ project's 94.1 ps, so its pending row failed as no longer needed; the
 insertion, mean 582.1 ps at SS and 378.9 ps at FF, stays open. Flat
 timing: setup +5.4 ps; hold -9.9 ps at FF in function (9 endpoints) and
 -3.3 ps in shift (3), at the SI pins of scan flops inside engines 0, 6
-and 7 and one splitter flop, which sign-off's slack check, timing the
-engines by their Liberty views, does not see; the cause is not yet read.
+and 7 and one splitter flop. The worst path starts at the port
+scan_in[30], whose input delay the flat session hangs on
+u_spine_1/cfg_data_out[12]_reg's clock (343.1 ps at FF), while the ECO
+stage took u_stitcher/u_pulse.g_tap[1].value[22]_reg's: the SDC picks the
+reference register nearest the mean arrival in each session. The other
+paths were not traced. Sign-off's slack check passes on the same
+database.
 runs/signoff.csv keeps run 25's figures, since run 26's power lacks the
 engines.

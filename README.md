@@ -129,8 +129,9 @@ Open, each with its figure in signoff/pending or above:
   open with the causes above, and levels failed because the engine's own
   sign-off was not in that run's build folder, which also left the
   engines out of its power (25.59 mW) and IR figures. Flat timing fails
-  on hold at scan flops inside three engines (-9.9 ps at FF), whose cause
-  is not yet read.
+  on hold at scan flops inside three engines (-9.9 ps at FF); the worst
+  path starts at the port scan_in[30], whose budget the flat session
+  hangs on another reference register than the ECO stage did.
 * The top's clk_dsp insertion, 582.1 ps at SS (run 26), exceeds the
   project's own 280 ps: the top's flops are balanced with the engines'
   flops, which sit 266 ps behind their pins, at the end of a 500 um trunk.
