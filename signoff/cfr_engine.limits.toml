@@ -25,3 +25,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                     # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"             # the engine's outline at RTL freeze, 111.1 x 129 um, from 52% start utilization
+max = 14335

@@ -66,3 +66,7 @@ max = 1200
 figure = "latency_spread_cycles"    # the latency is constant across runs
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"             # the outline at RTL freeze, 992.47 x 145 um, from the engines' 52% start utilization
+max = 144000
