@@ -16,7 +16,7 @@ PYTHON_ODB   := openroad -python -no_init -no_splash -exit
 
 RTL          := rtl/cfr_pkg.sv $(filter-out rtl/cfr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 KIT          := flow/lib/kit.tcl
-SESSION      := $(KIT) flow/lib/session.tcl flow/lib/layout.tcl flow/lib/report.tcl
+SESSION      := $(KIT) flow/lib/session.tcl flow/lib/layout.tcl flow/lib/report.tcl constraints/port_reference.tcl
 
 ENGINE_SDC   := constraints/cfr_engine.func.sdc
 TOP_SDC      := constraints/cfr_top.func.sdc
@@ -69,7 +69,8 @@ endef
 # cfr_engine
 # ----------------------------------------------------------------------------
 
-ENGINE_ENV   := LEVEL=cfr_engine OUT_DIR=$(ENGINE) NETLIST=$(ENGINE)/synth.v SDC=$(ENGINE_SDC)
+ENGINE_ENV   := LEVEL=cfr_engine OUT_DIR=$(ENGINE) NETLIST=$(ENGINE)/synth.v SDC=$(ENGINE_SDC) \
+                PORT_REFERENCE=$(ENGINE)/port_reference.tcl
 
 ENGINE_RTL   := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/cfr_engine.json'))['files']))")
 
@@ -117,6 +118,7 @@ $(ENGINE)/cfr_engine.lef $(addprefix $(ENGINE)/cfr_engine_,slow.lib typical.lib 
 ENGINE_HANDOFF := $(addprefix $(ENGINE)/handoff/cfr_engine,.lef .v .gds _slow.lib _typical.lib _fast.lib)
 ENGINE_VIEWS   := cfr_engine $(addprefix $(ENGINE)/handoff/cfr_engine,.lef _slow.lib _fast.lib)
 TOP_ENV        := LEVEL=cfr_top OUT_DIR=$(TOP) NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) BLOCK_VIEWS="$(ENGINE_VIEWS)" \
+                  PORT_REFERENCE=$(TOP)/port_reference.tcl \
                   BLOCK_GDS=$(ENGINE)/handoff/cfr_engine.gds
 TOP_BLOCKS     := $(filter-out cfr_engine,$(ENGINE_VIEWS)) $(ENGINE)/handoff/cfr_engine.gds
 
@@ -153,7 +155,7 @@ eco-top:   $(TOP)/eco.odb
 final-top: $(TOP)/final.gds
 
 $(TOP)/route.inputs: $(TOP)/clock.odb FORCE
-	$(call stamp,$(TOP)/clock.odb $(TOP_SDC) $(TOP_BLOCKS) $(SESSION) flow/lib/route.tcl \
+	$(call stamp,$(TOP)/clock.odb $(TOP)/port_reference.tcl $(TOP_SDC) $(TOP_BLOCKS) $(SESSION) flow/lib/route.tcl \
 	  flow/cfr_top/setup.tcl flow/cfr_top/eco.tcl)
 
 $(TOP)/route.odb: $(TOP)/route.inputs
@@ -184,7 +186,7 @@ final-engine:   $(ENGINE)/final.gds
 handoff-engine: $(ENGINE)/handoff/cfr_engine.lef
 
 $(ENGINE)/route.inputs: $(ENGINE)/clock.odb FORCE
-	$(call stamp,$(ENGINE)/clock.odb $(ENGINE_SDC) $(SESSION) flow/lib/route.tcl \
+	$(call stamp,$(ENGINE)/clock.odb $(ENGINE)/port_reference.tcl $(ENGINE_SDC) $(SESSION) flow/lib/route.tcl \
 	  flow/cfr_engine/setup.tcl flow/cfr_engine/eco.tcl)
 
 $(ENGINE)/route.odb: $(ENGINE)/route.inputs
@@ -358,12 +360,13 @@ ci-top:
 ci-engine:
 	$(SIGNOFF) signoff/cfr_engine.toml --only lock,design,bench,mutants --out $(CI)/engine
 
+# Before the tree no port reference is recorded, so the early checks name none
 ci-flow-engine: guard-engine check-engine
-	$(SIGNOFF) signoff/cfr_engine.toml --early $(ENGINE)/place.odb
+	$(SIGNOFF) signoff/cfr_engine.toml --early $(ENGINE)/place.odb -D port_reference=
 
 # With the placed engine's views the top's paths through the engines are judged too
 ci-early-top: $(TOP)/synth.v $(ENGINE)/cfr_engine.lef
-	$(SIGNOFF) signoff/cfr_top.toml --early $(TOP)/synth.v -D engine_views=$(ENGINE)
+	$(SIGNOFF) signoff/cfr_top.toml --early $(TOP)/synth.v -D engine_views=$(ENGINE) -D port_reference=
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -402,7 +405,14 @@ signoff: $(ENGINE_HANDOFF) $(TOP)/final.gds
 signoff-engine: $(ENGINE_HANDOFF)
 	$(SIGNOFF) signoff/cfr_engine.toml $(SIGNOFF_RECORD)
 
+# The top's levels check reads the engine's own sign-off of the same GDS,
+# which is run first where it is missing or older than that GDS
+ENGINE_REPORT := $(BUILD)/signoff/cfr_engine/report.json
+
 signoff-top: $(TOP)/final.gds $(ENGINE_HANDOFF)
+	@if [ ! -f $(ENGINE_REPORT) ] || [ $(ENGINE_REPORT) -ot $(ENGINE)/handoff/cfr_engine.gds ]; then \
+	  $(MAKE) --no-print-directory signoff-engine || true; fi
+	@test -f $(ENGINE_REPORT) || { echo "signoff-top: no engine sign-off report in $(ENGINE_REPORT)"; exit 1; }
 	$(SIGNOFF) signoff/cfr_top.toml $(SIGNOFF_RECORD)
 
 # The feed points in the top's power settings follow its grid, and a file
@@ -414,6 +424,9 @@ feed-points: $(TOP)/final.odb
 
 check-top: $(TOP)/place.odb
 	$(PYTHON_ODB) scripts/check_floorplan.py cfr_top --floorplan $(TOP)/floorplan.odb --placed $(TOP)/place.odb
+	$(PYTHON_ODB) scripts/check_floorplan.py cfr_top --floorplan $(TOP)/floorplan.odb --placed $(TOP)/place.odb \
+	  --plant moved_engine --expect-fail engines/row > $(TOP)/check_planted.log
+	@tail -1 $(TOP)/check_planted.log
 
 vt-final: $(ENGINE)/final.odb $(TOP)/final.odb
 	$(PYTHON_ODB) scripts/check_vt.py cfr_engine $(ENGINE)/place.odb $(ENGINE)/clock.odb $(ENGINE)/final.odb

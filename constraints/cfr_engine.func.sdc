@@ -60,7 +60,8 @@ set_load 10 [all_outputs]
 # OR, the next register's setup and the uncertainty. Both count from the mean
 # clock arrival, and both ends see the same 5% derates.
 source /opt/signoff/sdc.tcl
-set dsp_outside [at_mean_arrival clk_dsp]
+source constraints/port_reference.tcl
+set dsp_outside [port_reference clk_dsp]
 
 set_input_delay  {*}$dsp_outside -max 350 [all_inputs -no_clocks]
 set_input_delay  {*}$dsp_outside -min   0 [all_inputs -no_clocks]

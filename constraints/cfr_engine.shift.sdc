@@ -47,7 +47,8 @@ set_load 10 [all_outputs]
 
 # Every port takes the scan budget of 2 ns while shifting
 source /opt/signoff/sdc.tcl
-set dsp_outside [at_mean_arrival clk_dsp]
+source constraints/port_reference.tcl
+set dsp_outside [port_reference clk_dsp]
 
 set_input_delay  {*}$dsp_outside -max 2000 [all_inputs -no_clocks]
 set_input_delay  {*}$dsp_outside -min    0 [all_inputs -no_clocks]

@@ -56,7 +56,8 @@ set_load 10 [all_outputs]
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
-set dsp_outside [at_mean_arrival clk_dsp]
+source constraints/port_reference.tcl
+set dsp_outside [port_reference clk_dsp]
 
 set_input_delay  {*}$dsp_outside -max 330 [get_ports s_axis_*]
 set_input_delay  {*}$dsp_outside -min   0 [get_ports s_axis_*]
@@ -69,7 +70,7 @@ set_output_delay {*}$dsp_outside -min   0 [get_ports peak_*]
 # AHB-Lite ports (hclk)
 # ============================================================================
 
-set host_outside  [at_mean_arrival hclk]
+set host_outside  [port_reference hclk]
 set host_inputs   [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
 set host_outputs  [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 

@@ -57,7 +57,8 @@ for {set chain 0} {$chain < 47} {incr chain} {
 
 # Every port takes the scan budget of 2 ns while shifting
 source /opt/signoff/sdc.tcl
-set dsp_outside  [at_mean_arrival clk_dsp]
+source constraints/port_reference.tcl
+set dsp_outside  [port_reference clk_dsp]
 set dsp_inputs   [get_ports [concat s_axis_* $dsp_scan_in]]
 set dsp_outputs  [get_ports [concat m_axis_* peak_* $dsp_scan_out]]
 
@@ -70,7 +71,7 @@ set_output_delay {*}$dsp_outside -min    0 $dsp_outputs
 # Ports on hclk
 # ============================================================================
 
-set host_outside [at_mean_arrival hclk]
+set host_outside [port_reference hclk]
 set host_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready scan_in[47]}]
 set host_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp scan_out[47]}]
 

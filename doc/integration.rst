@@ -55,18 +55,15 @@ that must not stall the fabric reads the pulse while IDLE reads 1.
 4 Outline and pins
 ==================
 
-The block is a hard macro of 992.47 x 145 um in revision A since the top's
-mapping of efba6b7 (run 26; 997.47 x 145 um in runs 16 to 25), with the
-long axis east-west; the east region's width follows the top's cell area,
-so the width is settled only with the signed-off netlist. Revision B is
-planned at the revision A width and 134.73 um high, with
-the strip taken off the north edge and every pin at its revision A
-coordinates. The stream input is on the west edge and the output on the east
-edge, both below 80 um, the peak count on the north edge above
-the east region, and AHB-Lite, clocks, resets and scan on the south edge,
-with clk_dsp and rst_dsp_n at the middle. The top routes on M1 to M7, and M8 and
-M9 carry power. The width follows from the measured netlist (specification,
-section 11).
+The block is a hard macro of 992.468 x 145 um in revision A, with the long
+axis east-west. The outline has been fixed since the RTL freeze. Revision B
+keeps the width and is 134.73 um high, with the strip taken off the north
+edge and every west, east and south pin at its revision A coordinates. The
+stream input is on the west edge and the output on the east edge, both
+below 80 um, the peak count on the north edge above the east region, and
+AHB-Lite, clocks, resets and scan on the south edge, with clk_dsp and
+rst_dsp_n at the middle. The top routes on M1 to M7, and M8 and M9 carry
+power.
 
 5 Timing views and budgets
 ==========================
@@ -84,6 +81,11 @@ peak_*             420 ps    output delay, clk_dsp
 ahb_*              1.0 ns    input and output delay, hclk
 scan_*             2.0 ns    mode shift only, both clocks at 10 ns
 ================== ========= ==========================================
+
+The constraints hang each clock's budgets on one register whose clock pin
+is nearest that mean once the tree is built. The tree stage records it
+(port_reference.tcl in the level's build folder), and routing, the ECO,
+the views, the flat timing and sign-off all read that record.
 
 6 Power
 =======

@@ -836,9 +836,14 @@ than an engine. The spine was 10 um high in run 14, where the top's global
 routing ended with 7,370 overflows, all on horizontal layers inside the spine.
 It carries the forward, return and configuration chains with their spine
 stages, the clock trunk and the reset copies, and with 15 um the placed top of
-run 15 routed globally without overflow. The east region is sized from the
-area of its own cells at 60% utilization over the die's height and is at least
-48 um wide, so a higher die makes it narrower.
+run 15 routed globally without overflow. Up to the RTL freeze the east
+region was sized from the area of its own cells at 60% utilization over the
+die's height. Since the freeze the outline is fixed at 992.468 x 145 um
+(143,908 um2, under the locked 144,000 um2), and the east region takes the
+79.0 um that the row of engines leaves, which holds its 6,774 um2 of cells
+at 59.6%. The floorplan stops if its units would exceed 60% or the region
+would be narrower than 48 um, and the floorplan check holds the outline,
+the engines' places and the channels to the numbers of this section.
 
 The sizes of both revisions are listed below. Revision B takes 7% of the
 height off the north edge, rounded down to the 0.27 um row grid, and every
@@ -852,13 +857,11 @@ its area in revision B against 60% in revision A.
 Item               Revision A              Revision B
 ================== ======================= =======================
 Die height         145 um                  134.73 um
-Die width          10.08 + 7 x 113.184     as revision A
-                   + 111.1 + east region
+Die width          992.468 um              as revision A
 Engine outline     111.1 x 129 um          111.1 x 118.73 um
 Engine start util. 52.5%                   57.1%
 West region width  10 um                   10 um
-East region width  at least 48 um, from    as revision A
-                   its cells at 60%
+East region width  79.0 um                 as revision A
 Spine height       15 um                   15 um
 Channels           2.084 um, no rows       2.084 um, no rows
 ================== ======================= =======================

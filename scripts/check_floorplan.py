@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import math
 import re
 import subprocess
 import sys
@@ -31,7 +30,7 @@ ENGINE = {
 
 # The engines stand in a row over the spine, east of the west region
 TOP = {
-    "die_height_um":  145.0,
+    "die_um":         (992.468, 145.0),
     "route_top":      "M7",
     "supply_layer":   "M9",
     "chains":         {"clk_dsp": 47, "hclk": 1},
@@ -43,6 +42,10 @@ TOP = {
     "spine_um":       15.0,
     "channel_um":     2.0,
     "engine_grid_um": 0.144,    # common pitch of the M3 and M5 tracks of the engine's pins
+    "engine_um":      (111.1, 129.0),
+    "engine_x_um":    10.08,    # the frozen row: first engine, pitch and channel
+    "engine_pitch_um": 113.184,
+    "channel_gap_um": 2.084,
     "side_pin_max_y": 80.0,
     "middle_pin_um":  10.0,     # clk_dsp and rst_dsp_n from the middle of the south edge
 }
@@ -111,14 +114,9 @@ def setting(values, name):
 
 def check_settings(level, target, values):
     try:
-        if "die_um" in target:
-            width, height = float(setting(values, "level_width")), float(setting(values, "level_height"))
-            check("settings/outline", (width, height) == target["die_um"],
-                  f"{width:g} x {height:g} um (target {target['die_um'][0]:g} x {target['die_um'][1]:g})")
-        else:
-            height = float(setting(values, "level_height"))
-            check("settings/outline", height == target["die_height_um"],
-                  f"{height:g} um high (target {target['die_height_um']:g}); the width follows from the engines and the east region")
+        width, height = float(setting(values, "level_width")), float(setting(values, "level_height"))
+        check("settings/outline", (width, height) == target["die_um"],
+              f"{width:g} x {height:g} um (target {target['die_um'][0]:g} x {target['die_um'][1]:g})")
     except (KeyError, ValueError) as error:
         cannot_run("settings/outline", str(error))
 
@@ -260,12 +258,8 @@ def pins_facing(block, inst):
 def check_outline(block, target, stage):
     x1, y1, x2, y2 = box_um(block, block.getDieArea())
     width, height = x2 - x1, y2 - y1
-    if "die_um" in target:
-        check(f"{stage}/outline", abs(width - target["die_um"][0]) < 1e-3 and abs(height - target["die_um"][1]) < 1e-3,
-              f"{width:g} x {height:g} um (target {target['die_um'][0]:g} x {target['die_um'][1]:g})")
-    else:
-        check(f"{stage}/outline", abs(height - target["die_height_um"]) < 1e-3,
-              f"{width:g} x {height:g} um (target height {target['die_height_um']:g})")
+    check(f"{stage}/outline", abs(width - target["die_um"][0]) < 1e-3 and abs(height - target["die_um"][1]) < 1e-3,
+          f"{width:g} x {height:g} um (target {target['die_um'][0]:g} x {target['die_um'][1]:g})")
 
 
 def check_start_utilization(block, target):
@@ -366,16 +360,15 @@ def check_top_floorplan(db, block, target):
     if not engines:
         return
     x1, y1, x2, y2 = box_um(block, engines[0].getBBox())
-    grid = target["engine_grid_um"]
-    width = x2 - x1
-    start = math.ceil(round(target["west_um"] / grid, 6)) * grid
-    pitch = math.ceil(round((width + target["channel_um"]) / grid, 6)) * grid
-    channel = pitch - width
+    width, height = x2 - x1, y2 - y1
+    check("engines/size", abs(width - target["engine_um"][0]) < 1e-3 and abs(height - target["engine_um"][1]) < 1e-3,
+          f"{width:g} x {height:g} um (target {target['engine_um'][0]:g} x {target['engine_um'][1]:g})")
+    start, pitch, channel = target["engine_x_um"], target["engine_pitch_um"], target["channel_gap_um"]
     misplaced, turned = [], []
     for index, inst in enumerate(engines):
         ex1, ey1, _, _ = box_um(block, inst.getBBox())
         wanted = start + index * pitch
-        if abs(ex1 - wanted) > GRID_UM or abs(ey1 - target["spine_um"]) > GRID_UM:
+        if abs(ex1 - wanted) > 1e-3 or abs(ey1 - target["spine_um"]) > 1e-3:
             misplaced.append(f"{inst.getName()} at ({ex1:.3f}, {ey1:.3f}), not ({wanted:.3f}, {target['spine_um']:g})")
         if inst.getOrient() != "R0":
             turned.append(f"{inst.getName()} {inst.getOrient()}")
@@ -394,7 +387,7 @@ def check_top_floorplan(db, block, target):
         a, b = left.getBBox(), right.getBBox()
         gap = microns(block, b.xMin() - a.xMax())
         cx1, cx2, cy1, cy2 = a.xMax(), b.xMin(), min(a.yMin(), b.yMin()), max(a.yMax(), b.yMax())
-        if abs(gap - channel) > GRID_UM:
+        if abs(gap - channel) > 1e-3:
             unblocked.append(f"{left.getName()} to {right.getName()}: {gap:.3f} um")
         elif not any(k.xMin() <= cx1 and k.xMax() >= cx2 and k.yMin() <= cy1 and k.yMax() >= cy2 for k in blockages) \
                 and any(overlaps(row.getBBox(), cx1, cy1, cx2, cy2) for row in block.getRows()):
@@ -577,6 +570,12 @@ def plant(block, fault):
         box = macro.getBBox()
         cell.setLocation(box.xMax(), box.yMin())
         cell.setPlacementStatus("PLACED")
+    elif fault == "moved_engine":
+        engine = block.findInst("u_engine_3")
+        status = engine.getPlacementStatus()
+        engine.setPlacementStatus("PLACED")
+        engine.setLocation(engine.getBBox().xMin() + block.getDbUnitsPerMicron() * 144 // 1000, engine.getBBox().yMin())
+        engine.setPlacementStatus(status)
     else:
         raise ValueError(f"no planted fault {fault}")
 
@@ -615,7 +614,7 @@ def main():
     parser.add_argument("level", choices=["cfr_engine", "cfr_top"])
     parser.add_argument("--floorplan", required=True, help="database at the floorplan, after the scan swap")
     parser.add_argument("--placed", required=True, help="database after global placement and stitching")
-    parser.add_argument("--plant", help="a fault to plant in the placed database (mirrored_buffer, cell_in_keep_out)")
+    parser.add_argument("--plant", help="a fault to plant in the placed database (mirrored_buffer, cell_in_keep_out, moved_engine)")
     parser.add_argument("--expect-fail", help="with --plant: the item that must fail")
     args = parser.parse_args(sys.argv[1:])
     target = ENGINE if args.level == "cfr_engine" else TOP

@@ -36,11 +36,13 @@ def default_inputs(level, build):
     engine = build / "flow" / "cfr_engine"
     top = build / "flow" / "cfr_top"
     if level == "cfr_engine":
-        return {"netlists": [engine / "final.v"], "spef": level_spef(engine), "partition_spef": None}
+        return {"netlists": [engine / "final.v"], "spef": level_spef(engine), "partition_spef": None,
+                "reference": engine / "port_reference.tcl"}
     return {
         "netlists": [engine / "handoff" / "cfr_engine.v", top / "final.v"],
         "spef": level_spef(top),
         "partition_spef": engine / "handoff" / "cfr_engine_{corner}.spef",
+        "reference": top / "port_reference.tcl",
     }
 
 
@@ -55,6 +57,7 @@ def run_mode(args, inputs, mode):
         "SPEF": str(inputs["spef"]),
         "PARTITION_SPEF": str(inputs["partition_spef"] or ""),
         "SDC": f"constraints/{args.level}.{mode}.sdc",
+        "PORT_REFERENCE": str(inputs["reference"]),
         "THREADS": str(args.threads),
         "PLANT": args.plant or "",
         "EXPECT_FAIL": args.expect_fail or "",

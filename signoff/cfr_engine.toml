@@ -5,6 +5,10 @@
 include = "signoff/cfr_engine.limits.toml"
 design  = "designs/cfr_engine.json"
 
+# The register that the port budgets hang on, recorded by the tree stage
+[vars]
+port_reference = "build/flow/cfr_engine/port_reference.tcl"
+
 # ============================================================================
 # Modes
 # ============================================================================
@@ -12,10 +16,12 @@ design  = "designs/cfr_engine.json"
 [[mode]]
 name = "func"
 sdc  = ["constraints/cfr_engine.func.sdc"]
+vars = { PORT_REFERENCE = "$port_reference" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/cfr_engine.shift.sdc"]
+vars = { PORT_REFERENCE = "$port_reference" }
 
 # ============================================================================
 # Macros

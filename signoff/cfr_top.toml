@@ -10,6 +10,7 @@ design  = "designs/cfr_top.json"
 patience = 4
 
 [vars]
+port_reference = "build/flow/cfr_top/port_reference.tcl"
 engine_views = "build/flow/cfr_engine/handoff"
 
 # ============================================================================
@@ -19,10 +20,12 @@ engine_views = "build/flow/cfr_engine/handoff"
 [[mode]]
 name = "func"
 sdc  = ["constraints/cfr_top.func.sdc"]
+vars = { PORT_REFERENCE = "$port_reference" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/cfr_top.shift.sdc"]
+vars = { PORT_REFERENCE = "$port_reference" }
 
 # ============================================================================
 # Macros

@@ -6,8 +6,6 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# The east region is widened where its units' cells would start it above
-# their target utilization
 proc top_matches {patterns inst} {
   foreach pattern $patterns {
     if {[string match $pattern [$inst getName]]} {
@@ -17,11 +15,6 @@ proc top_matches {patterns inst} {
   return 0
 }
 
-set core_height [expr {$level_height - 4 * $kit_row_height}]
-set east_area [flow_cell_area [list top_matches $level_east_units]]
-set east_width [expr {max($level_east_width, ceil($east_area / $level_east_util / $core_height))}]
-puts [format "east region: %.0f um2 of cells, %.0f um wide" $east_area $east_width]
-
 # place_macro puts the engines' pins on their M3 and M5 tracks, whose
 # common pitch is 0.144 um. The row starts and steps on that grid, so every
 # channel is the same, 2.084 um for a 2 um channel.
@@ -29,7 +22,16 @@ lassign [flow_master_size cfr_engine] engine_width engine_height
 set engine_grid 0.144
 set row_x [expr {ceil($level_west_width / $engine_grid) * $engine_grid}]
 set pitch [expr {ceil(($engine_width + $level_channel) / $engine_grid) * $engine_grid}]
-set level_width [expr {$row_x + ($level_engines - 1) * $pitch + $engine_width + $east_width}]
+set east_width [expr {$level_width - ($row_x + ($level_engines - 1) * $pitch + $engine_width)}]
+
+set core_height [expr {$level_height - 4 * $kit_row_height}]
+set east_area [flow_cell_area [list top_matches $level_east_units]]
+set east_util [expr {$east_area / ($east_width * $core_height)}]
+puts [format "east region: %.0f um2 of cells, %.2f um wide, %.1f%% utilization" $east_area $east_width [expr {100 * $east_util}]]
+if {$east_width < $level_east_width || $east_util > $level_east_util} {
+  error [format "floorplan: the east region of %.2f um holds its units at %.1f%%, the outline needs %.0f um and %.0f%% at most" \
+    $east_width [expr {100 * $east_util}] $level_east_width [expr {100 * $level_east_util}]]
+}
 
 set margin [expr {2 * $kit_row_height}]
 initialize_floorplan -site $kit_site \
@@ -170,6 +172,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 25.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -18,7 +18,10 @@ set level_abc_script    abc_nf.script
 # ----------------------------------------------------------------------------
 
 # Outline in um: a row of eight engines over the spine, between the west
-# and east regions. The width follows from the engine's abstract.
+# and east regions. The outline is frozen, so the east region takes what
+# the row leaves of the width and the floorplan fails where its units
+# would exceed their target utilization.
+set level_width         992.468
 set level_height        145.0
 set level_engines       8
 set level_channel       2.0

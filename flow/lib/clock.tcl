@@ -18,10 +18,15 @@ estimate_parasitics -placement
 source $flow_dir/$::env(LEVEL)/clock.tcl
 
 # Port delays count from the mean clock arrival, which only the built tree
-# gives, so the constraints are read again on it
+# gives, so the constraints are read again on it. The register that they
+# then hang on is recorded for every later session (port_reference.tcl).
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
+file delete $::env(PORT_REFERENCE)
+set ::port_reference_record 1
 flow_read_sdc
+set ::port_reference_record 0
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
