@@ -373,26 +373,25 @@ ci-early-top: $(TOP)/synth.v $(ENGINE)/cfr_engine.lef
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS and the sign-off command on the engine, whose result
-# the top's sign-off reads. Then the top's sign-off and the project's own
-# checks on the final databases run side by side, SIGNOFF_JOBS at a time,
-# each with its log in build/signoff_steps. Every step runs even when
-# another fails, and the target fails if any did. SIGNOFF_RECORD=--record
-# renews runs/signoff.csv.
+# the top's sign-off reads. The engine's sign-off starts as soon as its
+# views exist, beside the top's flow under make -j2. Then the top's
+# sign-off and the project's own checks on the final databases run side by
+# side, SIGNOFF_JOBS at a time, each with its log in build/signoff_steps.
+# Every step runs even when another fails, and the target fails if any
+# did. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_RECORD :=
-SIGNOFF_FIRST  := signoff-engine
 SIGNOFF_STEPS  := signoff-top feed-points check-engine check-top vt-final clocks-final \
                   xcheck-final scan-engine scan-engine-planted scan-top scan-top-planted flat-timing
 SIGNOFF_JOBS   := 4
 SIGNOFF_LOGS   := $(BUILD)/signoff_steps
+ENGINE_REPORT  := $(BUILD)/signoff/cfr_engine/report.json
 
 .PHONY: signoff signoff-engine signoff-top feed-points check-top vt-final clocks-final xcheck-final
 
-signoff: $(ENGINE_HANDOFF) $(TOP)/final.gds
-	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); failed=; \
-	for step in $(SIGNOFF_FIRST); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+signoff: $(ENGINE_REPORT) $(TOP)/final.gds
+	@failed=; for step in $(SIGNOFF_STEPS); do rm -f $(SIGNOFF_LOGS)/$$step.log $(SIGNOFF_LOGS)/$$step.rc; done; \
+	echo "== signoff-engine"; tail -n 3 $(SIGNOFF_LOGS)/signoff-engine.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/signoff-engine.rc 2>/dev/null)" = 0 ] || failed=" signoff-engine"; \
 	printf '%s\n' $(SIGNOFF_STEPS) | xargs -P $(SIGNOFF_JOBS) -I STEP sh -c \
 	  '$(MAKE) --no-print-directory STEP > $(SIGNOFF_LOGS)/STEP.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/STEP.rc'; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -402,17 +401,20 @@ signoff: $(ENGINE_HANDOFF) $(TOP)/final.gds
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# The report stands even where the engine fails, since the top's levels
+# check reads it; the verdict goes to signoff-engine.rc
+$(ENGINE_REPORT): $(ENGINE_HANDOFF)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: cfr_engine"
+	@$(SIGNOFF) signoff/cfr_engine.toml $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/signoff-engine.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/signoff-engine.rc; tail -n 3 $(SIGNOFF_LOGS)/signoff-engine.log
+	@test -f $@ || { echo "signoff: the engine's sign-off wrote no $@"; exit 1; }
+
 signoff-engine: $(ENGINE_HANDOFF)
 	$(SIGNOFF) signoff/cfr_engine.toml $(SIGNOFF_RECORD)
 
-# The top's levels check reads the engine's own sign-off of the same GDS,
-# which is run first where it is missing or older than that GDS
-ENGINE_REPORT := $(BUILD)/signoff/cfr_engine/report.json
-
-signoff-top: $(TOP)/final.gds $(ENGINE_HANDOFF)
-	@if [ ! -f $(ENGINE_REPORT) ] || [ $(ENGINE_REPORT) -ot $(ENGINE)/handoff/cfr_engine.gds ]; then \
-	  $(MAKE) --no-print-directory signoff-engine || true; fi
-	@test -f $(ENGINE_REPORT) || { echo "signoff-top: no engine sign-off report in $(ENGINE_REPORT)"; exit 1; }
+# The top's levels check reads the engine's own sign-off of the same GDS
+signoff-top: $(TOP)/final.gds $(ENGINE_REPORT)
 	$(SIGNOFF) signoff/cfr_top.toml $(SIGNOFF_RECORD)
 
 # The feed points in the top's power settings follow its grid, and a file

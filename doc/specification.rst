@@ -962,7 +962,11 @@ the channels, 123 um apart, feed: in run 25 those rows dropped 34 mV (VDD
 4.86%, VSS 5.00%), every other row at most 16.5 mV. The top adds straps on M7,
 M8 and M9 over the whole die, and is fed at
 points on the M9 straps under 16 um bump pads at a pitch of 50 um for each
-rail. The static IR-drop limit of 3% per rail is shared as 0.5% in the engine
+rail. M8 pairs step 19.2 um from y = 3.7 um up to 141.7 um, and M9 pairs
+stand mirrored about every pad column, so that each pad covers two straps
+of its rail. With one M9 strap a pad and M8 at 20 um pitch, whose last pair
+ended at 127.3 um, the east region's rows above 130 um hung from M7 alone
+and dropped up to 19.6 mV on VDD in run 26 (2.8%). The static IR-drop limit of 3% per rail is shared as 0.5% in the engine
 (fed over all its M6 pins) and 2.5% at the top. The SRAMs count 2.5 mW for
 each 256x64 and 0.6 mW for each 64x28, beside their Liberty clock energy of
 1.345 pJ per edge, which the wrapper's clock gate limits to accessed cycles.
@@ -971,8 +975,8 @@ The bump array is modelled by scripts/feed_points.py, which reads the top's
 grid and writes the feed points into signoff/cfr_top.power.toml: pads in
 columns 25 um apart from x = 25 um, with the rails alternating along each
 row and up each column, and two rows 50 um apart about the die's middle,
-at y = 47.5 um and 97.5 um in revision A. Each pad feeds its rail's M9 strap
-under it at three points 6 um apart. The bumps belong to the chip, so
+at y = 47.5 um and 97.5 um in revision A. Each pad feeds both M9 straps
+of its rail under it at three points 6 um apart. The bumps belong to the chip, so
 revision B keeps the rows at the same coordinates, 5.135 um further from its
 shorter die's middle.
 make signoff fails if the committed file no longer matches the grid.

@@ -25,7 +25,7 @@ HEADER = """\
 # ----------------------------------------------------------------------------
 
 # Generated from the top's floorplan database; do not edit by hand. Each
-# bump feeds its rail's M9 strap under it at three points along the pad.
+# bump feeds every M9 strap of its rail under it at three points along the pad.
 """
 
 
@@ -72,10 +72,10 @@ def feed_points(database):
                      and s[2] / unit <= y - PAD_UM / 2.0 and s[3] / unit >= y + PAD_UM / 2.0]
             if not under:
                 fail(f"no {rail} {LAYER} strap lies under the pad at ({x:.1f}, {y:.1f}) um")
-            strap = min(under, key=lambda s: abs((s[0] + s[1]) / 2.0 / unit - x))
-            strap_x = (strap[0] + strap[1]) / 2.0 / unit
-            for offset in POINTS_ALONG_PAD_UM:
-                points[rail].append((strap_x, y + offset))
+            for strap in sorted(under):
+                strap_x = (strap[0] + strap[1]) / 2.0 / unit
+                for offset in POINTS_ALONG_PAD_UM:
+                    points[rail].append((strap_x, y + offset))
         column += 1
         x += COLUMN_STEP_UM
     return width, height, points

@@ -173,8 +173,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 25.0 -offset 4.0
+# The top's rows and the east region's north end hung from M7 over 18 um
+# above the last M8 pair at 20 um pitch, and each 16 um bump pad fed one
+# M9 strap of its rail, 40 um from the spine and the north rows: the east
+# region's north rows dropped 19.6 mV in run 26 (2.8%). M8 steps 19.2 um
+# up to 138 um, and every pad covers a second, mirrored M9 pair.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 19.2 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 25.0 -offset 4.0 -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 25.0 -offset 18.0 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
