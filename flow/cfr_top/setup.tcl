@@ -135,6 +135,14 @@ set level_layer_adjustment {
 # buffer's delay, so its floor is looser than the engine's
 set level_route_setup_floor  -60
 
+# The flat view reads hold inside an engine a few ps worse than the engine's
+# timing model does at its pins: in run 26, timed against the ECO's own
+# reference register, u_engine_7/u_capture/word_data[36]_reg/SI held by
+# -0.04 ps at FF, where sign-off on the engine's model passed hold at every
+# corner (+4.6 ps worst). While the ECO repairs hold, the engines' clock
+# pins carry 13 ps of hold uncertainty in place of the SDC's 8.
+set level_hold_pins       {u_engine_*/clk_dsp 13}
+
 set level_antenna_rounds  5
 set level_antenna_margin  30
 

@@ -68,7 +68,14 @@ if {!$eco_retry} {
   # worse than the block alone.
   set hold_margin 5
   unset_case_analysis [get_ports scan_en]
+  if {[info exists level_hold_pins]} {
+    lassign $level_hold_pins pattern uncertainty
+    set_clock_uncertainty -hold $uncertainty [get_pins $pattern]
+  }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  if {[info exists level_hold_pins]} {
+    unset_clock_uncertainty -hold [get_pins $pattern]
+  }
   set_case_analysis 0 [get_ports scan_en]
   if {[report_slack slow max] < 0} {
     repair_timing -setup -setup_margin 0
