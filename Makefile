@@ -245,6 +245,13 @@ pictures: $(ENGINE)/place.odb $(TOP)/place.odb
 	STAGE=place PIXELS=480 $(ENGINE_ENV) $(OPENROAD) flow/lib/picture.tcl > $(ENGINE)/picture.log 2>&1
 	STAGE=place PIXELS=960 $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl > $(TOP)/picture.log 2>&1
 
+# The routed top, its east region, and engine 3's pin row over the spine
+.PHONY: pictures-final
+pictures-final: $(TOP)/final.odb
+	STAGE=final PIXELS=1600 $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl > $(TOP)/picture.log 2>&1
+	STAGE=final PIXELS=640 AREA="913 0 992.468 145" NAME=east $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl >> $(TOP)/picture.log 2>&1
+	STAGE=final PIXELS=800 AREA="380 5 430 22" NAME=engine_pins $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl >> $(TOP)/picture.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
