@@ -210,7 +210,7 @@ $(ENGINE)/final.odb $(ENGINE)/final.def $(ENGINE)/final.v $(ENGINE)/final.gds &:
 # Views of the routed engine for the top, one session a corner
 
 $(ENGINE)/handoff.inputs: $(ENGINE)/final.odb FORCE
-	$(call stamp,$(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE_SDC) $(SESSION) flow/lib/handoff.tcl \
+	$(call stamp,$(ENGINE)/final.odb $(ENGINE)/final.gds $(ENGINE)/port_reference.tcl $(ENGINE_SDC) $(SESSION) flow/lib/handoff.tcl \
 	  flow/cfr_engine/setup.tcl)
 
 $(ENGINE_HANDOFF) &: $(ENGINE)/handoff.inputs
@@ -219,6 +219,34 @@ $(ENGINE_HANDOFF) &: $(ENGINE)/handoff.inputs
 	$(call run,handoff_typical,cfr_engine,CORNER=typical $(ENGINE_ENV) $(OPENROAD) flow/lib/handoff.tcl)
 	$(call run,handoff_fast,cfr_engine,CORNER=fast $(ENGINE_ENV) $(OPENROAD) flow/lib/handoff.tcl)
 	cp $(ENGINE)/final.gds $(ENGINE)/handoff/cfr_engine.gds
+
+# Plain constraints of each mode for integration
+ENGINE_SDC_VIEWS := $(addprefix $(ENGINE)/handoff/cfr_engine_,func.sdc shift.sdc)
+
+$(ENGINE)/handoff/cfr_engine_%.sdc: $(ENGINE)/handoff.inputs constraints/cfr_engine.%.sdc flow/lib/handoff_sdc.tcl
+	$(call run,handoff_$*_sdc,cfr_engine,MODE=$* $(ENGINE_ENV) SDC=constraints/cfr_engine.$*.sdc $(OPENROAD) flow/lib/handoff_sdc.tcl)
+
+# The top's views for integration, the same way
+TOP_HANDOFF    := $(addprefix $(TOP)/handoff/cfr_top,.lef .v .gds _slow.lib _typical.lib _fast.lib)
+TOP_SDC_VIEWS  := $(addprefix $(TOP)/handoff/cfr_top_,func.sdc shift.sdc)
+
+$(TOP)/handoff.inputs: $(TOP)/final.odb FORCE
+	$(call stamp,$(TOP)/final.odb $(TOP)/final.gds $(TOP)/port_reference.tcl $(TOP_SDC) $(TOP_BLOCKS) $(SESSION) \
+	  flow/lib/handoff.tcl flow/cfr_top/setup.tcl)
+
+$(TOP_HANDOFF) &: $(TOP)/handoff.inputs
+	@mkdir -p $(TOP)/handoff
+	$(call run,handoff_slow,cfr_top,CORNER=slow $(TOP_ENV) $(OPENROAD) flow/lib/handoff.tcl)
+	$(call run,handoff_typical,cfr_top,CORNER=typical BLOCK_TYPICAL=$(ENGINE)/handoff/cfr_engine_typical.lib \
+	  $(TOP_ENV) $(OPENROAD) flow/lib/handoff.tcl)
+	$(call run,handoff_fast,cfr_top,CORNER=fast $(TOP_ENV) $(OPENROAD) flow/lib/handoff.tcl)
+	cp $(TOP)/final.gds $(TOP)/handoff/cfr_top.gds
+
+$(TOP)/handoff/cfr_top_%.sdc: $(TOP)/handoff.inputs constraints/cfr_top.%.sdc flow/lib/handoff_sdc.tcl
+	$(call run,handoff_$*_sdc,cfr_top,MODE=$* $(TOP_ENV) SDC=constraints/cfr_top.$*.sdc $(OPENROAD) flow/lib/handoff_sdc.tcl)
+
+.PHONY: handoff
+handoff: $(ENGINE_HANDOFF) $(ENGINE_SDC_VIEWS) $(TOP_HANDOFF) $(TOP_SDC_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Placed-level checks
@@ -395,7 +423,7 @@ ENGINE_REPORT  := $(BUILD)/signoff/cfr_engine/report.json
 
 .PHONY: signoff signoff-engine signoff-top feed-points check-top vt-final clocks-final xcheck-final
 
-signoff: $(ENGINE_REPORT) $(TOP)/final.gds
+signoff: $(ENGINE_REPORT) $(TOP)/final.gds handoff
 	@failed=; for step in $(SIGNOFF_STEPS); do rm -f $(SIGNOFF_LOGS)/$$step.log $(SIGNOFF_LOGS)/$$step.rc; done; \
 	echo "== signoff-engine"; tail -n 3 $(SIGNOFF_LOGS)/signoff-engine.log; \
 	[ "$$(cat $(SIGNOFF_LOGS)/signoff-engine.rc 2>/dev/null)" = 0 ] || failed=" signoff-engine"; \

@@ -16,6 +16,17 @@ rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_port_undriven 1
 set ::clock_tree_built 1
+
+# The flow's sessions time hardened blocks at slow and fast only, so the
+# typical view of a block comes apart
+if {[info exists ::env(BLOCK_TYPICAL)]} {
+  rename flow_blocks flow_blocks_timed
+  proc flow_blocks {} {
+    return [lmap block [flow_blocks_timed] {
+      lreplace $block 2 2 [dict merge [lindex $block 2] [list typical $::env(BLOCK_TYPICAL)]]
+    }]
+  }
+}
 flow_open $out_dir/final.odb [list $corner]
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
