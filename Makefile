@@ -418,6 +418,7 @@ SIGNOFF_RECORD :=
 SIGNOFF_STEPS  := signoff-top feed-points check-engine check-top vt-final clocks-final \
                   xcheck-final scan-engine scan-engine-planted scan-top scan-top-planted flat-timing
 SIGNOFF_JOBS   := 4
+SIGNOFF_ENGINES := signoff-engine
 SIGNOFF_LOGS   := $(BUILD)/signoff_steps
 ENGINE_REPORT  := $(BUILD)/signoff/cfr_engine/report.json
 
@@ -425,8 +426,10 @@ ENGINE_REPORT  := $(BUILD)/signoff/cfr_engine/report.json
 
 signoff: $(ENGINE_REPORT) $(TOP)/final.gds handoff
 	@failed=; for step in $(SIGNOFF_STEPS); do rm -f $(SIGNOFF_LOGS)/$$step.log $(SIGNOFF_LOGS)/$$step.rc; done; \
-	echo "== signoff-engine"; tail -n 3 $(SIGNOFF_LOGS)/signoff-engine.log; \
-	[ "$$(cat $(SIGNOFF_LOGS)/signoff-engine.rc 2>/dev/null)" = 0 ] || failed=" signoff-engine"; \
+	for step in $(SIGNOFF_ENGINES); do \
+	  echo "== $$step"; tail -n 3 $(SIGNOFF_LOGS)/$$step.log; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$step.rc 2>/dev/null)" = 0 ] || failed="$$failed $$step"; \
+	done; \
 	printf '%s\n' $(SIGNOFF_STEPS) | xargs -P $(SIGNOFF_JOBS) -I STEP sh -c \
 	  '$(MAKE) --no-print-directory STEP > $(SIGNOFF_LOGS)/STEP.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/STEP.rc'; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -475,3 +478,9 @@ clocks-final: $(ENGINE)/final.odb $(TOP)/final.odb
 
 xcheck-final: $(TOP)/final.v $(ENGINE)/final.v
 	$(MAKE) --no-print-directory xcheck XCHECK_TOP=$(TOP)/final.v XCHECK_ENGINE=$(ENGINE)/final.v
+
+# ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+
+include flow/revb.mk

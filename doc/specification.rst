@@ -850,8 +850,14 @@ height off the north edge, rounded down to the 0.27 um row grid, and every
 engine loses the same height. The spine and the margin keep theirs, so an
 engine loses 8.0% of its height and starts at 57.1% rather than the 56% that
 the requirements expect. The 15 um spine accounts for 0.3 points of that.
-The east region keeps revision A's width, so its cells start at 64.6% of
-its area in revision B against 60% in revision A.
+The east region keeps revision A's width, so its cells start at 64.2% of
+its area in revision B against 59.6% in revision A, and revision B's
+floorplan stops above 65% rather than 60%. Revision B reads revision A's
+synthesized netlists and takes its pins from revision A's floorplans: the
+west, east and south pins keep their coordinates, the north pins move down
+by 10.27 um in the same order and at the same x, and an engine's pins keep
+theirs relative to its origin. scripts/check_pins.py compares the pins of
+both revisions at both levels and fails on any other difference.
 
 ================== ======================= =======================
 Item               Revision A              Revision B

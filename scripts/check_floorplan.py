@@ -50,6 +50,12 @@ TOP = {
     "middle_pin_um":  10.0,     # clk_dsp and rst_dsp_n from the middle of the south edge
 }
 
+# Revision B, from the specification (section 11): the same netlist in
+# an outline 10.27 um lower, with revision A's width, row and pins
+ENGINE_REVB = dict(ENGINE, die_um=(111.1, 118.73), start_util_pct=57.1)
+TOP_REVB = dict(TOP, die_um=(992.468, 134.73), engine_um=(111.1, 118.73))
+TARGETS = {"cfr_engine": ENGINE, "cfr_top": TOP, "cfr_engine_revb": ENGINE_REVB, "cfr_top_revb": TOP_REVB}
+
 # Placement of the engines and macros is on the site grid
 GRID_UM = 0.054
 
@@ -140,7 +146,7 @@ def check_settings(level, target, values):
     except KeyError as error:
         cannot_run("settings/supply_layer", str(error))
 
-    if level == "cfr_engine":
+    if level.removesuffix("_revb") == "cfr_engine":
         try:
             halo = float(setting(values, "level_macro_halo"))
             check("settings/keep_out", halo > 0, f"macro keep-out {halo:g} um (above 0)")
@@ -544,7 +550,7 @@ def check_chains(block, target, level):
     missing = [inst.getName() for inst in flops if inst.getName() not in on_chain]
     check("chains/every_flop", flops and not missing, f"{len(on_chain)} of {len(flops)} flops on chains" if not missing else
           f"{len(missing)} of {len(flops)} flops on no chain: {', '.join(missing[:3])}")
-    if level == "cfr_top":
+    if level.removesuffix("_revb") == "cfr_top":
         distinct = set(blocks)
         check("chains/engines", len(distinct) == len(blocks) == target["engine_chains"],
               f"{len(distinct)} engine chains pass through (target {target['engine_chains']})")
@@ -611,13 +617,14 @@ def covered(pattern, item):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a level's floorplan and placed database to its targets.")
-    parser.add_argument("level", choices=["cfr_engine", "cfr_top"])
+    parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("--floorplan", required=True, help="database at the floorplan, after the scan swap")
     parser.add_argument("--placed", required=True, help="database after global placement and stitching")
     parser.add_argument("--plant", help="a fault to plant in the placed database (mirrored_buffer, cell_in_keep_out, moved_engine)")
     parser.add_argument("--expect-fail", help="with --plant: the item that must fail")
     args = parser.parse_args(sys.argv[1:])
-    target = ENGINE if args.level == "cfr_engine" else TOP
+    target = TARGETS[args.level]
+    kind = args.level.removesuffix("_revb")
 
     try:
         values = read_settings(args.level)
@@ -629,7 +636,7 @@ def main():
     try:
         db, block = open_block(args.floorplan)
         check_outline(block, target, "floorplan")
-        if args.level == "cfr_engine":
+        if kind == "cfr_engine":
             check_start_utilization(block, target)
     except (FileNotFoundError, RuntimeError) as error:
         cannot_run("floorplan", str(error))
@@ -641,7 +648,7 @@ def main():
         unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
         check("placed/all", not unplaced, "every instance placed" if not unplaced else f"{len(unplaced)} unplaced: {', '.join(unplaced[:3])}")
         check_outline(block, target, "placed")
-        if args.level == "cfr_engine":
+        if kind == "cfr_engine":
             check_engine_macros(block)
             check_engine_pins(db, block, target)
             halo = float(values.get("level_macro_halo", "nan"))

@@ -124,7 +124,7 @@ def plant(db, block, fault):
 
 def main():
     parser = argparse.ArgumentParser(description="Counts a level's standard cells by threshold flavour.")
-    parser.add_argument("level", choices=["cfr_engine", "cfr_top"])
+    parser.add_argument("level", choices=["cfr_engine", "cfr_top", "cfr_engine_revb", "cfr_top_revb"])
     parser.add_argument("databases", nargs="+", help="databases to count; each is named by its file's stem")
     parser.add_argument("--plant", help="a fault to plant in every database (slvt_swap)")
     parser.add_argument("--expect-fail", help="with --plant: the item that must fail")

@@ -10,12 +10,12 @@ import odb
 
 # Bump array from the specification (section 13): 16 um pads at a pitch of
 # 50 um for each rail. Columns step 25 um with the rails alternating, and
-# the two rows stand 50 um apart about the die's middle, so that the rails
-# also alternate up each column.
+# the two rows stand 50 um apart about revision A's middle, so that the
+# rails also alternate up each column. The bumps belong to the chip, so
+# revision B keeps the rows where they are.
 PAD_UM = 16.0
 COLUMN_STEP_UM = 25.0
-ROW_STEP_UM = 50.0
-ROWS = 2
+ROWS_UM = (47.5, 97.5)
 POINTS_ALONG_PAD_UM = (-6.0, 0.0, 6.0)
 LAYER = "M9"
 
@@ -59,8 +59,7 @@ def feed_points(database):
     height = die.yMax() / unit
     rails = {"VDD": straps(block, "VDD"), "VSS": straps(block, "VSS")}
 
-    middle = height / 2.0
-    rows = [middle + (row - (ROWS - 1) / 2.0) * ROW_STEP_UM for row in range(ROWS)]
+    rows = ROWS_UM
     points = {"VDD": [], "VSS": []}
     column = 0
     x = COLUMN_STEP_UM

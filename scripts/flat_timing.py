@@ -33,9 +33,10 @@ def level_spef(folder):
 
 # The top reads the engine's hand-off netlist and SPEF, as integration does
 def default_inputs(level, build):
-    engine = build / "flow" / "cfr_engine"
-    top = build / "flow" / "cfr_top"
-    if level == "cfr_engine":
+    revision = "_revb" if level.endswith("_revb") else ""
+    engine = build / "flow" / f"cfr_engine{revision}"
+    top = build / "flow" / f"cfr_top{revision}"
+    if level.removesuffix("_revb") == "cfr_engine":
         return {"netlists": [engine / "final.v"], "spef": level_spef(engine), "partition_spef": None,
                 "reference": engine / "port_reference.tcl"}
     return {
@@ -47,16 +48,17 @@ def default_inputs(level, build):
 
 
 def run_mode(args, inputs, mode):
-    log = args.out / f"{args.level}.{mode}.log"
+    design = args.level.removesuffix("_revb")
+    log = args.out / f"{design}.{mode}.log"
     environment = {
         **os.environ,
-        "LEVEL": args.level,
+        "LEVEL": design,
         "MODE": mode,
         "OUT_DIR": str(args.out),
         "NETLISTS": " ".join(str(path) for path in inputs["netlists"]),
         "SPEF": str(inputs["spef"]),
         "PARTITION_SPEF": str(inputs["partition_spef"] or ""),
-        "SDC": f"constraints/{args.level}.{mode}.sdc",
+        "SDC": f"constraints/{design}.{mode}.sdc",
         "PORT_REFERENCE": str(inputs["reference"]),
         "THREADS": str(args.threads),
         "PLANT": args.plant or "",
@@ -79,7 +81,7 @@ def run_mode(args, inputs, mode):
             print(f"{mode:6s}{line}")
     if len(verdicts) != 1:
         return None, f"{mode}: sta exited with {result.returncode} and no verdict, see {log}"
-    print(f"{mode:6s}sta {elapsed:.0f} s, exit {result.returncode}, report {args.out}/{args.level}.{mode}.rpt")
+    print(f"{mode:6s}sta {elapsed:.0f} s, exit {result.returncode}, report {args.out}/{design}.{mode}.rpt")
     if args.expect_fail:
         return result.returncode == 0 and any("caught by" in line for line in caught), verdicts[0]
     return result.returncode == 0 and verdicts[0].startswith("FLAT_TIMING PASS"), verdicts[0]
@@ -87,7 +89,7 @@ def run_mode(args, inputs, mode):
 
 def main():
     parser = argparse.ArgumentParser(description="Times a routed level flat, with its partitions, in OpenSTA.")
-    parser.add_argument("level", choices=["cfr_engine", "cfr_top"])
+    parser.add_argument("level", choices=["cfr_engine", "cfr_top", "cfr_engine_revb", "cfr_top_revb"])
     parser.add_argument("--build", type=Path, default=Path("build"), help="build folder that holds flow/")
     parser.add_argument("--out", type=Path, required=True, help="folder for the reports")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)

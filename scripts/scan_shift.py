@@ -200,7 +200,7 @@ def build(level, sources, width, out, threads, deadline):
                 "--top-module", "scan_shift", f"-GCHAINS={width}", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                 "-Wno-UNOPTFLAT", "-Wno-PINMISSING", "--Mdir", str(obj), "-o", "scan_shift"]
     makefile = ["-f", "Vscan_shift.mk"]
-    if level == "cfr_top":
+    if level.removesuffix("_revb") == "cfr_top":
         block = out / "engine_block.vlt"
         block.write_text(ENGINE_BLOCK)
         # Verilator runs the block's make itself. Given -j, that make runs
@@ -226,7 +226,7 @@ def build(level, sources, width, out, threads, deadline):
 
 def main():
     parser = argparse.ArgumentParser(description="Shifts patterns through every scan chain of a stitched netlist.")
-    parser.add_argument("level", choices=["cfr_engine", "cfr_top"])
+    parser.add_argument("level", choices=["cfr_engine", "cfr_top", "cfr_engine_revb", "cfr_top_revb"])
     parser.add_argument("--database", help="the level's placed or routed database")
     parser.add_argument("--netlist", help="a netlist to simulate in place of the database's")
     parser.add_argument("--chains", required=True, help="the level's scan_chains.rpt")
@@ -245,11 +245,11 @@ def main():
     if args.netlist:
         netlists = [need(args.netlist)]
     elif args.database:
-        netlists = [write_netlist(args.database, out / f"{args.level}.v", args.threads)]
+        netlists = [write_netlist(args.database, out / f"{args.level.removesuffix('_revb')}.v", args.threads)]
     else:
         fail("give --database or --netlist")
     lengths = chain_lengths(args.chains)
-    if args.level == "cfr_top":
+    if args.level.removesuffix("_revb") == "cfr_top":
         if not (args.engine_database or args.engine_netlist) or not args.engine_chains:
             fail("cfr_top needs --engine-database or --engine-netlist, and --engine-chains")
         if args.engine_netlist:
