@@ -127,7 +127,12 @@ if {!$eco_retry} {
     }
   }
   puts "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+
+  # The incremental global route counts the routed wires against its own
+  # capacity and can end congested where the full one had no overflow (run
+  # 28's engine: 16 hold buffers, 55 nets, GRT-0116). The detailed router
+  # settles such local overflow, and the routing checks judge the result.
+  global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/eco_congestion.rpt
 }
 
 # Detailed routing can stop on a pin without an access point (DRT-1231) on
