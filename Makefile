@@ -273,6 +273,17 @@ pictures: $(ENGINE)/place.odb $(TOP)/place.odb
 	STAGE=place PIXELS=480 $(ENGINE_ENV) $(OPENROAD) flow/lib/picture.tcl > $(ENGINE)/picture.log 2>&1
 	STAGE=place PIXELS=960 $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl > $(TOP)/picture.log 2>&1
 
+# Pin tables of the integration notes, from the floorplans, which place
+# the pins. PIN_SOURCE names the run in each table's header.
+PIN_SOURCE := this build
+.PHONY: pin-tables
+pin-tables:
+	@mkdir -p doc/pins
+	for level in cfr_engine cfr_top cfr_engine_revb cfr_top_revb; do \
+	  $(PYTHON_ODB) scripts/pin_table.py $(BUILD)/flow/$$level/floorplan.odb --out doc/pins/$$level.rst \
+	    --source "the floorplan of $$level in $(PIN_SOURCE)" || exit 1; \
+	done
+
 # The routed top, its east region, and engine 3's pin row over the spine
 .PHONY: pictures-final
 pictures-final: $(TOP)/final.odb
@@ -472,8 +483,12 @@ vt-final: $(ENGINE)/final.odb $(TOP)/final.odb
 	$(PYTHON_ODB) scripts/check_vt.py cfr_engine $(ENGINE)/place.odb $(ENGINE)/clock.odb $(ENGINE)/final.odb
 	$(PYTHON_ODB) scripts/check_vt.py cfr_top $(TOP)/place.odb $(TOP)/clock.odb $(TOP)/final.odb
 
+# The top's boundary check must fail on a port register behind a longer leaf
 clocks-final: $(ENGINE)/final.odb $(TOP)/final.odb
 	$(ENGINE_ENV) DB=$(ENGINE)/final.odb SPEF=$(ENGINE)/eco.spef THREADS=$(THREADS) $(OPENROAD) scripts/check_clocks.tcl
+	$(TOP_ENV) DB=$(TOP)/final.odb SPEF=$(TOP)/eco.spef THREADS=$(THREADS) PLANT=long_leaf \
+	  EXPECT_FAIL=boundary/hclk_inputs_vs_reference $(OPENROAD) scripts/check_clocks.tcl > $(TOP)/clocks_planted.log
+	@tail -1 $(TOP)/clocks_planted.log
 	$(TOP_ENV) DB=$(TOP)/final.odb SPEF=$(TOP)/eco.spef THREADS=$(THREADS) $(OPENROAD) scripts/check_clocks.tcl
 
 xcheck-final: $(TOP)/final.v $(ENGINE)/final.v

@@ -775,16 +775,50 @@ west along the spine as a trunk with a buffer every 60 um. The flops of
 each region (west, the eight spine stages, east) hang on the nearest trunk
 buffer through a tap buffer with a tree of their own, and a region that is
 reached early gets delay buffers ahead of its tap, so that every region's
-mean arrival lies within one buffer delay of the latest. Each engine's pin
-is fed through a tap buffer from the trunk or tree net whose arrival is the
-top flops' mean arrival less the insertion in the engine's slow view, so
-that the engines' flops are clocked with the top's. hclk has its own tree
+mean arrival lies within half a buffer delay of the latest region that
+needs none. Each engine's pin is fed through a tap buffer from the clock
+path of the spine stage that faces it (the region with the most registers
+on the engine's paths), at the net whose arrival is the top flops' mean
+arrival less the insertion in the engine's slow view, so that the engines'
+flops are clocked with the top's and share as much clock path with their
+spine stage as the arrival allows. hclk has its own tree
 in the east region. The tree builder alone, over the 7:1 die, spread the
 top's flops from 586 to 901 ps. Any net of the builder's wider than 80 um
 (half-perimeter of its sinks and driver) is cut at its sinks' median x and
 given a twin buffer fed from the same net, since each spine region's last
 leaf had gathered its scattered flops over up to 118 um and their clock
 slew at TT exceeded 60 ps (the run of 35f81c5).
+
+The 5% derates time a setup check's launch clock late and its capture clock
+early. Clock reconvergence pessimism removal gives back the derate on the
+clock path up to the last pin that the two clocks share, so the derates
+cost only on the non-common part after that pin. On every class of boundary
+path at the top, this cost may not exceed the setup uncertainty of 28 ps at
+SS. A boundary path joins registers of different regions (the west region,
+a spine stage, an engine, the east region, the hclk domain), or a port to
+its registers, whose delay counts from the reference register nearest the
+mean arrival. Paths within one region are not boundary paths.
+
+The cost is taken as OpenSTA times the path: the launch clock's late
+arrival less its nominal one, plus the capture clock's nominal arrival less
+its early one, less the spread between late and early arrival at the last
+common pin. At SS the early and late arrivals on the top's tree lie about
+13% of the nominal arrival apart rather than 10%. OpenSTA credits no common
+path to a port delay with a reference register, so on port paths the whole
+insertion of both registers counts.
+
+An engine's own tree lies behind its clock pin, in the arcs of its Liberty
+view, where neither the top's derates nor its reconvergence removal reach.
+It shares nothing with the top's registers, so the insertion that the view
+gives (266 ps at SS in run 26) counts as non-common clock path on the
+engine's side, and 5% of it as cost. The engine's mean insertion is limited
+to 280 ps, whose 5% is half of the budget. Between an engine and its spine
+stage, whose registers arrive with the engine's flops, the cost is
+therefore at least 10% of the engine's insertion.
+
+A limit of 280 ps on the top's mean insertion stood for this budget until
+run 26. It assumed that the two clock paths of a boundary path share
+nothing, which holds for port paths only.
 
 10 Test
 =======
@@ -799,8 +833,11 @@ needs hold buffers. A chain's first and last flops are registers on port
 paths, which must lie within 5% of the period of the mean clock arrival, so
 once the top's tree is built a chain whose end lies more than 30 ps from it
 is rotated to begin and end on a neighbouring pair of its flops within 15 ps
-of it; the top's clock stage writes the chains as they then stand
-(scan_chains_clock.rpt), and the top's scan shift simulation reads that.
+of it. A rotation may add at most 400 um of wire. A chain whose pairs all
+add more stays as it is where its ends lie within 5% of the period at SS and
+FF, and the clock stage stops otherwise. The top's clock stage writes the
+chains as they then stand (scan_chains_clock.rpt), and the top's scan shift
+simulation reads that.
 
 ================ ========= ======== ==========================================
 Level            Domain    Chains   Ports

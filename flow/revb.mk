@@ -217,7 +217,7 @@ check-pins: $(ENGINE)/final.odb $(PINS_ENGINE_REVB_DB) $(TOP)/final.odb $(PINS_T
 # Own checks of revision B
 # ----------------------------------------------------------------------------
 
-.PHONY: check-engine-revb check-top-revb feed-points-revb vt-final-revb xcheck-final-revb \
+.PHONY: check-engine-revb check-top-revb feed-points-revb vt-final-revb clocks-final-revb xcheck-final-revb \
         scan-engine-revb scan-top-revb flat-timing-revb
 
 check-engine-revb: $(ENGINE_REVB)/place.odb
@@ -234,6 +234,11 @@ feed-points-revb: $(TOP_REVB)/final.odb
 vt-final-revb: $(ENGINE_REVB)/final.odb $(TOP_REVB)/final.odb
 	$(PYTHON_ODB) scripts/check_vt.py cfr_engine_revb $(ENGINE_REVB)/place.odb $(ENGINE_REVB)/clock.odb $(ENGINE_REVB)/final.odb
 	$(PYTHON_ODB) scripts/check_vt.py cfr_top_revb $(TOP_REVB)/place.odb $(TOP_REVB)/clock.odb $(TOP_REVB)/final.odb
+
+clocks-final-revb: $(ENGINE_REVB)/final.odb $(TOP_REVB)/final.odb
+	$(ENGINE_REVB_ENV) DB=$(ENGINE_REVB)/final.odb SPEF=$(ENGINE_REVB)/eco.spef THREADS=$(THREADS) $(OPENROAD) \
+	  scripts/check_clocks.tcl
+	$(TOP_REVB_ENV) DB=$(TOP_REVB)/final.odb SPEF=$(TOP_REVB)/eco.spef THREADS=$(THREADS) $(OPENROAD) scripts/check_clocks.tcl
 
 xcheck-final-revb: $(TOP_REVB)/final.v $(ENGINE_REVB)/final.v
 	python3 scripts/xcheck.py --netlist $(TOP_REVB)/final.v --engine-netlist $(ENGINE_REVB)/final.v --out $(BUILD)/xcheck_revb
@@ -278,7 +283,7 @@ signoff-top-revb: $(TOP_REVB)/final.gds $(ENGINE_REVB_REPORT)
 
 # make signoff takes revision B too
 SIGNOFF_ENGINES += signoff-engine-revb
-SIGNOFF_STEPS   += signoff-top-revb check-pins check-engine-revb check-top-revb feed-points-revb vt-final-revb \
+SIGNOFF_STEPS   += signoff-top-revb check-pins check-engine-revb check-top-revb feed-points-revb vt-final-revb clocks-final-revb \
                    xcheck-final-revb scan-engine-revb scan-top-revb flat-timing-revb
 
 signoff: $(ENGINE_REVB_REPORT) handoff-revb

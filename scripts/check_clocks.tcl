@@ -3,6 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow lib session.tcl]
+set clock_paths_library 1
+source [file join [file dirname [info script]] clock_paths.tcl]
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
@@ -10,7 +12,7 @@ if {[info exists ::env(THREADS)]} {
 set corners      {slow fast}
 
 # The top's host interface has a clock of its own
-set clock_ports  [expr {$::env(LEVEL) eq "cfr_top" ? {clk_dsp hclk} : {clk_dsp}}]
+set clock_ports  [expr {[string match cfr_top* $::env(LEVEL)] ? {clk_dsp hclk} : {clk_dsp}}]
 
 # ============================================================================
 # Limits
@@ -21,11 +23,15 @@ set clock_ports  [expr {$::env(LEVEL) eq "cfr_top" ? {clk_dsp hclk} : {clk_dsp}}
 # registers is sign-off's own check and is not repeated here.
 set skew_pct          10.0
 
-# The project's limit on the mean arrival, since the specification sets none.
-# At the top an engine's tree is not shared with the spine registers that
-# face its port registers, so the 5% derates on both sides take about a
-# tenth of the insertion from each boundary path. 280 ps keeps that within
-# the setup uncertainty of 28 ps.
+# Clock reconvergence pessimism removal gives back the derate of the clock
+# path that a setup check's launch and capture share, so the 5% derates cost
+# only on the part after their last common pin. At the top that cost may
+# not exceed the setup uncertainty on any boundary path class (launch and
+# capture in different regions, engines or a port's reference register).
+# An engine's tree is hidden in its view and shares nothing with the top,
+# so it counts whole on the engine's side. The engine's own limit on its
+# mean arrival is its half of that budget, 5% of 280 ps.
+set boundary_ps       28.0
 set insertion_ps      280.0
 
 # ============================================================================
@@ -231,14 +237,70 @@ proc check_clock_arrivals {clock_name prefix} {
     set earliest [tcl::mathfunc::min {*}$values]
     set latest [tcl::mathfunc::max {*}$values]
 
-    check ${prefix}insertion/$corner [expr {$mean <= $insertion_ps}] \
-      [format "min %.1f, mean %.1f, max %.1f ps over %d flops (mean at most %.0f)" $earliest $mean $latest $count $insertion_ps]
+    if {![string match cfr_top* $::env(LEVEL)]} {
+      check ${prefix}insertion/$corner [expr {$mean <= $insertion_ps}] \
+        [format "min %.1f, mean %.1f, max %.1f ps over %d flops (mean at most %.0f)" $earliest $mean $latest $count $insertion_ps]
+    }
 
     set first [lindex [lsort -real -stride 2 -index 1 $times] 0]
     set last [lindex [lsort -real -decreasing -stride 2 -index 1 $times] 0]
     check ${prefix}skew/$corner [expr {$latest - $earliest <= $skew_limit}] \
-      [format "%.1f ps from %s to %s (at most %.1f)" [expr {$latest - $earliest}] $first $last $skew_limit]
+      [format "%.1f ps from %s to %s (at most %.1f); min %.1f, mean %.1f, max %.1f ps over %d flops" \
+        [expr {$latest - $earliest}] $first $last $skew_limit $earliest $mean $latest $count]
   }
+}
+
+# ============================================================================
+# Boundary paths
+# ============================================================================
+
+# Derate cost on the non-common clock path of every class of boundary path
+# at SS (scripts/clock_paths.tcl). Paths within one region are listed only.
+proc check_boundary {ports} {
+  global boundary_ps
+  set result [clock_paths_measure $ports slow]
+  foreach class {"spine to engine" "engine to spine" "spine to spine" "spine to east" "west to spine"
+                 "clk_dsp inputs vs reference" "hclk inputs vs reference"} {
+    if {![dict exists $result $class]} {
+      cannot_run boundary/[string map {" " _} $class] "no path of this class found"
+    }
+  }
+  foreach class [lsort [dict keys $result]] {
+    set row [dict get $result $class]
+    set text [format "%.1f ps at worst, %.1f typical, over %d pairs; %.1f ps non-common at worst; worst %s > %s (at most %.0f)" \
+      [dict get $row worst] [dict get $row typical] [dict get $row count] [dict get $row worst_nc] \
+      [dict get $row worst_launch] [dict get $row worst_capture] $boundary_ps]
+    if {[string match "* within*" $class]} {
+      puts "info  boundary: $class: $text"
+      continue
+    }
+    check boundary/[string map {" " _} $class] [expr {[dict get $row worst] <= $boundary_ps}] $text
+  }
+}
+
+# A bad tree for the check to catch: a chain of delay buffers ahead of one
+# host port register's clock pin
+proc plant_long_leaf {} {
+  set block [ord::get_db_block]
+  set flop [$block findInst {u_host/host_write_data\[8\]_reg}]
+  if {$flop eq "NULL"} {
+    error "plant long_leaf: no register u_host/host_write_data\[8\]_reg"
+  }
+  set pin [$flop findITerm CLK]
+  set net [$pin getNet]
+  lassign [$pin getAvgXY] ok x y
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  for {set index 0} {$index < 12} {incr index} {
+    set buffer [odb::dbInst_create $block $master planted_leaf_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block planted_leaf_net_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+  }
+  $pin disconnect
+  $pin connect $net
 }
 
 # ============================================================================
@@ -285,11 +347,18 @@ if {![file isfile $database]} {
   cannot_run database "there is no database $database"
 } elseif {[catch {
   flow_open $database $corners
+  if {[info exists ::env(PLANT)]} {
+    if {$::env(PLANT) ne "long_leaf"} {
+      error "unknown PLANT $::env(PLANT)"
+    }
+    plant_long_leaf
+  }
 
   # Port delays count from the mean arrival, so the constraints are read
   # again once the clock is propagated, as the flow does after the tree
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
+  array unset ::clock_arrival::chosen
   flow_read_sdc
   # A routed database is read with its extracted parasitics when they are
   # given as SPEF, and placed ones with the placement estimate
@@ -306,6 +375,9 @@ if {![file isfile $database]} {
 
   if {[check_tree $clock_ports]} {
     check_arrivals
+    if {[string match cfr_top* $level]} {
+      check_boundary $clock_ports
+    }
   } else {
     cannot_run arrivals "insertion and skew need a built tree"
   }

@@ -263,6 +263,11 @@ proc top_region_arrivals {} {
 # region's mean arrival comes within half a buffer's delay of the latest
 # one. A buffer's delay is measured on the first chain and the chains are
 # rebuilt twice.
+#
+# The target is the latest region that has no delay buffers, and a chain may
+# shrink again. Aimed at the latest region of each round instead, every
+# overshoot raised the target for all: the east region, reached last with no
+# delay, arrived at 597.8 ps, and all regions ended near 640 ps (run 26).
 proc top_delay_chain {region count} {
   global block delay_master tap_buffers delay_chains
   set tap [dict get $tap_buffers $region]
@@ -306,7 +311,15 @@ for {set round 0} {$round < 3} {incr round} {
   }
   estimate_parasitics -placement
   set arrivals [top_region_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set undelayed {}
+  dict for {region count} $counts {
+    if {$count == 0} {
+      lappend undelayed [dict get $arrivals $region]
+    }
+  }
+  if {[llength $undelayed]} {
+    set latest [tcl::mathfunc::max {*}$undelayed]
+  }
   dict for {region count} $counts {
     set arrival [dict get $arrivals $region]
     set step $buffer_delay
@@ -348,27 +361,75 @@ set flop_arrival [top_mean_arrival $flop_pins]
 set target [expr {$flop_arrival - $insertion}]
 puts [format "clock: flops at %.1f ps on average, engine pins wanted at %.1f ps" $flop_arrival $target]
 
-set taps {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match *clk_dsp* [$net getName]]} {
-    continue
+# An engine's pin is fed from the clock path of the spine registers that
+# face it (the region with the most registers on its timing paths), so that
+# its tree and theirs part as late as the arrival allows. Fed from any net
+# of the right arrival, engine 5 took spine 4's delay chain and engine 0
+# the trunk, and the two clock paths of each boundary path shared nothing
+# but the port's buffer: 5% derates on 1,134 ps of non-common clock path,
+# 67 ps (run 26; scripts/clock_paths.tcl).
+proc top_region_of_flops {} {
+  set found [dict create]
+  dict for {region iterms} $::region_pins {
+    foreach iterm $iterms {
+      dict set found [[$iterm getInst] getName] $region
+    }
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-  lassign [$driver getAvgXY] ok x y
-  lappend taps [list $net $arrival $x $y]
+  return $found
 }
 
+proc top_facing_region {engine flop_regions} {
+  set cell [get_cells [$engine getName]]
+  set pins [concat \
+    [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -flat] \
+    [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat]]
+  set counts [dict create]
+  foreach pin $pins {
+    if {[catch {[sta::sta_to_db_inst [$pin instance]] getName} name]} {
+      continue
+    }
+    if {[dict exists $flop_regions $name]} {
+      dict incr counts [dict get $flop_regions $name]
+    }
+  }
+  set best ""
+  dict for {region count} $counts {
+    if {$best eq "" || $count > [dict get $counts $best]} {
+      set best $region
+    }
+  }
+  return $best
+}
+
+# The nets from the port to a region's tap, with their drivers' arrival
+proc top_region_path {region} {
+  set net [[[dict get $::tap_buffers $region] findITerm A] getNet]
+  set path {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    lassign [$driver getAvgXY] ok x y
+    lappend path [list $net $arrival $x $y]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $path
+}
+
+set flop_regions [top_region_of_flops]
 set tap_delay 25.0
 set wire_ps_per_um 0.3
 foreach iterm $engine_pins {
   lassign [$iterm getAvgXY] ok pin_x pin_y
+  set region [top_facing_region [$iterm getInst] $flop_regions]
+  if {$region eq ""} {
+    error "clock: no region's registers face [[$iterm getInst] getName]"
+  }
   set best ""
   set best_cost 1e9
-  foreach tap $taps {
+  foreach tap [top_region_path $region] {
     lassign $tap net arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($unit)}]
     set cost [expr {abs($arrival + $tap_delay + $wire_ps_per_um * $distance - $target) + 0.05 * $distance}]
@@ -382,7 +443,7 @@ foreach iterm $engine_pins {
   $iterm disconnect
   $iterm connect $net
   top_buffer ${engine}_clock_tap $trunk_master $pin_x [expr {$pin_y - 2.0 * $unit}] $best $net
-  puts "clock: $engine fed from [$best getName]"
+  puts "clock: $engine faces $region, fed from [$best getName]"
 }
 estimate_parasitics -placement
 foreach iterm $engine_pins {
@@ -405,9 +466,21 @@ foreach iterm $engine_pins {
 # mean, the pair that adds the least wire, and its old last flop feeds its
 # old first. The chains as they then stand are traced from the database and
 # written to scan_chains_clock.rpt in the stitcher's format.
+#
+# A rotation may add at most top_chain_wire_um of wire: the new scan input,
+# output and wrap connections less the three that they replace. Without a
+# bound, run 26 rotated the chain of scan_in[35] onto 726 um of new wire,
+# whose first flop's path from the port read -212.4 ps after the tree and
+# -25.4 ps after routing. A chain whose pairs all add more stays as it is
+# while its ends lie within sign-off's 5% of the period at each corner, and
+# the stage fails otherwise. On run 26's tree the chain of scan_in[34]
+# needs 324 um, and that of scan_in[35] would need 558 um with its ends
+# 36.8 ps off the mean at SS.
 source $flow_dir/scan.tcl
-set top_chain_end_ps 30.0
+set top_chain_end_ps       30.0
 set top_chain_candidate_ps 15.0
+set top_chain_wire_um      400.0
+set top_chain_signoff_ps   [expr {0.05 * $level_period_ps}]
 
 proc top_is_bterm {object} {
   return [string match *dbBTerm* $object]
@@ -559,6 +632,40 @@ proc top_rotate_chain {scan_in scan_out flops k} {
   $out_sink connect $head_net
 }
 
+# A clock pin's rising arrival at one corner, midway between early and late
+proc top_corner_arrival {pin corner} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] end] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
+        lappend times [expr {[$path arrival] * 1e12}]
+      }
+    }
+    $paths finish
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+}
+
+# The first and last flops' offsets from their clock's mean at SS and FF
+proc top_chain_end_offsets {flops domain} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks $domain] -clock_pins] {
+    if {![string match u_engine_* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  set offsets {}
+  foreach corner {slow fast} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {top_corner_arrival $pin $corner}]] / [llength $pins]}]
+    foreach flop [list [lindex $flops 0 0] [lindex $flops end 0]] {
+      lappend offsets [expr {[top_corner_arrival [get_pins [$flop getName]/CLK] $corner] - $mean}]
+    }
+  }
+  return $offsets
+}
+
 set synchronizers [scan_module_flops $::env(NETLIST) $level_top $level_synchronizers]
 set means [dict create]
 set rotated 0
@@ -587,34 +694,48 @@ foreach chain [top_read_chains $out_dir/scan_chains.rpt] {
       set in_at [top_location $in_driver]
     }
     set out_at [top_location [top_scan_out_sink $scan_out]]
-    set wrap [top_um [top_location [[lindex $flops end 0] findITerm QN]] [top_location [lindex $flops 0 1]]]
+    set first_at [top_location [lindex $flops 0 1]]
+    set last_at [top_location [[lindex $flops end 0] findITerm QN]]
+    set kept [expr {[top_um $in_at $first_at] + [top_um $last_at $out_at]}]
+    set wrap [top_um $last_at $first_at]
     set best -1
-    set best_cost 0
+    set best_added 0
+    set candidates 0
     for {set k 1} {$k < $n} {incr k} {
       set tail [lindex $flops $k-1 0]
       if {abs([lindex $arrivals $k]) > $top_chain_candidate_ps || abs([lindex $arrivals $k-1]) > $top_chain_candidate_ps \
             || [dict exists $synchronizers [$tail getName]]} {
         continue
       }
-      set cost [expr {$wrap + [top_um $in_at [top_location [lindex $flops $k 1]]] \
-        + [top_um [top_location [$tail findITerm QN]] $out_at]}]
-      if {$best < 0 || $cost < $best_cost} {
+      incr candidates
+      set head_at [top_location [lindex $flops $k 1]]
+      set tail_at [top_location [$tail findITerm QN]]
+      set added [expr {$wrap + [top_um $in_at $head_at] + [top_um $tail_at $out_at] - $kept - [top_um $tail_at $head_at]}]
+      if {$best < 0 || $added < $best_added} {
         set best $k
-        set best_cost $cost
+        set best_added $added
       }
     }
-    if {$best < 0} {
-      error [format "clock: the chain of %s ends %.1f and %.1f ps off its mean, and no pair of its flops lies within %.1f ps" \
-        $scan_in $first_off $last_off $top_chain_candidate_ps]
-    }
-    top_rotate_chain $scan_in $scan_out $flops $best
-    puts [format "clock: chain of %s ended %.1f and %.1f ps off the mean, now %.1f and %.1f, %.0f um of wire" $scan_in \
-      $first_off $last_off [lindex $arrivals $best] [lindex $arrivals $best-1] $best_cost]
-    incr rotated
-    set expected [lmap flop [concat [lrange $flops $best end] [lrange $flops 0 $best-1]] {[lindex $flop 0] getName}]
-    set flops [top_scan_trace $scan_in $scan_out]
-    if {[lmap flop $flops {[lindex $flop 0] getName}] ne $expected} {
-      error "clock: the chain of $scan_in traces otherwise than rotated"
+    if {$best < 0 || $best_added > $top_chain_wire_um} {
+      set ends [top_chain_end_offsets $flops $domain]
+      set reason [expr {$best < 0 ? [format "no pair of its flops lies within %.1f ps" $top_chain_candidate_ps] \
+        : [format "the best of %d pairs adds %.0f um of wire, over %.0f um" $candidates $best_added $top_chain_wire_um]}]
+      if {[tcl::mathfunc::max {*}[lmap offset $ends {expr {abs($offset)}}]] > $top_chain_signoff_ps} {
+        error [format "clock: the chain of %s ends %s ps off its mean at SS and FF, over %.1f ps, and %s" \
+          $scan_in [join [lmap offset $ends {format %.1f $offset}] { and }] $top_chain_signoff_ps $reason]
+      }
+      puts [format "clock: chain of %s not rotated: %s; its ends lie %s ps off the mean at SS and FF, within %.1f ps" \
+        $scan_in $reason [join [lmap offset $ends {format %.1f $offset}] { and }] $top_chain_signoff_ps]
+    } else {
+      top_rotate_chain $scan_in $scan_out $flops $best
+      puts [format "clock: chain of %s ended %.1f and %.1f ps off the mean, now %.1f and %.1f, %.0f um of wire added (best of %d pairs)" \
+        $scan_in $first_off $last_off [lindex $arrivals $best] [lindex $arrivals $best-1] $best_added $candidates]
+      incr rotated
+      set expected [lmap flop [concat [lrange $flops $best end] [lrange $flops 0 $best-1]] {[lindex $flop 0] getName}]
+      set flops [top_scan_trace $scan_in $scan_out]
+      if {[lmap flop $flops {[lindex $flop 0] getName}] ne $expected} {
+        error "clock: the chain of $scan_in traces otherwise than rotated"
+      }
     }
   }
   puts $report [format "%-6d %-14s %-14s %-8d %s" $index $scan_in $scan_out [llength $flops] $domain]
