@@ -55,21 +55,43 @@ that must not stall the fabric reads the pulse while IDLE reads 1.
 4 Outline and pins
 ==================
 
-The block is a hard macro of 992.468 x 145 um in revision A, with the long
-axis east-west. The outline has been fixed since the RTL freeze. Revision B
-keeps the width and is 134.73 um high, with the strip taken off the north
-edge and every west, east and south pin at its revision A coordinates. The
-stream input is on the west edge and the output on the east edge, both
+The block is delivered in two revisions of the same frozen netlist. Both
+are hard macros with the long axis east-west and the same width, and both
+hold eight engine partitions, which are hard macros of their own:
+
+=================== ======================== ========================
+Item                Revision A               Revision B
+=================== ======================== ========================
+cfr_top outline     992.468 x 145 um         992.468 x 134.73 um
+cfr_engine outline  111.1 x 129 um           111.1 x 118.73 um
+Engine e at         x = 10.08 + 113.184 e,   as revision A
+                    y = 15 um
+Top layers          M1 to M7, M8 and M9      as revision A
+                    for power
+Engine layers       M1 to M6, supply pins    as revision A
+                    on M6
+=================== ======================== ========================
+
+The stream input is on the west edge and the output on the east edge, both
 below 80 um, the peak count on the north edge above the east region, and
 AHB-Lite, clocks, resets and scan on the south edge, with clk_dsp and
-rst_dsp_n at the middle. The top routes on M1 to M7, and M8 and M9 carry
-power.
+rst_dsp_n at the middle. Revision B keeps every west, east and south pin
+at its revision A coordinates, and its north pins lie 10.27 um lower at the
+same x and in the same order. An engine's pins are on its south edge and
+keep their coordinates relative to its origin in both revisions. The pin
+tables with the coordinates of every pin are generated from the layouts
+(scripts/pin_table.py) and listed in appendix A.
 
-5 Timing views and budgets
-==========================
+5 Clocks, resets and budgets
+============================
 
-The block is delivered as a hard macro with its own timing views. Port
-budgets count from the mean clock arrival at the port registers, with
+clk_dsp runs at 941 ps and hclk at 2 ns. They are asynchronous, and every
+crossing between them is synchronized inside the block (interface
+specification, section 5). Both resets are asynchronous lows, released
+inside the block through two-stage synchronizers (interface specification,
+section 6).
+
+Port budgets count from the mean clock arrival at the port registers, with
 10 fF loads and BUFx4_ASAP7_75t_L drivers assumed outside:
 
 ================== ========= ==========================================
@@ -85,11 +107,88 @@ scan_*             2.0 ns    mode shift only, both clocks at 10 ns
 The constraints hang each clock's budgets on one register whose clock pin
 is nearest that mean once the tree is built. The tree stage records it
 (port_reference.tcl in the level's build folder), and routing, the ECO,
-the views, the flat timing and sign-off all read that record.
+the views, the flat timing and sign-off all read that record. The plain
+SDC of each mode (section 8) holds these budgets as numbers on that
+register.
 
-6 Power
+6 Scan
+======
+
+The design is fully scanned with muxed-D flops. In mode shift, scan_en and
+test_mode are high and both clocks run at 10 ns. The chains are:
+
+================= ========= ======== ======================================
+Chains            Clock     Count    Ports
+================= ========= ======== ======================================
+Engines           clk_dsp   32       scan_in[31:0], scan_out[31:0], chain
+                                     4e + c in engine e
+Top, own flops    clk_dsp   15       scan_in[46:32], scan_out[46:32]
+Top, host         hclk      1        scan_in[47], scan_out[47]
+================= ========= ======== ======================================
+
+A chain holds at most 1,500 flops, and the chains of the final netlists are
+flushed in simulation by scripts/scan_shift.py. The chain order is written
+by the layout flow (scan_chains.rpt and, at the top, scan_chains_clock.rpt
+after the clock stage).
+
+7 Power
 =======
 
-Power enters on M9 straps. The block's IR-drop share is 2.5% of the supply
-at the top level and 0.5% in each engine, assuming feed points on the M9
-straps under 16 um bump pads at a pitch of 50 um for each rail.
+Power enters on the M9 straps, VDD and VSS, at 0.7 V. The block is fed at
+points on the M9 straps under 16 um bump pads at a pitch of 50 um for each
+rail, in two rows at y = 47.5 um and 97.5 um that both revisions keep
+(specification, section 13). The static IR-drop share is 2.5% of the
+supply at the top level and 0.5% in each engine. The engines' supply pins
+are on M6 and meet the top's M7 straps.
+
+8 Views
+=======
+
+make handoff writes the views of every level of both revisions into the
+level's build folder (build/flow/LEVEL/handoff):
+
+=================== ====================================================
+View                How it is made
+=================== ====================================================
+GDS                 the routed, filled layout, streamed with the kit's
+                    cell GDS (flow/lib/stream.py)
+LEF abstract        write_abstract_lef on the final database
+Liberty, SS TT FF   write_timing_model, one session for each corner,
+                    with no driving cell on the clock port
+Netlist             write_verilog on the final database
+SPEF, SS TT FF      extract_parasitics with the kit's extraction rules
+SDC, func and shift write_sdc after the mode's constraints are read, so
+                    that only standard commands and numbers remain
+=================== ====================================================
+
+Times are in ps and capacitances in fF, as in the kit's libraries.
+
+9 Open items
+============
+
+The open items of each level, with their figures, are listed in
+signoff/pending and in the README. A level is signed off only where the
+sign-off command reports SIGNOFF PASS.
+
+Appendix A Pins
+===============
+
+A.1 cfr_top, revision A
+-----------------------
+
+.. include:: pins/cfr_top.rst
+
+A.2 cfr_top, revision B
+-----------------------
+
+.. include:: pins/cfr_top_revb.rst
+
+A.3 cfr_engine, revision A
+--------------------------
+
+.. include:: pins/cfr_engine.rst
+
+A.4 cfr_engine, revision B
+--------------------------
+
+.. include:: pins/cfr_engine_revb.rst
