@@ -2,10 +2,10 @@
 Arucast-CFR runs
 =================
 
-Every run below was made with four OpenROAD threads from the commit named:
+Runs up to 27 were made with four OpenROAD threads from the commit named:
 runs 20, 24, 25 and 26 were started with THREADS=8, 8, 12 and 8, but the
 flow's session script set four threads over the command line's until
-42cb31f, so their stages ran with four as well. Each run was made
+42cb31f, so their stages ran with four as well. Run 28 ran with eight. Each run was made
 in an empty build folder unless the record says otherwise. Timing is at
 941 ps with 5% OCV (10% on the SRAMs) and 28 ps of setup uncertainty, setup
 at the slow corner and hold at the fast one. Placement rows are timed with
@@ -109,6 +109,20 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
      (probe)            (probe)                                                                run 25's routed top, 0 markers;
                                                                                                test_mode repaired; rows cut under
                                                                                                the engines (27_flow_probes.rst)
+28   a1e8f89 cfr_engine make       +30.7     0           +5.0     0        0       6,121       clean checkout, THREADS=8; ECO
+                        signoff                                                                started again after GRT-0116;
+                                                                                               SIGNOFF PASS (28_closure.rst)
+28   a1e8f89 cfr_top    placement  -22.6     -167        -0.3     not run  not run 8,443       frozen outline, rows under the
+                                                                                               engines cut, test_mode repaired
+28   a1e8f89 cfr_top    clock      +4.8      0           -0.9     not run  not run not read    engines fed from their facing
+                        tree                                                                   stages; no chain rotated;
+                                                                                               boundary cost 74.4 ps
+29   5cf09f9 cfr_engine clock      -0.3      -0.3        +6.4     not run  not run not read    revision B on revision A's
+     (probe) _revb      tree                                                                   netlist: 111.1 x 118.73 um,
+                                                                                               57.1% start (29_revb_probe.rst)
+29   5cf09f9 cfr_top    placement  -10.9     -30.4       -0.6     not run  not run not read    992.468 x 134.73 um; pins equal
+     (probe) _revb                                                                             to revision A's, north 10.27 um
+                                                                                               lower
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
@@ -118,6 +132,8 @@ clock stage), 17_top_routed.png and 19_top_routed.png (runs 17 and 19,
 routed), 19_top_final.png (run 19, after the ECO and fill),
 25_top_routed.png (run 25, routed before its ECO), 25_top_final.png (run
 25, after the ECO and fill), 26_top_final.png (run 26, after the ECO and
-fill).
-signoff.csv holds the figures that the sign-off command recorded in run 25
-(both levels, make signoff from a clean checkout of c5f7015).
+fill). IR maps by scripts/ir_map.py from sign-off's voltage files:
+26_ir_map.png (run 26) and 28_ir_probe_map.png (run 26's routed top with
+the grid of 5a52fce).
+signoff.csv holds the figures that the sign-off command recorded: the
+engine's in run 28 (a1e8f89), the top's in run 25 (c5f7015).
