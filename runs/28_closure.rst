@@ -192,6 +192,18 @@ run 26's tree the chain of scan_in[34] rotated with 324 um and that of
 scan_in[35] stayed (36.8 ps at SS). In this run no chain ended more than
 30 ps from the mean, so none was rotated.
 
+Electrical
+----------
+
+In run 26 the test_mode port drove 102 clock gates' SE pins over 974 um
+through one BUFx4 (4.13 ns at SS), because case analysis hid the net from
+repair_design. Placement and routing now release test_mode for repair as
+they release scan_en. On this run's tree, timed with placement parasitics,
+the port drives one buffer (test_mode_port_buffer6108, BUFx10) and no
+clock gate's SE pin is over the limit. 37 data pins were over 320 ps by
+7.3 ps at most before the routing stage's repair; sign-off's electrical
+check has not read this run's top yet.
+
 Levels and record
 -----------------
 

@@ -49,7 +49,7 @@ signoff/pending with their figures and causes.
 | Top A, signed off timing | 941 ps, hold at every corner | setup +7.4 ps, hold +4.6 ps, every corner and mode | run 26, efba6b7 |
 | Top A flat timing | 941 ps, both modes, SS and FF | hold -9.9 ps at FF (open); -0.04 ps with the ECO's reference register (probe) | run 26, efba6b7; run 28 probe |
 | Top A IR drop | at most 2.5% | VDD 5.06%, VSS 4.68% (open); the new grid on run 26's routed top: east region 1.83% | run 26, efba6b7; run 28 probe |
-| Top A clock boundary cost | at most 28 ps at SS per class | 79.4 ps worst, spine to spine (open) | run 26, efba6b7 |
+| Top A clock boundary cost | at most 28 ps at SS per class | 85.3 ps on the inputs against the reference, 74.4 ps spine to spine, 41.9 ps spine to engine, at the clock stage (open; run 26: 90.9, 79.4 and 67.6 ps) | run 28, a1e8f89 |
 | Top A own cells | at most 34,000 | 41,643 without buffers and ties (open; under the size check's 51,000) | run 26, efba6b7 |
 | Channels | at most 10 um | 2.084 um, no rows | run 28, a1e8f89 |
 | SLVT share | at most 32% of cells | engine 0.5%, top 0.5% | runs 28 and 26 |
@@ -82,8 +82,8 @@ Open, each with its figure and cause in signoff/pending:
   the 28 ps of setup uncertainty (specification, section 9.4). No clk_dsp
   class meets it: regions hang on their own delay chains from the port,
   the engines' 266 ps trees lie behind their pins, and a port's budget on a
-  reference register gets no common-path credit. The tree of e0224be brings
-  the engine classes from 67.6 to 42.0 ps at the clock stage.
+  reference register gets no common-path credit. The tree of e0224be brought
+  the engine classes from 67.6 ps (run 26) to 41.9 ps (run 28, clock stage).
 * The top's own cells (41,643) exceed the specification's 34,000, though
   under the size check's bar.
 * Revision B is placed but not routed or signed off. Its east region starts
