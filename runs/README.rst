@@ -123,6 +123,10 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 29   5cf09f9 cfr_top    placement  -10.9     -30.4       -0.6     not run  not run not read    992.468 x 134.73 um; pins equal
      (probe) _revb                                                                             to revision A's, north 10.27 um
                                                                                                lower
+30   a1e8f89 cfr_engine make       +23.4     0           +5.2     0        0       6,099       revision B's engine from make:
+             _revb      sign-off                                                               SIGNOFF PASS, equivalent to
+                                                                                               revision A's netlist
+                                                                                               (30_revb_engine.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
@@ -136,4 +140,5 @@ fill). IR maps by scripts/ir_map.py from sign-off's voltage files:
 26_ir_map.png (run 26) and 28_ir_probe_map.png (run 26's routed top with
 the grid of 5a52fce).
 signoff.csv holds the figures that the sign-off command recorded: the
-engine's in run 28 (a1e8f89), the top's in run 25 (c5f7015).
+engine's in run 28 and revision B's engine's in run 30 (both a1e8f89), the
+top's in run 25 (c5f7015).

@@ -13,6 +13,20 @@ cfr_engine,setup_slack_ns,0.030692
 cfr_engine,synth_cells,44655
 cfr_engine,timed_endpoints,22666
 cfr_engine,wire_length_um,174995
+cfr_engine_revb,bench_latency_cycles,952
+cfr_engine_revb,bench_samples_per_cycle,2
+cfr_engine_revb,cell_area_um2,6098.51
+cfr_engine_revb,core_area_um2,12919.3
+cfr_engine_revb,die_area_um2,13190.9
+cfr_engine_revb,excepted_endpoints,0
+cfr_engine_revb,exceptions,4
+cfr_engine_revb,hold_slack_ns,0.005194
+cfr_engine_revb,period_ns,0.941
+cfr_engine_revb,power_mw,15.5116
+cfr_engine_revb,setup_slack_ns,0.023432
+cfr_engine_revb,synth_cells,44655
+cfr_engine_revb,timed_endpoints,22666
+cfr_engine_revb,wire_length_um,169712
 cfr_top,bench_latency_cycles,952
 cfr_top,bench_samples_per_cycle,2
 cfr_top,cell_area_um2,9724.74

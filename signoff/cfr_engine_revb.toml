@@ -96,3 +96,18 @@ reason = "scan flops are swapped and stitched by placement, after synthesis"
 # workload run. It is fed over all its M6 supply pins.
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed views are the ones that make handoff-engine-revb wrote in
+# the run named in views/README.rst, and must equal those that each run
+# rebuilds
+[[rebuilt]]
+committed = "views/cfr_engine_revb/cfr_engine.lef"
+built     = "build/flow/cfr_engine_revb/handoff/cfr_engine.lef"
+
+[[rebuilt]]
+committed = "views/cfr_engine_revb/cfr_engine_*.lib"
+built     = "build/flow/cfr_engine_revb/handoff/cfr_engine_*.lib"

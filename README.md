@@ -27,8 +27,10 @@ top of revision A is not signed off: its latest sign-off (run 26, efba6b7)
 passed 22 checks and left ir and electrical open, and the fixes for both,
 the frozen outline, one port reference for every session and the new
 clock tree are in run 28, whose top was still being laid out when this
-commit was made. Revision B's flow is written (5cf09f9) and its levels have
-been placed on revision A's netlists (run 29); neither is signed off.
+commit was made. Revision B's flow is written (5cf09f9): its engine is
+signed off (SIGNOFF PASS in run 30, a1e8f89, proved equivalent to revision
+A's synthesized netlist), and its top has been placed on revision A's
+netlist (run 29) but not routed or signed off.
 Release 1.0 has not been made. The figures below come from the runs named
 in [runs/README.rst](runs/README.rst), and the open items stand in
 signoff/pending with their figures and causes.
@@ -54,10 +56,10 @@ signoff/pending with their figures and causes.
 | Channels | at most 10 um | 2.084 um, no rows | run 28, a1e8f89 |
 | SLVT share | at most 32% of cells | engine 0.5%, top 0.5% | runs 28 and 26 |
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | run 28 and CI |
-| Engine B outline | at most 13,204 um2 | 111.1 x 118.73 um, 13,191 um2, 57.1% start | run 29, 5cf09f9 |
+| Engine B, signed off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +23.4 ps, hold +5.2 ps, IR 0.373% and 0.381%, equivalent to revision A's netlist, [frozen] logic unchanged | run 30, a1e8f89 |
+| Engine B outline | at most 13,204 um2 | 111.1 x 118.73 um, 13,191 um2, 57.1% start | run 30, a1e8f89 |
 | Top B outline | at most 133,920 um2 | 992.468 x 134.73 um, 133,715 um2 | run 29, 5cf09f9 |
 | Revision B pins | west, east, south equal; north in order and x | equal at both levels, 9 north pins 10.27 um lower | run 29, 5cf09f9 |
-| Engine B, clk_dsp after the tree | 941 ps | setup -0.3 ps, hold +6.4 ps (placement parasitics) | run 29, 5cf09f9 |
 
 Open, each with its figure and cause in signoff/pending:
 
@@ -86,7 +88,7 @@ Open, each with its figure and cause in signoff/pending:
   the engine classes from 67.6 ps (run 26) to 41.9 ps (run 28, clock stage).
 * The top's own cells (41,643) exceed the specification's 34,000, though
   under the size check's bar.
-* Revision B is placed but not routed or signed off. Its east region starts
+* Revision B's top is placed but not routed or signed off. Its east region starts
   at 64.2% (60% in revision A), and its top rows above the last M8 pair
   hang from M7 over about 12 um.
 * The engine's DRC ran on the windows that the sign-off command draws, and
