@@ -192,6 +192,31 @@ run 26's tree the chain of scan_in[34] rotated with 324 um and that of
 scan_in[35] stayed (36.8 ps at SS). In this run no chain ended more than
 30 ps from the mean, so none was rotated.
 
+Top routing
+-----------
+
+The top routed globally without overflow and, after repair on the global
+route's parasitics, read setup +5.3 ps and hold +5.0 ps. Detailed routing
+ended with 0 violations and 0 antenna violations, and
+the stage took 5,043 s with eight threads (8,624 s with four in run 26).
+On the extracted parasitics, before the ECO's hold repair:
+
+=============================== ================== ==================
+Top figure                      Run 26 (efba6b7)   Run 28 (a1e8f89)
+=============================== ================== ==================
+Setup WNS at placement          -39.4 ps           -22.6 ps
+Setup WNS after the tree        not read           +4.8 ps
+Setup WNS at global route       not read           +5.3 ps
+Setup WNS routed, before ECO    -25.4 ps           +16.7 ps
+Hold WNS routed, before ECO     not read           -17.9 ps
+Router markers                  0                  0
+Chains rotated (new wire)       2 (452, 726 um)    0
+=============================== ================== ==================
+
+Run 26's routed setup miss was the first flop of the rotated chain of
+scan_in[35]; with no rotation the routed top has none.
+runs/28_top_routed.png shows the routed top.
+
 Electrical
 ----------
 
