@@ -288,7 +288,7 @@ pin-tables:
 .PHONY: pictures-final
 pictures-final: $(TOP)/final.odb
 	STAGE=final PIXELS=1600 $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl > $(TOP)/picture.log 2>&1
-	STAGE=final PIXELS=640 AREA="913 0 992.468 145" NAME=east $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl >> $(TOP)/picture.log 2>&1
+	STAGE=final PIXELS=360 AREA="913 0 992.468 145" NAME=east $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl >> $(TOP)/picture.log 2>&1
 	STAGE=final PIXELS=800 AREA="380 5 430 22" NAME=engine_pins $(TOP_ENV) $(OPENROAD) flow/lib/picture.tcl >> $(TOP)/picture.log 2>&1
 
 # ----------------------------------------------------------------------------

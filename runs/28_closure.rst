@@ -217,6 +217,15 @@ Run 26's routed setup miss was the first flop of the rotated chain of
 scan_in[35]; with no rotation the routed top has none.
 runs/28_top_routed.png shows the routed top.
 
+The ECO repaired hold with the engines' pins at 13 ps of hold uncertainty:
+83 hold buffers, 153 cells added or resized and 304 nets routed again. Its
+detailed routing ended with 0 violations in the first session, with no
+pin left without access, and the stage took 2,297 s. On the ECO's own
+extraction it read setup +16.7 ps and hold +2.9 ps at FF. Fill and GDS
+followed. runs/28_top_final.png shows the final top, runs/28_top_east.png
+its east region and runs/28_top_engine_pins.png engine 3's row of south
+pins over the spine, with the empty strip of cut rows between them.
+
 Electrical
 ----------
 

@@ -1,5 +1,5 @@
 =====================================================================
-Run 30: revision B's engine from make, signed off
+Run 30: revision B from make, engine signed off, top through its tree
 =====================================================================
 
 Revision B's engine was built by make in run 28's build folder at
@@ -47,5 +47,31 @@ tree 171 s, routing 1,765 s, ECO 1,184 s. The views were written by make
 (handoff-engine-revb), and the LEF and Liberty are committed under
 views/cfr_engine_revb with [[rebuilt]] entries.
 
+Revision B's top
+----------------
+
+Once the engine's views existed, `make build/flow/cfr_top_revb/clock.odb`
+with six threads placed revision B's top on them and built its tree. Its
+pins came from revision A's floorplan of run 28, and its budgets hang on
+u_stitcher/u_head.u_records.g_record[0].excess_value[28]_reg (clk_dsp) and
+u_host/u_dsp_reset_sync/q_reg (hclk), which its tree stage recorded.
+
+=============================== ================== ==================
+Top figure                      cfr_top (run 28)   cfr_top_revb
+                                                   (run 30)
+=============================== ================== ==================
+Setup WNS at placement          -22.6 ps           +5.0 ps
+East region placed              62.2%              67.0%
+Setup WNS after the tree        +4.8 ps            +2.9 ps
+Hold WNS at FF after the tree   -0.9 ps            +0.1 ps
+Chains rotated                  0                  6, 152 to 301 um
+                                                   of new wire each
+=============================== ================== ==================
+
+The chain of scan_in[32] had no pair of flops within 15 ps of the mean
+and kept its ends, 30.2 ps off at SS at most, within the 47.1 ps that
+sign-off allows. Revision B's top was not routed in this session.
+
 Not run: the scan shift, Vt, clock and floorplan checks on revision B's
-routed engine, which make signoff runs with revision B's top.
+routed engine, which make signoff runs with revision B's top, and
+everything of revision B's top after its tree.

@@ -12,12 +12,12 @@ the pulse and reads status and counters. The same frozen netlist is laid
 out in two outlines: revision A (992.468 x 145 um) and revision B, 7% lower
 (992.468 x 134.73 um).
 
-![cfr_top of run 26 after its ECO and fill: eight engines over the spine, the east region at the right](runs/26_top_final.png)
+![cfr_top of run 28 after its ECO and fill: eight engines over the spine, the east region at the right](runs/28_top_final.png)
 
-The picture shows revision A's top of run 26 (efba6b7) after its ECO and
+The picture shows revision A's top of run 28 (a1e8f89) after its ECO and
 fill: the eight engine partitions in a row over the spine, the west region
 at the left and the east region with the stitcher and host interface at the
-right.
+right (crops: runs/28_top_east.png, runs/28_top_engine_pins.png).
 
 ## Status
 
