@@ -248,10 +248,62 @@ the same GDS and its power and IR figures include the engines. In this run
 the engine's sign-off took 25 minutes beside the top's placement, and
 recorded its figures in runs/signoff.csv (engine rows).
 
-Not run yet
------------
+Checks on the final top
+-----------------------
 
-At the time of this record the top was in its routing stage. Its ECO,
-fill, GDS, views, sign-off and the own checks on its final database, and
-with them the electrical, ir, slack and flat timing results of the fixes
-above, are still to come from this build folder.
+The top's final database was judged by part of the sign-off command, run
+by hand with `--only power,ir,electrical,slack,levels,goals,clocks,sdc`
+and its own output folder, and by the project's own checks from make:
+
+=============================== ================== ==================
+Check                           Run 26 (efba6b7)   Run 28 (a1e8f89)
+=============================== ================== ==================
+slack (sign-off)                setup +7.4 ps,     pass, 39 items:
+                                hold +4.6 ps       setup +16.7 ps,
+                                                   hold +2.9 ps
+ir (sign-off)                   VDD 5.06%,         VDD 1.87%
+                                VSS 4.68%          (13.1 mV), VSS
+                                                   1.58% (11.1 mV)
+electrical (sign-off)           111 pins, 4.13 ns  8 pins, 340.5 ps
+                                (test_mode)        (spine nets)
+levels (sign-off)               fail, no engine    pass
+                                report
+power, TT (sign-off)            25.59 mW without   149.88 mW with
+                                the engines        the engines
+clocks, sdc (sign-off)          pass               pass
+flat timing, function           setup +5.4 ps,     setup +16.7 ps,
+                                hold -9.9 ps       hold +0.3 ps
+clock check, skew SS / FF       90.3 ps / not      85.9 ps / 79.0 ps
+                                read
+clock check, boundary classes   not measured       8 open, worst
+                                                   84.0 ps
+scan shift, top (final)         48 chains pass     48 chains, 57,704
+                                                   flops pass
+Vt mix, top (final)             SLVT 0.5%          SLVT 0.5%
+feed points, planted fault      pass, caught       pass, caught
+floorplan check, planted fault  34 items           35 items, moved
+                                                   engine caught
+=============================== ================== ==================
+
+The ir check failed only because its pending row no longer covered a
+miss; the row is removed. The worst drop is now in the east region's
+north rows (runs/28_ir_map.png)::
+
+   VDD: worst 13.1 mV (1.87%) over 550825 pins, limit 17.5 mV
+         135.27       13.1      979.9  clkbuf_5_31__f_clk_dsp_east_regs
+   VSS: worst 11.1 mV (1.58%) over 550825 pins, limit 17.5 mV
+
+The goals check reported an error in this partial run, because the
+figures that it reads (bench, size) come from checks that were left out.
+
+The eight slew misses are spine nets that the routing stage had repaired
+with a 30% margin on global-route parasitics. On this run's ECO database
+with its own extraction, repair_design with a 10% margin put 19 buffers on
+21 nets and took the worst of them to 187.5 ps. The ECO does that since
+e4ddc68, which no run has carried yet.
+
+Not run on this run's top: the rest of the sign-off command (lock,
+design, bench, coverage, mutants, gatesim, size, equivalence, RTL
+comparison, structure, crossings, placement, macros, grid, routing,
+antenna, DRC, LVS, corners, parasitics, constrained, exceptions, record),
+the top's views of make handoff, and revision B's top after its tree.

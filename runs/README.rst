@@ -117,6 +117,13 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 28   a1e8f89 cfr_top    clock      +4.8      0           -0.9     not run  not run not read    engines fed from their facing
                         tree                                                                   stages; no chain rotated;
                                                                                                boundary cost 74.4 ps
+28   a1e8f89 cfr_top    detailed   +16.7     0           -17.9    0        0       not read    no chain rotated; 0 router
+                        route                            (before                               markers in 5,043 s
+                                                         ECO)
+28   a1e8f89 cfr_top    sign-off   +16.7     0           +2.9     0        0       not read    ECO 83 hold buffers; slack, ir
+                        (part)                                                                 (1.87%), clocks, sdc, levels pass;
+                                                                                               electrical 8 pins; flat timing
+                                                                                               passes in function
 29   5cf09f9 cfr_engine clock      -0.3      -0.3        +6.4     not run  not run not read    revision B on revision A's
      (probe) _revb      tree                                                                   netlist: 111.1 x 118.73 um,
                                                                                                57.1% start (29_revb_probe.rst)
@@ -127,6 +134,9 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
              _revb      sign-off                                                               SIGNOFF PASS, equivalent to
                                                                                                revision A's netlist
                                                                                                (30_revb_engine.rst)
+30   a1e8f89 cfr_top    clock      +2.9      0           +0.1     not run  not run not read    revision B's top on its routed
+             _revb      tree                                                                   engine: 6 chains rotated
+                                                                                               (30_revb_engine.rst)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
@@ -136,9 +146,11 @@ clock stage), 17_top_routed.png and 19_top_routed.png (runs 17 and 19,
 routed), 19_top_final.png (run 19, after the ECO and fill),
 25_top_routed.png (run 25, routed before its ECO), 25_top_final.png (run
 25, after the ECO and fill), 26_top_final.png (run 26, after the ECO and
-fill). IR maps by scripts/ir_map.py from sign-off's voltage files:
-26_ir_map.png (run 26) and 28_ir_probe_map.png (run 26's routed top with
-the grid of 5a52fce).
+fill), 28_top_routed.png and 28_top_final.png (run 28, routed and after
+the ECO and fill) with the crops 28_top_east.png and
+28_top_engine_pins.png. IR maps by scripts/ir_map.py from sign-off's
+voltage files: 26_ir_map.png (run 26), 28_ir_probe_map.png (run 26's
+routed top with the grid of 5a52fce) and 28_ir_map.png (run 28).
 signoff.csv holds the figures that the sign-off command recorded: the
 engine's in run 28 and revision B's engine's in run 30 (both a1e8f89), the
 top's in run 25 (c5f7015).

@@ -22,17 +22,17 @@ right (crops: runs/28_top_east.png, runs/28_top_engine_pins.png).
 ## Status
 
 The engine of revision A is signed off: SIGNOFF PASS with all 28 checks in
-run 28 (a1e8f89, make from a clean checkout), as in runs 14 and 25. The
-top of revision A is not signed off: its latest sign-off (run 26, efba6b7)
-passed 22 checks and left ir and electrical open, and the fixes for both,
-the frozen outline, one port reference for every session and the new
-clock tree are in run 28, whose top was still being laid out when this
-commit was made. Revision B's flow is written (5cf09f9): its engine is
-signed off (SIGNOFF PASS in run 30, a1e8f89, proved equivalent to revision
-A's synthesized netlist), and its top has been placed on revision A's
-netlist (run 29) but not routed or signed off.
-Release 1.0 has not been made. The figures below come from the runs named
-in [runs/README.rst](runs/README.rst), and the open items stand in
+run 28 (a1e8f89, make from a clean checkout), as in runs 14 and 25. So is
+revision B's engine: SIGNOFF PASS with 29 checks in run 30 (a1e8f89),
+proved equivalent to revision A's synthesized netlist. Neither top is
+signed off. Revision A's top of run 28 was routed and finished from make,
+and the parts of the sign-off command that judge its timing, IR drop,
+clocks, constraints, power and levels passed, run alone; electrical
+failed on 8 spine pins (fixed in the ECO since e4ddc68, not yet run), and
+the rest of its sign-off, with DRC, LVS and equivalence, has not run on it.
+Revision B's top is placed and clocked (run 30). Release 1.0 has not been
+made. The figures below come from the runs named in
+[runs/README.rst](runs/README.rst), and the open items stand in
 signoff/pending with their figures and causes.
 
 | Target | Specification | Measured | Run, commit |
@@ -48,10 +48,13 @@ signoff/pending with their figures and causes.
 | Top A outline | at most 144,000 um2 | 992.468 x 145 um, 143,908 um2, 6.8:1 | run 28, a1e8f89 |
 | Top A, clk_dsp at placement | WNS no worse than -47 ps | -22.6 ps with ideal clocks before repair (-39.4 ps in run 26) | run 28, a1e8f89 |
 | Top A, clk_dsp after the clock tree | 941 ps | setup +4.8 ps, hold at FF -0.9 ps before routing, no chain rotated | run 28, a1e8f89 |
-| Top A, signed off timing | 941 ps, hold at every corner | setup +7.4 ps, hold +4.6 ps, every corner and mode | run 26, efba6b7 |
-| Top A flat timing | 941 ps, both modes, SS and FF | hold -9.9 ps at FF (open); -0.04 ps with the ECO's reference register (probe) | run 26, efba6b7; run 28 probe |
-| Top A IR drop | at most 2.5% | VDD 5.06%, VSS 4.68% (open); the new grid on run 26's routed top: east region 1.83% | run 26, efba6b7; run 28 probe |
-| Top A clock boundary cost | at most 28 ps at SS per class | 85.3 ps on the inputs against the reference, 74.4 ps spine to spine, 41.9 ps spine to engine, at the clock stage (open; run 26: 90.9, 79.4 and 67.6 ps) | run 28, a1e8f89 |
+| Top A, signed off timing | 941 ps, hold at every corner | setup +16.7 ps, hold +2.9 ps, every corner and mode (sign-off's slack check, run alone) | run 28, a1e8f89 |
+| Top A flat timing | 941 ps, both modes, SS and FF | function: setup +16.7 ps, hold +0.3 ps at FF (run 26: hold -9.9 ps) | run 28, a1e8f89 |
+| Top A IR drop | at most 2.5% | VDD 1.87%, VSS 1.58%, with the engines' power (run 26: 5.06% and 4.68%) | run 28, a1e8f89 |
+| Top A electrical | no slew, capacitance or fanout miss | 8 pins up to 340.5 ps against 320 ps at SS, in spine nets (open; run 26: 111 pins, 4.13 ns) | run 28, a1e8f89 |
+| Top A power, TT | near 2 W/mm2 | 149.88 mW with the eight engines | run 28, a1e8f89 |
+| Top A clock boundary cost | at most 28 ps at SS per class | 84.0 ps on the inputs against the reference, 75.0 ps spine to spine, 43.2 ps spine to engine (open; run 26: 90.9, 79.4 and 67.6 ps) | run 28, a1e8f89 |
+| Top A clock skew | at most 10% of the period | 85.9 ps at SS, 79.0 ps at FF | run 28, a1e8f89 |
 | Top A own cells | at most 34,000 | 41,643 without buffers and ties (open; under the size check's 51,000) | run 26, efba6b7 |
 | Channels | at most 10 um | 2.084 um, no rows | run 28, a1e8f89 |
 | SLVT share | at most 32% of cells | engine 0.5%, top 0.5% | runs 28 and 26 |
@@ -63,32 +66,28 @@ signoff/pending with their figures and causes.
 
 Open, each with its figure and cause in signoff/pending:
 
-* Revision A's top: run 28 carries every fix below from make; its routing,
-  ECO and sign-off had not ended when this commit was made. Until its
-  sign-off reads them, ir, electrical and flat timing stay open with run
-  26's figures.
-* IR drop at the top: in run 26 the spine's rows under the engines'
-  pins (13.2 to 14.9 um) dropped 35.4 mV, and the east region's rows above
-  130 um 19.6 mV. The rows under the pins are cut since 63db873, and since
-  5a52fce M8 steps 19.2 um up to 141.7 um and every bump pad feeds two M9
-  straps of its rail. On run 26's routed top with that grid, the east
-  region dropped 12.8 mV (1.83%) with the engines' own power included
-  (runs/28_ir_probe_map.png).
-* Flat timing: each session chose its own reference register for the port
-  budgets. The tree stage now records one and every later session, sign-off
-  included, reads it (a713fc7). With the ECO's register, run 26's flat view
-  read -0.04 ps at FF, and the top's ECO now repairs hold at the engines'
-  pins with 5 ps more margin (7eda19f).
+* Revision A's top: run 28 carries every fix below from make up to its
+  final database. The full sign-off of that database, the views of make
+  handoff and a make signoff over all four levels are still to come.
+* IR drop at the top passes in run 28 (VDD 1.87%, VSS 1.58%): the rows
+  under the engines' pins are cut (63db873), M8 steps 19.2 um up to
+  141.7 um and every bump pad feeds two M9 straps of its rail (5a52fce).
+* Electrical: 8 spine pins up to 340.5 ps at SS in run 28. The ECO repairs
+  slew on the routed parasitics since e4ddc68, which no run has carried.
+* Flat timing in function passes in run 28 (hold +0.3 ps at FF): the tree
+  stage records one reference register for the port budgets and every
+  later session reads it (a713fc7), and the ECO repairs hold at the
+  engines' pins with 5 ps more margin (7eda19f).
 * Clock boundary cost: the project's clock check now measures the 5% OCV
   cost on the non-common clock path of every boundary class at SS against
   the 28 ps of setup uncertainty (specification, section 9.4). No clk_dsp
   class meets it: regions hang on their own delay chains from the port,
   the engines' 266 ps trees lie behind their pins, and a port's budget on a
   reference register gets no common-path credit. The tree of e0224be brought
-  the engine classes from 67.6 ps (run 26) to 41.9 ps (run 28, clock stage).
+  the engine classes from 67.6 ps (run 26) to 43.2 ps (run 28, final).
 * The top's own cells (41,643) exceed the specification's 34,000, though
   under the size check's bar.
-* Revision B's top is placed but not routed or signed off. Its east region starts
+* Revision B's top is placed and clocked (run 30) but not routed or signed off. Its east region starts
   at 64.2% (60% in revision A), and its top rows above the last M8 pair
   hang from M7 over about 12 um.
 * The engine's DRC ran on the windows that the sign-off command draws, and
