@@ -271,8 +271,9 @@ levels (sign-off)               fail, no engine    pass
 power, TT (sign-off)            25.59 mW without   149.88 mW with
                                 the engines        the engines
 clocks, sdc (sign-off)          pass               pass
-flat timing, function           setup +5.4 ps,     setup +16.7 ps,
-                                hold -9.9 ps       hold +0.3 ps
+flat timing, function and       setup +5.4 ps,     pass in both:
+shift                           hold -9.9 ps and   setup +16.7 ps,
+                                -3.3 ps            hold +0.3 ps
 clock check, skew SS / FF       90.3 ps / not      85.9 ps / 79.0 ps
                                 read
 clock check, boundary classes   not measured       8 open, worst
@@ -286,7 +287,7 @@ floorplan check, planted fault  34 items           35 items, moved
 =============================== ================== ==================
 
 The ir check failed only because its pending row no longer covered a
-miss; the row is removed. The worst drop is now in the east region's
+miss; that row and the flat timing row are removed. The worst drop is now in the east region's
 north rows (runs/28_ir_map.png)::
 
    VDD: worst 13.1 mV (1.87%) over 550825 pins, limit 17.5 mV

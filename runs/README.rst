@@ -123,7 +123,7 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 28   a1e8f89 cfr_top    sign-off   +16.7     0           +2.9     0        0       not read    ECO 83 hold buffers; slack, ir
                         (part)                                                                 (1.87%), clocks, sdc, levels pass;
                                                                                                electrical 8 pins; flat timing
-                                                                                               passes in function
+                                                                                               passes in both modes
 29   5cf09f9 cfr_engine clock      -0.3      -0.3        +6.4     not run  not run not read    revision B on revision A's
      (probe) _revb      tree                                                                   netlist: 111.1 x 118.73 um,
                                                                                                57.1% start (29_revb_probe.rst)

@@ -49,7 +49,7 @@ signoff/pending with their figures and causes.
 | Top A, clk_dsp at placement | WNS no worse than -47 ps | -22.6 ps with ideal clocks before repair (-39.4 ps in run 26) | run 28, a1e8f89 |
 | Top A, clk_dsp after the clock tree | 941 ps | setup +4.8 ps, hold at FF -0.9 ps before routing, no chain rotated | run 28, a1e8f89 |
 | Top A, signed off timing | 941 ps, hold at every corner | setup +16.7 ps, hold +2.9 ps, every corner and mode (sign-off's slack check, run alone) | run 28, a1e8f89 |
-| Top A flat timing | 941 ps, both modes, SS and FF | function: setup +16.7 ps, hold +0.3 ps at FF (run 26: hold -9.9 ps) | run 28, a1e8f89 |
+| Top A flat timing | 941 ps, both modes, SS and FF | pass in function and shift: setup +16.7 ps, hold +0.3 ps at FF (run 26: hold -9.9 ps) | run 28, a1e8f89 |
 | Top A IR drop | at most 2.5% | VDD 1.87%, VSS 1.58%, with the engines' power (run 26: 5.06% and 4.68%) | run 28, a1e8f89 |
 | Top A electrical | no slew, capacitance or fanout miss | 8 pins up to 340.5 ps against 320 ps at SS, in spine nets (open; run 26: 111 pins, 4.13 ns) | run 28, a1e8f89 |
 | Top A power, TT | near 2 W/mm2 | 149.88 mW with the eight engines | run 28, a1e8f89 |
@@ -74,7 +74,7 @@ Open, each with its figure and cause in signoff/pending:
   141.7 um and every bump pad feeds two M9 straps of its rail (5a52fce).
 * Electrical: 8 spine pins up to 340.5 ps at SS in run 28. The ECO repairs
   slew on the routed parasitics since e4ddc68, which no run has carried.
-* Flat timing in function passes in run 28 (hold +0.3 ps at FF): the tree
+* Flat timing passes in both modes in run 28 (hold +0.3 ps at FF): the tree
   stage records one reference register for the port budgets and every
   later session reads it (a713fc7), and the ECO repairs hold at the
   engines' pins with 5 ps more margin (7eda19f).
