@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] session.tcl]
 
 # The project's SDC hangs the port budgets on the recorded reference
-# register through the sign-off command's helpers. Written back by the
+# register through the sign-off command's procedures. Written back by the
 # timer, the same constraints hold only numbers and standard commands.
 set mode $::env(MODE)
 set ::clock_tree_built 1
