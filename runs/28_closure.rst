@@ -281,6 +281,7 @@ clock check, boundary classes   not measured       8 open, worst
 scan shift, top (final)         48 chains pass     48 chains, 57,704
                                                    flops pass
 Vt mix, top (final)             SLVT 0.5%          SLVT 0.5%
+four-state reset simulation     pass               pass
 feed points, planted fault      pass, caught       pass, caught
 floorplan check, planted fault  34 items           35 items, moved
                                                    engine caught
