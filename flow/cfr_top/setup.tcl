@@ -143,6 +143,11 @@ set level_route_setup_floor  -60
 # pins carry 13 ps of hold uncertainty in place of the SDC's 8.
 set level_hold_pins       {u_engine_*/clk_dsp 13}
 
+# The ECO repairs slew again on the routed parasitics with this margin (%):
+# run 28's sign-off read 8 spine pins up to 340.5 ps against 320 ps after
+# the routing stage's repair on global-route parasitics
+set level_eco_slew_margin 10
+
 set level_antenna_rounds  5
 set level_antenna_margin  30
 

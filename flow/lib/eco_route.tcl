@@ -66,16 +66,20 @@ if {!$eco_retry} {
   # where the routed wires took the margin that those stages left. The margin
   # is kept for the top's flat timing, which reads a block's hold a few ps
   # worse than the block alone.
-  # Slew is repaired again on the routed parasitics: sign-off's extraction
-  # of run 28's top read 8 spine pins up to 340.5 ps against 320 ps, where
-  # the routing stage had repaired with a 30% margin on global-route
-  # parasitics
-  foreach port $level_static_inputs {
-    unset_case_analysis [get_ports $port]
-  }
-  repair_design -slew_margin 10
-  foreach port $level_static_inputs {
-    set_case_analysis 0 [get_ports $port]
+  # Slew is repaired again on the routed parasitics at a level that names
+  # a margin for it (level_eco_slew_margin): sign-off's extraction of run
+  # 28's top read 8 spine pins up to 340.5 ps against 320 ps, where the
+  # routing stage had repaired with a 30% margin on global-route
+  # parasitics. The engine passed electrical at sign-off in runs 28 and 30
+  # and names none, so its signed-off netlist and views stay as they are.
+  if {[info exists level_eco_slew_margin]} {
+    foreach port $level_static_inputs {
+      unset_case_analysis [get_ports $port]
+    }
+    repair_design -slew_margin $level_eco_slew_margin
+    foreach port $level_static_inputs {
+      set_case_analysis 0 [get_ports $port]
+    }
   }
 
   set hold_margin 5
