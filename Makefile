@@ -418,11 +418,13 @@ ci-early-top: $(TOP)/synth.v $(ENGINE)/cfr_engine.lef
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS and the sign-off command on the engine, whose result
-# the top's sign-off reads. The engine's sign-off starts as soon as its
-# views exist, beside the top's flow under make -j2. Then the top's
-# sign-off and the project's own checks on the final databases run side by
-# side, SIGNOFF_JOBS at a time, each with its log in build/signoff_steps.
+# Every level to GDS and the sign-off command on each engine, whose result
+# its top's sign-off reads. Each engine's sign-off starts as soon as its
+# views exist, beside the tops' flows; under make -j2 the two engines'
+# sign-offs held both job slots and the tops waited (run 31), so make
+# signoff runs under -j4. Then the tops' sign-off and the project's own
+# checks on the final databases run side by side, SIGNOFF_JOBS at a time,
+# each with its log in build/signoff_steps.
 # Every step runs even when another fails, and the target fails if any
 # did. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_RECORD :=

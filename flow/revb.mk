@@ -195,6 +195,17 @@ $(TOP_REVB)/handoff/cfr_top_%.sdc: $(TOP_REVB)/handoff.inputs constraints/cfr_to
 handoff-revb: $(ENGINE_REVB_HANDOFF) $(ENGINE_REVB_SDC_VIEWS) $(TOP_REVB_HANDOFF) $(TOP_REVB_SDC_VIEWS)
 
 # ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# Revision B's routed top and its east region, as for revision A
+.PHONY: pictures-final-revb
+pictures-final-revb: $(TOP_REVB)/final.odb
+	STAGE=final PIXELS=1600 $(TOP_REVB_ENV) $(OPENROAD) flow/lib/picture.tcl > $(TOP_REVB)/picture.log 2>&1
+	STAGE=final PIXELS=360 AREA="913 0 992.468 134.73" NAME=east $(TOP_REVB_ENV) $(OPENROAD) flow/lib/picture.tcl \
+	  >> $(TOP_REVB)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Pins of both revisions
 # ----------------------------------------------------------------------------
 

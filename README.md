@@ -151,7 +151,8 @@ THREADS threads, four unless make is given another count.
 | `pin-tables` | the pin tables of doc/integration.rst from the floorplans |
 
 `make signoff` starts each engine's sign-off as soon as its views exist,
-beside the tops' flows under `make -j2`, since each top's levels check
+beside the tops' flows under `make -j4 signoff` (under -j2 the two
+engines' sign-offs hold both job slots and the tops wait), since each top's levels check
 reads its engine's result. Then the tops' sign-off and the own checks run
 four at a time, each with its log in build/signoff_steps. It runs every
 step even when one fails, and fails if any did. `SIGNOFF_RECORD=--record`
