@@ -137,6 +137,18 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 30   a1e8f89 cfr_top    clock      +2.9      0           +0.1     not run  not run not read    revision B's top on its routed
              _revb      tree                                                                   engine: 6 chains rotated
                                                                                                (30_revb_engine.rst)
+31   f9596cd cfr_engine make       +30.7     0           +5.0     0        0       6,121       databases of run 28 bit for bit;
+                        signoff                                                                SIGNOFF PASS, rebuilt 4 of 4
+                                                                                               (31_release.rst)
+31   f9596cd cfr_engine make       +23.4     0           +5.2     0        0       6,099       databases of run 30 bit for bit;
+             _revb      signoff                                                                SIGNOFF PASS, rebuilt 4 of 4
+31   f9596cd cfr_top    ECO        +16.7     0           +4.2     0        0       not read    ECO slew repair from make: 19
+                                                                                               buffers on 21 nets; views written;
+                                                                                               machine shut down before the
+                                                                                               sign-off
+31   f9596cd cfr_top    detailed   +4.1      0           +1.6     0        0       not read    east region 70.2%; ECO stopped
+             _revb      route                                                                  twice by DRT-1231, cut off in its
+                                                                                               retry
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
@@ -148,7 +160,8 @@ routed), 19_top_final.png (run 19, after the ECO and fill),
 25, after the ECO and fill), 26_top_final.png (run 26, after the ECO and
 fill), 28_top_routed.png and 28_top_final.png (run 28, routed and after
 the ECO and fill) with the crops 28_top_east.png and
-28_top_engine_pins.png. IR maps by scripts/ir_map.py from sign-off's
+28_top_engine_pins.png, 31_top_final.png (run 31, after the ECO and
+fill) with the crops 31_top_east.png and 31_top_engine_pins.png. IR maps by scripts/ir_map.py from sign-off's
 voltage files: 26_ir_map.png (run 26), 28_ir_probe_map.png (run 26's
 routed top with the grid of 5a52fce) and 28_ir_map.png (run 28).
 signoff.csv holds the figures that the sign-off command recorded: the
