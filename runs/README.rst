@@ -149,6 +149,16 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 31   f9596cd cfr_top    detailed   +4.1      0           +1.6     0        0       not read    east region 70.2%; ECO stopped
              _revb      route                                                                  twice by DRT-1231, cut off in its
                                                                                                retry
+32   a51b31d cfr_engine make       +30.7     0           +5.0     0        0       6,121       SIGNOFF PASS, views rebuilt byte
+                        signoff                                                                for byte (32_release.rst)
+32   a51b31d cfr_engine make       +23.4     0           +5.2     0        0       6,099       SIGNOFF PASS
+             _revb      signoff
+32   a51b31d cfr_top    sign-off   +16.7     0           +4.2     0        0       9,230       29 checks pass; electrical fails
+                        (alone)                                                                only on a stale pending row; make's
+                                                                                               sign-off killed for memory
+32   a51b31d cfr_top    make       +3.2      0           +5.0     0        0       not read    own checks pass but clocks;
+             _revb      signoff                                                                sign-off killed for memory after 19
+                                                                                               passed checks
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),

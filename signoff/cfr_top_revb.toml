@@ -175,3 +175,17 @@ reason = "scan flops are swapped and stitched by placement, after synthesis"
 
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed views are the ones that make handoff wrote in the run named
+# in views/README.rst, and must equal those that each run rebuilds
+[[rebuilt]]
+committed = "views/cfr_top_revb/cfr_top.lef"
+built     = "build/flow/cfr_top_revb/handoff/cfr_top.lef"
+
+[[rebuilt]]
+committed = "views/cfr_top_revb/cfr_top_*.lib"
+built     = "build/flow/cfr_top_revb/handoff/cfr_top_*.lib"
