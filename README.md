@@ -21,19 +21,23 @@ right (crops: runs/28_top_east.png, runs/28_top_engine_pins.png).
 
 ## Status
 
-The engine of revision A is signed off: SIGNOFF PASS with all 28 checks in
-run 28 (a1e8f89, make from a clean checkout), as in runs 14 and 25. So is
-revision B's engine: SIGNOFF PASS with 29 checks in run 30 (a1e8f89),
-proved equivalent to revision A's synthesized netlist. Neither top is
-signed off. Revision A's top of run 28 was routed and finished from make,
-and the parts of the sign-off command that judge its timing, IR drop,
-clocks, constraints, power and levels passed, run alone; electrical
-failed on 8 spine pins (fixed in the ECO since e4ddc68, not yet run), and
-the rest of its sign-off, with DRC, LVS and equivalence, has not run on it.
-Revision B's top is placed and clocked (run 30). Release 1.0 has not been
-made. The figures below come from the runs named in
-[runs/README.rst](runs/README.rst), and the open items stand in
-signoff/pending with their figures and causes.
+Both engines are signed off: SIGNOFF PASS from make signoff on a clean
+checkout in run 32 (a51b31d), cfr_engine with 29 checks and
+cfr_engine_revb with 30, their databases and views equal to those of runs
+28 and 30. Neither top is signed off. Run 32 built all four levels to GDS
+with their hand-off views, and every own check of both tops passed
+(flat timing in both modes at SS and FF, scan shift, the four-state reset
+simulation, Vt mix, floorplan and channels, revision B's pin rule, the
+feed points) except the clock boundary classes, which stand in
+signoff/pending for both revisions. make's sign-offs of both tops were
+killed for memory, because a third top-level sign-off ran beside them
+(runs/32_release.rst). That third one, cfr_top's sign-off run alone on
+run 32's databases, passed 29 checks, DRC, LVS, equivalence, timing, IR
+drop and electrical among them, and failed only on a pending row that
+covered nothing (removed in f29cbc0) and on the record of run 25's
+figures. Release 1.0 has not been made. The figures below come from the
+runs named in [runs/README.rst](runs/README.rst), and the open items
+stand in signoff/pending with their figures and causes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -51,7 +55,7 @@ signoff/pending with their figures and causes.
 | Top A, signed off timing | 941 ps, hold at every corner | setup +16.7 ps, hold +2.9 ps, every corner and mode (sign-off's slack check, run alone) | run 28, a1e8f89 |
 | Top A flat timing | 941 ps, both modes, SS and FF | pass in function and shift: setup +16.7 ps, hold +0.3 ps at FF (run 26: hold -9.9 ps) | run 28, a1e8f89 |
 | Top A IR drop | at most 2.5% | VDD 1.87%, VSS 1.58%, with the engines' power (run 26: 5.06% and 4.68%) | run 28, a1e8f89 |
-| Top A electrical | no slew, capacitance or fanout miss | 8 pins up to 340.5 ps against 320 ps at SS, in spine nets (open; run 26: 111 pins, 4.13 ns) | run 28, a1e8f89 |
+| Top A electrical | no slew, capacitance or fanout miss | 0 pins over at any corner, worst slew 286.6 ps at SS against 320 ps (run 28: 8 pins up to 340.5 ps) | run 32 (sign-off run alone), a51b31d |
 | Top A power, TT | near 2 W/mm2 | 149.88 mW with the eight engines | run 28, a1e8f89 |
 | Top A clock boundary cost | at most 28 ps at SS per class | 84.0 ps on the inputs against the reference, 75.0 ps spine to spine, 43.2 ps spine to engine (open; run 26: 90.9, 79.4 and 67.6 ps) | run 28, a1e8f89 |
 | Top A clock skew | at most 10% of the period | 85.9 ps at SS, 79.0 ps at FF | run 28, a1e8f89 |
@@ -62,22 +66,16 @@ signoff/pending with their figures and causes.
 | Engine B, signed off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +23.4 ps, hold +5.2 ps, IR 0.373% and 0.381%, equivalent to revision A's netlist, [frozen] logic unchanged | run 30, a1e8f89 |
 | Engine B outline | at most 13,204 um2 | 111.1 x 118.73 um, 13,191 um2, 57.1% start | run 30, a1e8f89 |
 | Top B outline | at most 133,920 um2 | 992.468 x 134.73 um, 133,715 um2 | run 29, 5cf09f9 |
-| Revision B pins | west, east, south equal; north in order and x | equal at both levels, 9 north pins 10.27 um lower | run 29, 5cf09f9 |
+| Revision B pins | west, east, south equal; north in order and x | equal at both levels, 9 north pins 10.27 um lower | run 32, a51b31d |
+| Top B flat timing | 941 ps, both modes, SS and FF | setup +3.2 ps, hold +5.0 ps at FF | run 32, a51b31d |
+| Top B clock boundary cost | at most 28 ps at SS per class | 81.6 ps on the inputs, 72.5 ps spine to spine (open) | run 32, a51b31d |
 
-Open, each with its figure and cause in signoff/pending:
+Open, each with its figure and cause in signoff/pending or in runs/32_release.rst:
 
-* Revision A's top: run 28 carries every fix below from make up to its
-  final database. The full sign-off of that database, the views of make
-  handoff and a make signoff over all four levels are still to come.
-* IR drop at the top passes in run 28 (VDD 1.87%, VSS 1.58%): the rows
-  under the engines' pins are cut (63db873), M8 steps 19.2 um up to
-  141.7 um and every bump pad feeds two M9 straps of its rail (5a52fce).
-* Electrical: 8 spine pins up to 340.5 ps at SS in run 28. The ECO repairs
-  slew on the routed parasitics since e4ddc68, which no run has carried.
-* Flat timing passes in both modes in run 28 (hold +0.3 ps at FF): the tree
-  stage records one reference register for the port budgets and every
-  later session reads it (a713fc7), and the ECO repairs hold at the
-  engines' pins with 5 ps more margin (7eda19f).
+* Both tops' sign-offs must be run again from make signoff, with no other
+  top-level sign-off beside them; release 1.0 waits for them.
+* Revision B's top views were committed after run 32 and no sign-off has
+  held them yet.
 * Clock boundary cost: the project's clock check now measures the 5% OCV
   cost on the non-common clock path of every boundary class at SS against
   the 28 ps of setup uncertainty (specification, section 9.4). No clk_dsp
@@ -87,7 +85,7 @@ Open, each with its figure and cause in signoff/pending:
   the engine classes from 67.6 ps (run 26) to 43.2 ps (run 28, final).
 * The top's own cells (41,643) exceed the specification's 34,000, though
   under the size check's bar.
-* Revision B's top is placed and clocked (run 30) but not routed or signed off. Its east region starts
+* Revision B's top is routed, filled and through its own checks (run 32) but not signed off. Its east region starts
   at 64.2% (60% in revision A), and its top rows above the last M8 pair
   hang from M7 over about 12 um.
 * The engine's DRC ran on the windows that the sign-off command draws, and
@@ -145,6 +143,7 @@ THREADS threads, four unless make is given another count.
 | `final-top` | the top from synthesis to GDS on the engine's hand-off views |
 | `handoff` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist and plain SDC of each mode, for both levels of revision A |
 | `final-engine-revb`, `final-top-revb`, `handoff-revb` | the same for revision B, on revision A's synthesized netlists and pins |
+| `pictures-final-revb` | revision B's routed top and a crop of its east region |
 | `check-pins` | revision B's pins against revision A's at both levels, with a planted moved pin |
 | `signoff` | all four levels to GDS with their views, the sign-off command on each, then the project's own checks |
 | `pictures`, `pictures-final` | small pictures of the placed levels; the routed top with crops of its east region and one engine's pin row |
