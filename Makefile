@@ -418,33 +418,38 @@ ci-early-top: $(TOP)/synth.v $(ENGINE)/cfr_engine.lef
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level to GDS and the sign-off command on each engine, whose result
-# its top's sign-off reads. Each engine's sign-off starts as soon as its
-# views exist, beside the tops' flows; under make -j2 the two engines'
-# sign-offs held both job slots and the tops waited (run 31), so make
-# signoff runs under -j4. Then the tops' sign-off and the project's own
-# checks on the final databases run side by side, SIGNOFF_JOBS at a time,
-# each with its log in build/signoff_steps.
+# Every level to GDS and the sign-off command on each level. Each level's
+# sign-off starts as soon as its GDS, its views and (at a top) its engine's
+# report exist, beside the flows still running: under make -j2 the two
+# engines' sign-offs held both job slots and the tops waited (run 31), so
+# make signoff runs under -j4, and a top's sign-off no longer waits for the
+# other revision's flow. Once every level has its GDS and views, the
+# project's own checks on the final databases run SIGNOFF_JOBS at a time,
+# each with its log in build/signoff_steps, beside the tops' sign-offs.
 # Every step runs even when another fails, and the target fails if any
 # did. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_RECORD :=
-SIGNOFF_STEPS  := signoff-top feed-points check-engine check-top vt-final clocks-final \
+SIGNOFF_STEPS  := feed-points check-engine check-top vt-final clocks-final \
                   xcheck-final scan-engine scan-engine-planted scan-top scan-top-planted flat-timing
 SIGNOFF_JOBS   := 4
-SIGNOFF_ENGINES := signoff-engine
+SIGNOFF_LEVELS := signoff-engine signoff-top
 SIGNOFF_LOGS   := $(BUILD)/signoff_steps
 ENGINE_REPORT  := $(BUILD)/signoff/cfr_engine/report.json
+TOP_REPORT     := $(BUILD)/signoff/cfr_top/report.json
 
-.PHONY: signoff signoff-engine signoff-top feed-points check-top vt-final clocks-final xcheck-final
+.PHONY: signoff signoff-steps signoff-engine signoff-top feed-points check-top vt-final clocks-final xcheck-final
 
-signoff: $(ENGINE_REPORT) $(TOP)/final.gds handoff
-	@failed=; for step in $(SIGNOFF_STEPS); do rm -f $(SIGNOFF_LOGS)/$$step.log $(SIGNOFF_LOGS)/$$step.rc; done; \
-	for step in $(SIGNOFF_ENGINES); do \
+signoff-steps: $(ENGINE_REPORT) $(TOP)/final.gds handoff
+	@mkdir -p $(SIGNOFF_LOGS)
+	@for step in $(SIGNOFF_STEPS); do rm -f $(SIGNOFF_LOGS)/$$step.log $(SIGNOFF_LOGS)/$$step.rc; done; \
+	printf '%s\n' $(SIGNOFF_STEPS) | xargs -P $(SIGNOFF_JOBS) -I STEP sh -c \
+	  '$(MAKE) --no-print-directory STEP > $(SIGNOFF_LOGS)/STEP.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/STEP.rc'
+
+signoff: signoff-steps $(ENGINE_REPORT) $(TOP_REPORT)
+	@failed=; for step in $(SIGNOFF_LEVELS); do \
 	  echo "== $$step"; tail -n 3 $(SIGNOFF_LOGS)/$$step.log; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$step.rc 2>/dev/null)" = 0 ] || failed="$$failed $$step"; \
 	done; \
-	printf '%s\n' $(SIGNOFF_STEPS) | xargs -P $(SIGNOFF_JOBS) -I STEP sh -c \
-	  '$(MAKE) --no-print-directory STEP > $(SIGNOFF_LOGS)/STEP.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/STEP.rc'; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; tail -n 5 $(SIGNOFF_LOGS)/$$step.log; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$step.rc 2>/dev/null)" = 0 ] || failed="$$failed $$step"; \
@@ -464,8 +469,18 @@ $(ENGINE_REPORT): $(ENGINE_HANDOFF)
 signoff-engine: $(ENGINE_HANDOFF)
 	$(SIGNOFF) signoff/cfr_engine.toml $(SIGNOFF_RECORD)
 
-# The top's levels check reads the engine's own sign-off of the same GDS
-signoff-top: $(TOP)/final.gds $(ENGINE_REPORT)
+# The top's levels check reads the engine's own sign-off of the same GDS,
+# and its rebuilt check the top's hand-off views. Under make signoff the
+# top's sign-off starts as soon as these exist, beside revision B's flow,
+# and its verdict goes to signoff-top.rc
+$(TOP_REPORT): $(TOP)/final.gds $(TOP_HANDOFF) $(ENGINE_REPORT)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: cfr_top"
+	@$(SIGNOFF) signoff/cfr_top.toml $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/signoff-top.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/signoff-top.rc; tail -n 3 $(SIGNOFF_LOGS)/signoff-top.log
+	@test -f $@ || { echo "signoff: the top's sign-off wrote no $@"; exit 1; }
+
+signoff-top: $(TOP)/final.gds $(TOP_HANDOFF) $(ENGINE_REPORT)
 	$(SIGNOFF) signoff/cfr_top.toml $(SIGNOFF_RECORD)
 
 # The feed points in the top's power settings follow its grid, and a file

@@ -276,6 +276,7 @@ flat-timing-revb: $(FLAT_INPUTS_cfr_top_revb)
 # fails, since the top's levels check reads it, and the verdict goes to
 # signoff-engine-revb.rc
 ENGINE_REVB_REPORT := $(BUILD)/signoff/cfr_engine_revb/report.json
+TOP_REVB_REPORT    := $(BUILD)/signoff/cfr_top_revb/report.json
 
 .PHONY: signoff-engine-revb signoff-top-revb
 
@@ -289,12 +290,23 @@ $(ENGINE_REVB_REPORT): $(ENGINE_REVB_HANDOFF)
 signoff-engine-revb: $(ENGINE_REVB_HANDOFF)
 	$(SIGNOFF) signoff/cfr_engine_revb.toml $(SIGNOFF_RECORD)
 
-signoff-top-revb: $(TOP_REVB)/final.gds $(ENGINE_REVB_REPORT)
+# As for revision A, the top's sign-off starts as soon as its GDS, its
+# views and its engine's report exist, and its verdict goes to
+# signoff-top-revb.rc
+$(TOP_REVB_REPORT): $(TOP_REVB)/final.gds $(TOP_REVB_HANDOFF) $(ENGINE_REVB_REPORT)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: cfr_top_revb"
+	@$(SIGNOFF) signoff/cfr_top_revb.toml $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/signoff-top-revb.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/signoff-top-revb.rc; tail -n 3 $(SIGNOFF_LOGS)/signoff-top-revb.log
+	@test -f $@ || { echo "signoff: the top's sign-off wrote no $@"; exit 1; }
+
+signoff-top-revb: $(TOP_REVB)/final.gds $(TOP_REVB_HANDOFF) $(ENGINE_REVB_REPORT)
 	$(SIGNOFF) signoff/cfr_top_revb.toml $(SIGNOFF_RECORD)
 
 # make signoff takes revision B too
-SIGNOFF_ENGINES += signoff-engine-revb
-SIGNOFF_STEPS   += signoff-top-revb check-pins check-engine-revb check-top-revb feed-points-revb vt-final-revb clocks-final-revb \
+SIGNOFF_LEVELS  += signoff-engine-revb signoff-top-revb
+SIGNOFF_STEPS   += check-pins check-engine-revb check-top-revb feed-points-revb vt-final-revb clocks-final-revb \
                    xcheck-final-revb scan-engine-revb scan-top-revb flat-timing-revb
 
-signoff: $(ENGINE_REVB_REPORT) handoff-revb
+signoff-steps: $(ENGINE_REVB_REPORT) $(TOP_REVB)/final.gds handoff-revb
+signoff: $(ENGINE_REVB_REPORT) $(TOP_REVB_REPORT)

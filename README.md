@@ -149,11 +149,13 @@ THREADS threads, four unless make is given another count.
 | `pictures`, `pictures-final` | small pictures of the placed levels; the routed top with crops of its east region and one engine's pin row |
 | `pin-tables` | the pin tables of doc/integration.rst from the floorplans |
 
-`make signoff` starts each engine's sign-off as soon as its views exist,
-beside the tops' flows under `make -j4 signoff` (under -j2 the two
-engines' sign-offs hold both job slots and the tops wait), since each top's levels check
-reads its engine's result. Then the tops' sign-off and the own checks run
-four at a time, each with its log in build/signoff_steps. It runs every
+`make signoff` starts each level's sign-off as soon as its GDS and views
+exist, a top's once its engine's report is there too, since each top's
+levels check reads its engine's result; under `make -j4 signoff` the
+levels' sign-offs run beside the flows still going (under -j2 the two
+engines' sign-offs held both job slots and the tops waited). Once every
+level has its GDS and views, the own checks run four at a time, each with
+its log in build/signoff_steps, beside the tops' sign-offs. It runs every
 step even when one fails, and fails if any did. `SIGNOFF_RECORD=--record`
 renews runs/signoff.csv.
 
