@@ -1012,7 +1012,9 @@ ended at 127.3 um, the east region's rows above 130 um hung from M7 alone
 and dropped up to 19.6 mV on VDD in run 26 (2.8%). With the cut rows and
 this grid, run 28's top dropped at most 13.1 mV on VDD (1.87%) and 11.1 mV
 on VSS (1.58%), in the east region's north rows, with the engines' own
-power included. The static IR-drop limit of 3% per rail is shared as 0.5% in the engine
+power included; the release run, run 33, gave the same figures. Revision
+B's top dropped at most 13.2 mV on VDD (1.89%) and 11.4 mV on VSS (1.62%)
+in run 33, in the same rows. The static IR-drop limit of 3% per rail is shared as 0.5% in the engine
 (fed over all its M6 pins) and 2.5% at the top. The SRAMs count 2.5 mW for
 each 256x64 and 0.6 mW for each 64x28, beside their Liberty clock energy of
 1.345 pJ per edge, which the wrapper's clock gate limits to accessed cycles.

@@ -159,6 +159,21 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 32   a51b31d cfr_top    make       +3.2      0           +5.0     0        0       not read    own checks pass but clocks;
              _revb      signoff                                                                sign-off killed for memory after 19
                                                                                                passed checks
+33   21aaf3a cfr_engine make       +30.7     0           +5.0     0        0       6,121       SIGNOFF PASS, 29 checks, views
+                        signoff                                                                rebuilt byte for byte
+                                                                                               (33_release.rst)
+33   21aaf3a cfr_engine make       +23.4     0           +5.2     0        0       6,099       SIGNOFF PASS, 30 checks, views
+             _revb      signoff                                                                rebuilt byte for byte
+33   21aaf3a cfr_top    make       +16.7     0           +4.2     0        0       9,230       SIGNOFF PASS, 30 checks, views
+                        signoff                                                                rebuilt byte for byte; own checks
+                                                                                               pass, clocks open (pending)
+33   21aaf3a cfr_top    make       +4.0      0           +5.0     0        0       9,248       SIGNOFF FAIL: 30 passed, rebuilt
+             _revb      signoff                                                                failed (Liberty differs from run
+                                                                                               32's); own checks pass, clocks open
+                                                                                               (pending)
+33   f9f7bd0 cfr_top    sign-off   +4.0      0           +5.0     0        0       9,248       SIGNOFF PASS, 32 checks: rebuilt 4
+             _revb      (alone)                                                                of 4 on run 33's committed views,
+                                                                                               record 18 of 18
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
@@ -171,9 +186,13 @@ routed), 19_top_final.png (run 19, after the ECO and fill),
 fill), 28_top_routed.png and 28_top_final.png (run 28, routed and after
 the ECO and fill) with the crops 28_top_east.png and
 28_top_engine_pins.png, 31_top_final.png (run 31, after the ECO and
-fill) with the crops 31_top_east.png and 31_top_engine_pins.png. IR maps by scripts/ir_map.py from sign-off's
+fill) with the crops 31_top_east.png and 31_top_engine_pins.png (run 33's
+final database draws 31_top_final.png and 31_top_east.png byte for byte),
+32_top_revb_final.png and 32_top_revb_east.png (run 32, revision B's top
+after the ECO and fill), 33_top_revb_final.png and 33_top_revb_east.png
+(run 33, the same). IR maps by scripts/ir_map.py from sign-off's
 voltage files: 26_ir_map.png (run 26), 28_ir_probe_map.png (run 26's
-routed top with the grid of 5a52fce) and 28_ir_map.png (run 28).
-signoff.csv holds the figures that the sign-off command recorded: the
-engine's in run 28 and revision B's engine's in run 30 (both a1e8f89), the
-top's in run 25 (c5f7015).
+routed top with the grid of 5a52fce), 28_ir_map.png (run 28) and
+33_ir_map_revb.png (run 33, revision B's top).
+signoff.csv holds the figures that the sign-off command recorded in run 33
+(21aaf3a), the release run, for all four levels.

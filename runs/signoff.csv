@@ -29,17 +29,33 @@ cfr_engine_revb,timed_endpoints,22666
 cfr_engine_revb,wire_length_um,169712
 cfr_top,bench_latency_cycles,952
 cfr_top,bench_samples_per_cycle,2
-cfr_top,cell_area_um2,9724.74
-cfr_top,core_area_um2,143385
-cfr_top,die_area_um2,144633
+cfr_top,cell_area_um2,9230.31
+cfr_top,core_area_um2,142670
+cfr_top,die_area_um2,143908
 cfr_top,excepted_endpoints,1586
 cfr_top,exceptions,19
-cfr_top,hold_slack_ns,-0.01494
+cfr_top,hold_slack_ns,0.004193
 cfr_top,latency_spread_cycles,0
 cfr_top,max_delays_ns,13.941
 cfr_top,period_ns,0.941
-cfr_top,power_mw,150.113
-cfr_top,setup_slack_ns,0.036962
-cfr_top,synth_cells,53178
+cfr_top,power_mw,149.881
+cfr_top,setup_slack_ns,0.016698
+cfr_top,synth_cells,43921
 cfr_top,timed_endpoints,57806
-cfr_top,wire_length_um,572343
+cfr_top,wire_length_um,555660
+cfr_top_revb,bench_latency_cycles,952
+cfr_top_revb,bench_samples_per_cycle,2
+cfr_top_revb,cell_area_um2,9247.73
+cfr_top_revb,core_area_um2,132499
+cfr_top_revb,die_area_um2,133715
+cfr_top_revb,excepted_endpoints,1586
+cfr_top_revb,exceptions,19
+cfr_top_revb,hold_slack_ns,0.004965
+cfr_top_revb,latency_spread_cycles,0
+cfr_top_revb,max_delays_ns,13.941
+cfr_top_revb,period_ns,0.941
+cfr_top_revb,power_mw,149.692
+cfr_top_revb,setup_slack_ns,0.004035
+cfr_top_revb,synth_cells,43921
+cfr_top_revb,timed_endpoints,57806
+cfr_top_revb,wire_length_um,550498

@@ -12,87 +12,115 @@ the pulse and reads status and counters. The same frozen netlist is laid
 out in two outlines: revision A (992.468 x 145 um) and revision B, 7% lower
 (992.468 x 134.73 um).
 
-![cfr_top of run 28 after its ECO and fill: eight engines over the spine, the east region at the right](runs/28_top_final.png)
+![cfr_top after its ECO and fill: eight engines over the spine, the east region at the right](runs/31_top_final.png)
 
-The picture shows revision A's top of run 28 (a1e8f89) after its ECO and
-fill: the eight engine partitions in a row over the spine, the west region
-at the left and the east region with the stitcher and host interface at the
-right (crops: runs/28_top_east.png, runs/28_top_engine_pins.png).
+The picture shows revision A's top after its ECO and fill: the eight
+engine partitions in a row over the spine, the west region at the left
+and the east region with the stitcher and host interface at the right. It
+was drawn from run 31's final database, and run 33's final database gives
+the same picture byte for byte (crops: runs/31_top_east.png,
+runs/31_top_engine_pins.png; revision B: runs/33_top_revb_final.png).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged v1.0 (doc/release_notes.rst).
+Its layouts, views and sign-off results come from run 33, the release
+run: `make -k -j4 signoff THREADS=8 SIGNOFF_RECORD=--record` from a clean
+checkout of 21aaf3a (runs/33_release.rst). The commits after 21aaf3a
+change no input of a flow stage: they add revision B's top Liberty views
+of run 33 (f9f7bd0), the pending rows' figures, the records and the
+documents.
 
 ## Status
 
-Both engines are signed off: SIGNOFF PASS from make signoff on a clean
-checkout in run 32 (a51b31d), cfr_engine with 29 checks and
-cfr_engine_revb with 30, their databases and views equal to those of runs
-28 and 30. Neither top is signed off. Run 32 built all four levels to GDS
-with their hand-off views, and every own check of both tops passed
-(flat timing in both modes at SS and FF, scan shift, the four-state reset
-simulation, Vt mix, floorplan and channels, revision B's pin rule, the
-feed points) except the clock boundary classes, which stand in
-signoff/pending for both revisions. make's sign-offs of both tops were
-killed for memory, because a third top-level sign-off ran beside them
-(runs/32_release.rst). That third one, cfr_top's sign-off run alone on
-run 32's databases, passed 29 checks, DRC, LVS, equivalence, timing, IR
-drop and electrical among them, and failed only on a pending row that
-covered nothing (removed in f29cbc0) and on the record of run 25's
-figures. Release 1.0 has not been made. The figures below come from the
-runs named in [runs/README.rst](runs/README.rst), and the open items
-stand in signoff/pending with their figures and causes.
+All four levels are signed off from run 33's databases. cfr_engine,
+cfr_engine_revb and cfr_top have SIGNOFF PASS from make signoff of run 33
+(29, 30 and 30 checks). cfr_top_revb has SIGNOFF PASS (32 checks, its
+record check among them) from the sign-off command run alone on run 33's
+databases at f9f7bd0; make signoff's own run of it passed 30 checks and
+failed only its rebuilt check, because its Liberty views differ from those
+committed after run 32, so revision B's top is not signed off from one
+make signoff. Every own check of run 33 passes at every level, but the
+clock boundary classes of both tops, which stand in signoff/pending after
+three attempts.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 2.0 samples per cycle | 2 | run 28, a1e8f89 |
-| Latency | constant, at most 1,200 cycles | 952 in every bench run | run 28, a1e8f89 |
-| Engine A, clk_dsp at SS, 5% OCV, signed off | 941 ps, hold at every corner | setup +30.7 ps, hold +5.0 ps | run 28, a1e8f89 |
-| Engine A outline | at most 14,335 um2 | 111.1 x 129 um, 14,332 um2 | run 28, a1e8f89 |
-| Engine A start utilization | 52% | 52.5% | run 28, a1e8f89 |
-| Engine A IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 28, a1e8f89 |
-| Engine A power, TT | near 2 W/mm2 for the block | 15.54 mW | run 28, a1e8f89 |
-| Engine A DRC, LVS, equivalence, RTL comparison | clean | pass | run 28, a1e8f89 |
-| Top A outline | at most 144,000 um2 | 992.468 x 145 um, 143,908 um2, 6.8:1 | run 28, a1e8f89 |
-| Top A, clk_dsp at placement | WNS no worse than -47 ps | -22.6 ps with ideal clocks before repair (-39.4 ps in run 26) | run 28, a1e8f89 |
-| Top A, clk_dsp after the clock tree | 941 ps | setup +4.8 ps, hold at FF -0.9 ps before routing, no chain rotated | run 28, a1e8f89 |
-| Top A, signed off timing | 941 ps, hold at every corner | setup +16.7 ps, hold +2.9 ps, every corner and mode (sign-off's slack check, run alone) | run 28, a1e8f89 |
-| Top A flat timing | 941 ps, both modes, SS and FF | pass in function and shift: setup +16.7 ps, hold +0.3 ps at FF (run 26: hold -9.9 ps) | run 28, a1e8f89 |
-| Top A IR drop | at most 2.5% | VDD 1.87%, VSS 1.58%, with the engines' power (run 26: 5.06% and 4.68%) | run 28, a1e8f89 |
-| Top A electrical | no slew, capacitance or fanout miss | 0 pins over at any corner, worst slew 286.6 ps at SS against 320 ps (run 28: 8 pins up to 340.5 ps) | run 32 (sign-off run alone), a51b31d |
-| Top A power, TT | near 2 W/mm2 | 149.88 mW with the eight engines | run 28, a1e8f89 |
-| Top A clock boundary cost | at most 28 ps at SS per class | 84.0 ps on the inputs against the reference, 75.0 ps spine to spine, 43.2 ps spine to engine (open; run 26: 90.9, 79.4 and 67.6 ps) | run 28, a1e8f89 |
-| Top A clock skew | at most 10% of the period | 85.9 ps at SS, 79.0 ps at FF | run 28, a1e8f89 |
-| Top A own cells | at most 34,000 | 41,643 without buffers and ties (open; under the size check's 51,000) | run 26, efba6b7 |
-| Channels | at most 10 um | 2.084 um, no rows | run 28, a1e8f89 |
-| SLVT share | at most 32% of cells | engine 0.5%, top 0.5% | runs 28 and 26 |
-| Mutants | 85% of 30, 70% of 20 in control | pass at both levels | run 28 and CI |
-| Engine B, signed off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +23.4 ps, hold +5.2 ps, IR 0.373% and 0.381%, equivalent to revision A's netlist, [frozen] logic unchanged | run 30, a1e8f89 |
-| Engine B outline | at most 13,204 um2 | 111.1 x 118.73 um, 13,191 um2, 57.1% start | run 30, a1e8f89 |
-| Top B outline | at most 133,920 um2 | 992.468 x 134.73 um, 133,715 um2 | run 29, 5cf09f9 |
-| Revision B pins | west, east, south equal; north in order and x | equal at both levels, 9 north pins 10.27 um lower | run 32, a51b31d |
-| Top B flat timing | 941 ps, both modes, SS and FF | setup +3.2 ps, hold +5.0 ps at FF | run 32, a51b31d |
-| Top B clock boundary cost | at most 28 ps at SS per class | 81.6 ps on the inputs, 72.5 ps spine to spine (open) | run 32, a51b31d |
+| Throughput | 2.0 samples per cycle | 2 at every level's bench | run 33, 21aaf3a |
+| Latency | constant, at most 1,200 cycles | 952 in every bench run | run 33, 21aaf3a |
+| Engine A, clk_dsp at SS, 5% OCV | 941 ps, hold at every corner | setup +30.7 ps, hold +5.0 ps | run 33, 21aaf3a |
+| Engine A outline | at most 14,335 um2 | 111.1 x 129 um, 14,332 um2 | run 33, 21aaf3a |
+| Engine A start utilization | 52% | 52.5% | run 33, 21aaf3a |
+| Engine A IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 33, 21aaf3a |
+| Engine A power, TT | near 2 W/mm2 for the block | 15.54 mW | run 33, 21aaf3a |
+| Engine B, clk_dsp at SS, 5% OCV | 941 ps, hold at every corner | setup +23.4 ps, hold +5.2 ps | run 33, 21aaf3a |
+| Engine B outline | at most 13,204 um2 | 111.1 x 118.73 um, 13,191 um2, 57.1% start | run 33, 21aaf3a |
+| Engine B IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 33, 21aaf3a |
+| Engine B power, TT | near 2 W/mm2 for the block | 15.51 mW | run 33, 21aaf3a |
+| Top A outline | at most 144,000 um2 | 992.468 x 145 um, 143,908 um2, 6.8:1 | run 33, 21aaf3a |
+| Top A, signed-off timing | 941 ps, hold at every corner | setup +16.7 ps, hold +4.2 ps, every corner and mode | run 33, 21aaf3a |
+| Top A flat timing | 941 ps, both modes, SS and FF | setup +16.7 ps, hold +1.5 ps at FF (run 26: hold -9.9 ps) | run 33, 21aaf3a |
+| Top A IR drop | at most 2.5% | VDD 1.87%, VSS 1.58%, with the engines' power (run 26: 5.06% and 4.68%) | run 33, 21aaf3a |
+| Top A electrical | no slew, capacitance or fanout miss | 0 pins over at any corner, worst slew 286.6 ps at SS against 320 ps | run 33, 21aaf3a |
+| Top A power, TT | near 2 W/mm2 | 149.9 mW with the eight engines | run 33, 21aaf3a |
+| Top A clock boundary cost | at most 28 ps at SS per class | 84.0 ps on the inputs against the reference, 75.0 ps spine to spine, 43.2 ps spine to engine (open; run 26: 90.9, 79.4 and 67.6 ps) | run 33, 21aaf3a |
+| Top A clock skew | at most 10% of the period | 85.8 ps at SS, 79.0 ps at FF | run 33, 21aaf3a |
+| Top B outline | at most 133,920 um2 | 992.468 x 134.73 um, 133,715 um2 | run 33, 21aaf3a |
+| Top B, signed-off timing | 941 ps, hold at every corner | setup +4.0 ps, hold +5.0 ps, every corner and mode | run 33, 21aaf3a |
+| Top B flat timing | 941 ps, both modes, SS and FF | setup +4.0 ps, hold +5.0 ps at FF | run 33, 21aaf3a |
+| Top B IR drop | at most 2.5% | VDD 1.89%, VSS 1.62%, with the engines' power | run 33, 21aaf3a |
+| Top B electrical | no slew, capacitance or fanout miss | 0 pins over at any corner, worst slew 287.9 ps at SS | run 33, 21aaf3a |
+| Top B power, TT | near 2 W/mm2 | 149.7 mW with the eight engines | run 33, 21aaf3a |
+| Top B clock boundary cost | at most 28 ps at SS per class | 81.6 ps on the inputs, 72.6 ps spine to spine, 45.1 ps spine to engine (open) | run 33, 21aaf3a |
+| Top B clock skew | at most 10% of the period | 76.5 ps at SS, 73.9 ps at FF | run 33, 21aaf3a |
+| Revision B pins | west, east, south equal; north in order and x | equal at both levels, 9 north pins 10.27 um lower | run 33, 21aaf3a |
+| Revision B netlists | equivalent to revision A's | sign-off's equiv and frozen checks pass at both levels | run 33, 21aaf3a |
+| Tops' own cells | at most 34,000 | 41,643 without buffers and ties (open; under the size check's 51,000) | run 33, 21aaf3a |
+| Channels | at most 10 um | 2.084 um, no rows, at both tops | run 33, 21aaf3a |
+| SLVT share | at most 32% of cells | 0.5% at both tops | run 33, 21aaf3a |
+| Mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 95%, top 100% and 100% | run 33, 21aaf3a |
 
-Open, each with its figure and cause in signoff/pending or in runs/32_release.rst:
+Open at release 1.0, each with its figure and cause in signoff/pending or
+in runs/33_release.rst:
 
-* Both tops' sign-offs must be run again from make signoff, with no other
-  top-level sign-off beside them; release 1.0 waits for them.
-* Revision B's top views were committed after run 32 and no sign-off has
-  held them yet.
-* Clock boundary cost: the project's clock check now measures the 5% OCV
-  cost on the non-common clock path of every boundary class at SS against
-  the 28 ps of setup uncertainty (specification, section 9.4). No clk_dsp
-  class meets it: regions hang on their own delay chains from the port,
-  the engines' 266 ps trees lie behind their pins, and a port's budget on a
-  reference register gets no common-path credit. The tree of e0224be brought
-  the engine classes from 67.6 ps (run 26) to 43.2 ps (run 28, final).
-* The top's own cells (41,643) exceed the specification's 34,000, though
-  under the size check's bar.
-* Revision B's top is routed, filled and through its own checks (run 32) but not signed off. Its east region starts
-  at 64.2% (60% in revision A), and its top rows above the last M8 pair
-  hang from M7 over about 12 um.
-* The engine's DRC ran on the windows that the sign-off command draws, and
-  its power and IR drop rest on the memories' typical-only views and
-  stated power, so they are estimates.
-* The mutants that survive are listed in runs/10_ci.rst with the reason for
-  each. Five of them no input can reach.
+* Clock boundary cost at both tops. The project's clock check measures
+  the 5% OCV cost on the non-common clock path of every boundary path
+  class at SS against the setup uncertainty of 28 ps (specification,
+  section 9.4). No clk_dsp class meets it. In run 33 the inputs against
+  the reference register cost 84.0 ps in revision A and 81.6 ps in
+  revision B, spine to spine 75.0 and 72.6 ps, spine to engine 43.2 and
+  45.1 ps; the hclk classes pass. Cause: each region hangs on its own
+  delay chain from the port, the engines' 266 ps trees lie behind their
+  pins where no common-path credit reaches, and a port's budget on a
+  reference register gets no common-path credit. Three attempts missed it
+  (signoff/pending). Sign-off's own timing, with its 28 ps uncertainty and
+  5% derate on every path, passes at both tops.
+* Revision B's top did not repeat between runs 32 and 33: its LEF is the
+  same, but its Liberty views differ in up to 345 entries (timing by up to
+  12.6 ps at SS). make signoff's sign-off of cfr_top_revb therefore failed
+  its rebuilt check against run 32's committed views, and passed every
+  other check. Run 33's views are committed, and the sign-off run alone on
+  run 33's databases holds them (runs/33_release.rst). The stage where
+  the runs part is not known (run 32's logs are lost); revision A's top
+  and both engines repeat exactly.
+* Revision B's ECO at the top stops twice on DRT-1231 (a pin without an
+  access point, on cells that repair did not touch) and completes in its
+  second new start, which adds about 50 minutes to make signoff.
+* The top's own cells: 41,643 without buffers and ties, against the
+  34,000 that the specification planned (section 12), mainly through the
+  stitcher; under the sign-off size check's bar of 51,000.
+* Revision B's east region holds 70.2% of its area after routing (64.2%
+  at its start, revision A 60%), and its top rows above the last M8 pair
+  hang from M7 over about 12 um. Both levels of revision B route clean,
+  and its IR figure (1.89%) includes those rows.
+* The engine's power and IR drop rest on the memories' typical-only views
+  and stated power, so they are estimates, and the engine's DRC ran on the
+  windows that the sign-off command draws.
+* Mutants that survive the bench are listed in runs/10_ci.rst with the
+  reason for each; five of them no input can reach.
+* Sign-off ran without its release bars (`signoff run --release`),
+  which the release run does not ask for; no level has been judged by
+  them.
 
 The RTL is frozen at bd2f8a8. From there an RTL change needs a reason from
 a report, a review or a failing test. The outline was frozen with it at
