@@ -5,7 +5,7 @@ Arucast-CFR release notes
 Release 1.0
 ===========
 
-Release 1.0 is the commit tagged v1.0. Its layouts, views and
+Release 1.0 is commit f77665d, tagged v1.0. Its layouts, views and
 sign-off results come from run 33: ``make -k -j4 signoff THREADS=8
 SIGNOFF_RECORD=--record`` from a clean checkout of 21aaf3a in an empty
 build folder (runs/33_release.rst). The commits after 21aaf3a change no

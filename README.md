@@ -23,7 +23,7 @@ runs/31_top_engine_pins.png; revision B: runs/33_top_revb_final.png).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged v1.0 (doc/release_notes.rst).
+Release 1.0 is commit f77665d, tagged v1.0 (doc/release_notes.rst).
 Its layouts, views and sign-off results come from run 33, the release
 run: `make -k -j4 signoff THREADS=8 SIGNOFF_RECORD=--record` from a clean
 checkout of 21aaf3a (runs/33_release.rst). The commits after 21aaf3a
