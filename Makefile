@@ -87,8 +87,15 @@ $(ENGINE)/floorplan.inputs: $(ENGINE)/synth.v FORCE
 $(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.inputs
 	$(call run,floorplan,cfr_engine,$(ENGINE_ENV) $(OPENROAD) flow/lib/floorplan.tcl)
 
-$(ENGINE)/place.inputs: $(ENGINE)/floorplan.odb FORCE
-	$(call stamp,$(ENGINE)/floorplan.odb $(ENGINE)/synth.v $(ENGINE_SDC) $(SESSION) flow/lib/place.tcl \
+$(ENGINE)/place_global.inputs: $(ENGINE)/floorplan.odb FORCE
+	$(call stamp,$(ENGINE)/floorplan.odb $(ENGINE)/synth.v $(ENGINE_SDC) $(SESSION) flow/lib/global_place.tcl \
+	  flow/scan.tcl flow/cfr_engine/setup.tcl)
+
+$(ENGINE)/place_global.odb: $(ENGINE)/place_global.inputs
+	$(call run,global_place,cfr_engine,$(ENGINE_ENV) $(OPENROAD) flow/lib/global_place.tcl)
+
+$(ENGINE)/place.inputs: $(ENGINE)/place_global.odb FORCE
+	$(call stamp,$(ENGINE)/place_global.odb $(ENGINE)/synth.v $(ENGINE_SDC) $(SESSION) flow/lib/place.tcl \
 	  flow/scan.tcl flow/cfr_engine/setup.tcl)
 
 $(ENGINE)/place.odb: $(ENGINE)/place.inputs
@@ -135,8 +142,15 @@ $(TOP)/floorplan.inputs: $(TOP)/synth.v $(ENGINE_HANDOFF) FORCE
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 	$(call run,floorplan,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/floorplan.tcl)
 
-$(TOP)/place.inputs: $(TOP)/floorplan.odb FORCE
+$(TOP)/place_global.inputs: $(TOP)/floorplan.odb FORCE
 	$(call stamp,$(TOP)/floorplan.odb $(TOP)/synth.v $(TOP_SDC) $(TOP_BLOCKS) \
+	  $(SESSION) flow/lib/global_place.tcl flow/scan.tcl flow/cfr_top/setup.tcl)
+
+$(TOP)/place_global.odb: $(TOP)/place_global.inputs
+	$(call run,global_place,cfr_top,$(TOP_ENV) $(OPENROAD) flow/lib/global_place.tcl)
+
+$(TOP)/place.inputs: $(TOP)/place_global.odb FORCE
+	$(call stamp,$(TOP)/place_global.odb $(TOP)/synth.v $(TOP_SDC) $(TOP_BLOCKS) \
 	  $(SESSION) flow/lib/place.tcl flow/scan.tcl flow/cfr_top/setup.tcl)
 
 $(TOP)/place.odb: $(TOP)/place.inputs

@@ -52,8 +52,15 @@ $(ENGINE_REVB)/floorplan.inputs: $(ENGINE)/synth.v $(ENGINE)/floorplan.odb FORCE
 $(ENGINE_REVB)/floorplan.odb: $(ENGINE_REVB)/floorplan.inputs
 	$(call run,floorplan,cfr_engine_revb,$(ENGINE_REVB_ENV) $(OPENROAD) flow/lib/floorplan.tcl)
 
-$(ENGINE_REVB)/place.inputs: $(ENGINE_REVB)/floorplan.odb FORCE
-	$(call stamp,$(ENGINE_REVB)/floorplan.odb $(ENGINE)/synth.v $(ENGINE_SDC) $(SESSION) flow/lib/place.tcl \
+$(ENGINE_REVB)/place_global.inputs: $(ENGINE_REVB)/floorplan.odb FORCE
+	$(call stamp,$(ENGINE_REVB)/floorplan.odb $(ENGINE)/synth.v $(ENGINE_SDC) $(SESSION) flow/lib/global_place.tcl \
+	  flow/scan.tcl $(ENGINE_REVB_SETUP))
+
+$(ENGINE_REVB)/place_global.odb: $(ENGINE_REVB)/place_global.inputs
+	$(call run,global_place,cfr_engine_revb,$(ENGINE_REVB_ENV) $(OPENROAD) flow/lib/global_place.tcl)
+
+$(ENGINE_REVB)/place.inputs: $(ENGINE_REVB)/place_global.odb FORCE
+	$(call stamp,$(ENGINE_REVB)/place_global.odb $(ENGINE)/synth.v $(ENGINE_SDC) $(SESSION) flow/lib/place.tcl \
 	  flow/scan.tcl $(ENGINE_REVB_SETUP))
 
 $(ENGINE_REVB)/place.odb: $(ENGINE_REVB)/place.inputs
@@ -137,8 +144,15 @@ $(TOP_REVB)/floorplan.inputs: $(TOP)/synth.v $(TOP)/floorplan.odb $(ENGINE_REVB_
 $(TOP_REVB)/floorplan.odb: $(TOP_REVB)/floorplan.inputs
 	$(call run,floorplan,cfr_top_revb,$(TOP_REVB_ENV) $(OPENROAD) flow/lib/floorplan.tcl)
 
-$(TOP_REVB)/place.inputs: $(TOP_REVB)/floorplan.odb FORCE
+$(TOP_REVB)/place_global.inputs: $(TOP_REVB)/floorplan.odb FORCE
 	$(call stamp,$(TOP_REVB)/floorplan.odb $(TOP)/synth.v $(TOP_SDC) $(TOP_REVB_BLOCKS) \
+	  $(SESSION) flow/lib/global_place.tcl flow/scan.tcl $(TOP_REVB_SETUP))
+
+$(TOP_REVB)/place_global.odb: $(TOP_REVB)/place_global.inputs
+	$(call run,global_place,cfr_top_revb,$(TOP_REVB_ENV) $(OPENROAD) flow/lib/global_place.tcl)
+
+$(TOP_REVB)/place.inputs: $(TOP_REVB)/place_global.odb FORCE
+	$(call stamp,$(TOP_REVB)/place_global.odb $(TOP)/synth.v $(TOP_SDC) $(TOP_REVB_BLOCKS) \
 	  $(SESSION) flow/lib/place.tcl flow/scan.tcl $(TOP_REVB_SETUP))
 
 $(TOP_REVB)/place.odb: $(TOP_REVB)/place.inputs

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# place.tcl : timing-driven placement, scan chains and design repair
+# place.tcl : design repair and legal placement of the globally placed block
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] session.tcl]
@@ -8,31 +8,18 @@ source $flow_dir/lib/report.tcl
 source $flow_dir/scan.tcl
 flow_clock_start
 
-flow_open $out_dir/floorplan.odb
+# This session starts from the database that flow/lib/global_place.tcl
+# saved, not in the session of the global placement. In one session,
+# optimize_mirroring broke ties between cells differently from run to run:
+# revision B's top placed by runs 33 and 34 from the same place_global.odb
+# (byte for byte) differed in the orientation of six cells (HPWL 458557.2
+# and 458557.0 um), and every later stage reads that placement. Four new
+# sessions from run 34's database, one of them with address randomization
+# off, gave the same orientations, and the two that saved wrote the same
+# place.odb; new sessions from run 34's place_global.odb of cfr_engine,
+# cfr_engine_revb and cfr_top wrote their place.odb of run 34 byte for byte.
+flow_open $out_dir/place_global.odb
 flow_dont_use
-
-# ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
-
-# Where fences hold the units, the placer's own buffering is not kept, since
-# its new buffers would belong to no fence
-set keep_resize 1.0
-if {[info exists level_loose_cells]} {
-  flow_fences_hold $level_loose_cells
-  set keep_resize 0.0
-}
-global_placement -timing_driven -density $level_density -pad_left $level_padding -pad_right $level_padding \
-  -keep_resize_below_overflow $keep_resize
-flow_fences_release
-
-# ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
-
-set synchronizers [scan_module_flops $::env(NETLIST) $level_top $level_synchronizers]
-scan_stitch $level_chains $level_chain_limit $synchronizers $out_dir/scan_chains.rpt
-flow_save place_global
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -158,7 +158,12 @@ the floorplan and scan check on the placed engine. `.ci/run` calls it.
 
 Each stage is a make target that saves a database under build/flow/LEVEL/
 and is redone when the content of its inputs changes. OpenROAD runs with
-THREADS threads, four unless make is given another count.
+THREADS threads, four unless make is given another count. Placement is two
+stages: global placement with the scan chains (place_global.odb), then
+repair and legal placement in a new session on that database (place.odb).
+In one session the mirroring step broke ties differently from run to run:
+revision B's top of runs 33 and 34 differed in six cells' orientation from
+the same global placement (flow/lib/place.tcl gives the figures).
 
 | Target | Result |
 |---|---|
