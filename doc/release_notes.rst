@@ -2,6 +2,19 @@
 Arucast-CFR release notes
 ==============================
 
+Since release 1.0
+=================
+
+Not released. Run 34, make signoff from a clean checkout of 3aaf0ab,
+rebuilt both engines and revision A's top byte for byte with SIGNOFF PASS
+at all three, and showed that revision B's top does not repeat because
+its placement stage gave six cells another orientation than run 33 from
+the same global placement. From e984130 the legal placement and the
+mirroring run in a new session on the saved global placement. Run 35
+built revision B's top at e984130, and its Liberty views replace run 33's
+(07f1f01): the sign-off command run alone on run 35's databases gives SIGNOFF PASS with 32 checks (+7.5 / +5.0 ps). No make signoff has run at e984130 yet
+(runs/34_placement_repeat.rst).
+
 Release 1.0
 ===========
 

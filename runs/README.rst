@@ -174,6 +174,27 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 33   f9f7bd0 cfr_top    sign-off   +4.0      0           +5.0     0        0       9,248       SIGNOFF PASS, 32 checks: rebuilt 4
              _revb      (alone)                                                                of 4 on run 33's committed views,
                                                                                                record 18 of 18
+34   3aaf0ab cfr_engine make       +30.7     0           +5.0     0        0       6,121       SIGNOFF PASS, 29 checks, every
+                        signoff                                                                stage database equal to run 33's
+                                                                                               (34_placement_repeat.rst)
+34   3aaf0ab cfr_engine make       +23.4     0           +5.2     0        0       6,099       SIGNOFF PASS, 30 checks, every
+             _revb      signoff                                                                stage database equal to run 33's
+34   3aaf0ab cfr_top    make       +16.7     0           +4.2     0        0       9,230       SIGNOFF PASS, 30 checks, every
+                        signoff                                                                stage database equal to run 33's;
+                                                                                               own checks not run (they wait for
+                                                                                               every level)
+34   3aaf0ab cfr_top    placement  +5.0      0           -0.6     not run  not run 8,449       six cells' orientation differ from
+             _revb                                                                             run 33's after mirroring; stopped
+                                                                                               in routing
+35   e984130 cfr_top    ECO        +7.5      0           +5.0     not run  0       9,248       placement in two sessions; router
+             _revb                                                                             markers 0, two new starts after
+                                                                                               DRT-1231; Liberty committed
+                                                                                               (07f1f01)
+35   07f1f01 cfr_top    sign-off   +7.5      0           +5.0     0        0       9,248       SIGNOFF PASS, 32 checks: rebuilt 4
+             _revb      (alone)                                                                of 4 on run 35's committed views,
+                                                                                               record 18 of 18; revision B's own
+                                                                                               checks pass but clocks (pending);
+                                                                                               check-pins not run
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),

@@ -44,6 +44,20 @@ make signoff. Every own check of run 33 passes at every level, but the
 clock boundary classes of both tops, which stand in signoff/pending after
 three attempts.
 
+After release 1.0, run 34 (make signoff from a clean checkout of 3aaf0ab)
+rebuilt both engines and revision A's top byte for byte, stage by stage,
+with SIGNOFF PASS at all three, and showed why revision B's top does not
+repeat: from the same global placement as run 33, its placement stage
+gave six cells another orientation, since the mirroring step broke ties
+differently in the session of the multi-threaded global placement. From
+e984130 the legal placement and mirroring run in a new session on the
+saved global placement, which gave one result in every probe and left the
+other three levels' placements byte for byte as they were
+(runs/34_placement_repeat.rst). Run 35 built revision B's top at e984130;
+its Liberty views are committed (07f1f01), and the sign-off command run alone on run 35's databases gives SIGNOFF PASS with 32 checks (+7.5 / +5.0 ps, its rebuilt and record checks among them), and revision B's own checks pass on them but the clock boundary classes (check-pins was not run on them). No make signoff
+has yet run at e984130, so that revision B's top now repeats is not shown.
+The target table below is release 1.0's.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | 2.0 samples per cycle | 2 at every level's bench | run 33, 21aaf3a |
@@ -95,17 +109,17 @@ in runs/33_release.rst:
   reference register gets no common-path credit. Three attempts missed it
   (signoff/pending). Sign-off's own timing, with its 28 ps uncertainty and
   5% derate on every path, passes at both tops.
-* Revision B's top did not repeat between runs 32 and 33: its LEF is the
-  same, but its Liberty views differ in up to 345 entries (timing by up to
-  12.6 ps at SS). make signoff's sign-off of cfr_top_revb therefore failed
-  its rebuilt check against run 32's committed views, and passed every
-  other check. Run 33's views are committed, and the sign-off run alone on
-  run 33's databases holds them (runs/33_release.rst). The stage where
-  the runs part is not known (run 32's logs are lost); revision A's top
-  and both engines repeat exactly.
+* Revision B's top did not repeat between runs 32, 33 and 34. Run 34
+  found the cause in its placement stage (six cells' orientation from the
+  same global placement, through the mirroring step in the session of the
+  multi-threaded global placement), and e984130 runs that step in a new
+  session; run 35's views of revision B's top are committed (07f1f01).
+  Until a make signoff at e984130 or later rebuilds them, revision B's
+  top is not signed off from one make signoff (runs/34_placement_repeat.rst).
 * Revision B's ECO at the top stops twice on DRT-1231 (a pin without an
-  access point, on cells that repair did not touch) and completes in its
-  second new start, which adds about 50 minutes to make signoff.
+  access point, on cells that repair did not touch: the same two pins in
+  runs 33 and 35) and completes in its second new start, which adds about
+  50 minutes to make signoff.
 * The top's own cells: 41,643 without buffers and ties, against the
   34,000 that the specification planned (section 12), mainly through the
   stitcher; under the sign-off size check's bar of 51,000.
