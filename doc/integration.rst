@@ -147,10 +147,10 @@ share of 0.7 V, with the engines' power in the top's figure:
 =================== ============= =============== ====================
 Level               Share         VDD / VSS       Run, commit
 =================== ============= =============== ====================
-cfr_engine          0.5%          0.373 / 0.381%  run 33, 21aaf3a
-cfr_engine_revb     0.5%          0.373 / 0.381%  run 33, 21aaf3a
-cfr_top             2.5%          1.87 / 1.58%    run 33, 21aaf3a
-cfr_top_revb        2.5%          1.89 / 1.62%    run 33, 21aaf3a
+cfr_engine          0.5%          0.373 / 0.381%  run 36, 9e90cf0
+cfr_engine_revb     0.5%          0.373 / 0.381%  run 36, 9e90cf0
+cfr_top             2.5%          1.87 / 1.58%    run 36, 9e90cf0
+cfr_top_revb        2.5%          1.89 / 1.62%    run 36, 9e90cf0
 =================== ============= =============== ====================
 
 Revision B's top rows above the last M8 pair hang from M7 over about
@@ -182,25 +182,19 @@ Times are in ps and capacitances in fF, as in the kit's libraries.
 ============
 
 A level is signed off only where the sign-off command reports SIGNOFF
-PASS. All four levels are signed off from run 33's databases. cfr_engine,
-cfr_engine_revb and cfr_top have SIGNOFF PASS from make signoff of run 33
-(29, 30 and 30 checks). cfr_top_revb has SIGNOFF PASS (32 checks, its
-record check among them) from the sign-off command run alone on run 33's
-databases at f9f7bd0; make signoff's own run of it passed 30 checks and
-failed only its rebuilt check, because its Liberty views differ from those
-committed after run 32, so revision B's top is not signed off from one
-make signoff. Every own check of run 33 passes at every level, but the
-clock boundary classes of both tops, which stand in signoff/pending after
-three attempts. Since release 1.0, the committed Liberty views of
-revision B's top come from run 35 (e984130, placement in two sessions;
-runs/34_placement_repeat.rst): the sign-off command run alone on run 35's databases gives SIGNOFF PASS with 32 checks (+7.5 / +5.0 ps). These items stay open; each
-one with a figure names the run that measured it:
+PASS. All four levels are signed off from one make signoff, run 36 at
+9e90cf0 (release 1.1): SIGNOFF PASS at cfr_engine (29 checks),
+cfr_engine_revb (30), cfr_top (30) and cfr_top_revb (31), each
+level's rebuilt check holding the committed views to the rebuilt ones.
+Every own check of run 36 passes but the clock boundary classes of both
+tops, which stand in signoff/pending after three attempts. These items
+stay open; each one with a figure names the run that measured it:
 
 * Clock boundary cost at both tops. The project's clock check measures
   the 5% OCV cost on the non-common clock path of every boundary path
   class at SS against the setup uncertainty of 28 ps (specification,
-  section 9.4). No clk_dsp class meets it. In run 33 the inputs against
-  the reference register cost 84.0 ps in revision A and 81.6 ps in
+  section 9.4). No clk_dsp class meets it. In run 36 the inputs against
+  the reference register cost 84.0 ps in revision A and 81.7 ps in
   revision B, spine to spine 75.0 and 72.6 ps, spine to engine 43.2 and
   45.1 ps; the hclk classes pass. Cause: each region hangs on its own
   delay chain from the port, the engines' 266 ps trees lie behind their
@@ -208,17 +202,10 @@ one with a figure names the run that measured it:
   reference register gets no common-path credit. Three attempts missed it
   (signoff/pending). Sign-off's own timing, with its 28 ps uncertainty and
   5% derate on every path, passes at both tops.
-* Revision B's top did not repeat between runs 32, 33 and 34. Run 34
-  found the cause in its placement stage (six cells' orientation from the
-  same global placement, through the mirroring step in the session of the
-  multi-threaded global placement), and e984130 runs that step in a new
-  session; run 35's views of revision B's top are committed (07f1f01).
-  Until a make signoff at e984130 or later rebuilds them, revision B's
-  top is not signed off from one make signoff (runs/34_placement_repeat.rst).
 * Revision B's ECO at the top stops twice on DRT-1231 (a pin without an
   access point, on cells that repair did not touch: the same two pins in
-  runs 33 and 35) and completes in its second new start, which adds about
-  50 minutes to make signoff.
+  runs 33, 35 and 36) and completes in its second new start, which adds
+  about 50 minutes to make signoff.
 * The top's own cells: 41,643 without buffers and ties, against the
   34,000 that the specification planned (section 12), mainly through the
   stitcher; under the sign-off size check's bar of 51,000.
@@ -228,12 +215,11 @@ one with a figure names the run that measured it:
   and its IR figure (1.89%) includes those rows.
 * The engine's power and IR drop rest on the memories' typical-only views
   and stated power, so they are estimates, and the engine's DRC ran on the
-  windows that the sign-off command draws.
+  windows that the sign-off command draws (36 of 156).
 * Mutants that survive the bench are listed in runs/10_ci.rst with the
   reason for each; five of them no input can reach.
-* Sign-off ran without its release bars (``signoff run --release``),
-  which the release run does not ask for; no level has been judged by
-  them.
+* The tops have not been run with sign-off's release bars (``signoff run
+  --release``); both engines passed them on run 36's databases.
 
 Appendix A Pins
 ===============

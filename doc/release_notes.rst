@@ -2,18 +2,94 @@
 Arucast-CFR release notes
 ==============================
 
-Since release 1.0
-=================
+Release 1.1
+===========
 
-Not released. Run 34, make signoff from a clean checkout of 3aaf0ab,
-rebuilt both engines and revision A's top byte for byte with SIGNOFF PASS
-at all three, and showed that revision B's top does not repeat because
-its placement stage gave six cells another orientation than run 33 from
-the same global placement. From e984130 the legal placement and the
-mirroring run in a new session on the saved global placement. Run 35
-built revision B's top at e984130, and its Liberty views replace run 33's
-(07f1f01): the sign-off command run alone on run 35's databases gives SIGNOFF PASS with 32 checks (+7.5 / +5.0 ps). No make signoff has run at e984130 yet
-(runs/34_placement_repeat.rst).
+Release 1.1 is the commit tagged v1.1 (its hash is named in the README).
+Its layouts, views and sign-off results come from run 36: ``make -k -j4
+signoff THREADS=8 SIGNOFF_RECORD=--record`` from a clean checkout of
+9e90cf0 in an empty build folder (runs/36_release.rst). The commits after
+9e90cf0 change no input of a flow stage: the release commit adds
+runs/signoff.csv as run 36 recorded it, the record and the documents.
+
+What changed since release 1.0:
+
+* Placement is two make stages at every level (e984130): global placement
+  with the scan chains saves place_global.odb, and repair, legalization
+  and mirroring run in a new session on it. In one session the mirroring
+  step gave revision B's top six other cell orientations from run to run
+  (runs 33 and 34, runs/34_placement_repeat.rst); in a new session it gave
+  one result, and the other three levels' placements stayed byte for byte
+  as they were.
+* Revision B's top Liberty views are run 35's (07f1f01), which run 36
+  rebuilt byte for byte.
+* No RTL, constraint, outline or sign-off configuration changed.
+
+Verification of release 1.1 (run 36):
+
+* Sign-off from make signoff: SIGNOFF PASS at cfr_engine (29 checks),
+  cfr_engine_revb (30), cfr_top (30) and cfr_top_revb (31), each
+  level's rebuilt check holding the committed views to the rebuilt ones.
+  This is the first make signoff that passes all four levels.
+* Every stage database of run 36 equals run 34's (both engines and
+  revision A's top) or run 35's (revision B's top), so every level's flow
+  repeats at eight threads from a clean checkout.
+* Timing: +30.7 / +5.0 ps (cfr_engine), +23.4 / +5.2 ps
+  (cfr_engine_revb), +16.7 / +4.2 ps (cfr_top), +7.5 / +5.0 ps (cfr_top_revb).
+  IR drop (VDD / VSS): 0.373 / 0.381% in each engine, 1.87 / 1.58% and
+  1.89% at the tops.
+* The project's own checks from the same run: flat timing of each top with every engine copy in both modes at SS
+  and FF (revision A +16.7 / +1.5 ps, revision B setup +7.5 ps, hold +5.0 ps at FF), scan shift of
+  every chain of the final netlists (48 chains and 57,704 flops at each
+  top, 4 chains and 5,493 flops at each engine), the four-state reset
+  simulation, the Vt mix (SLVT 0.5%), the floorplan, channel and
+  scan-chain checks, revision B's pin rule against revision A at both
+  levels, the feed points of the bump model, and clock insertion, skew
+  and boundary cost. All pass but the clock boundary classes of both
+  tops, which stand in signoff/pending; the planted faults of the flat
+  timing, scan, floorplan, pin, feed-point and clock checks were caught
+  in the same run.
+* Sign-off with its release bars (``signoff run --release``) on run 36's
+  databases: SIGNOFF PASS at cfr_engine (30 checks) and cfr_engine_revb
+  (31), its record check comparing with run 36's recorded figures; not run
+  at the tops.
+
+Open items of release 1.1
+-------------------------
+
+* Clock boundary cost at both tops. The project's clock check measures
+  the 5% OCV cost on the non-common clock path of every boundary path
+  class at SS against the setup uncertainty of 28 ps (specification,
+  section 9.4). No clk_dsp class meets it. In run 36 the inputs against
+  the reference register cost 84.0 ps in revision A and 81.7 ps in
+  revision B, spine to spine 75.0 and 72.6 ps, spine to engine 43.2 and
+  45.1 ps; the hclk classes pass. Cause: each region hangs on its own
+  delay chain from the port, the engines' 266 ps trees lie behind their
+  pins where no common-path credit reaches, and a port's budget on a
+  reference register gets no common-path credit. Three attempts missed it
+  (signoff/pending). Sign-off's own timing, with its 28 ps uncertainty and
+  5% derate on every path, passes at both tops.
+* Revision B's ECO at the top stops twice on DRT-1231 (a pin without an
+  access point, on cells that repair did not touch: the same two pins in
+  runs 33, 35 and 36) and completes in its second new start, which adds
+  about 50 minutes to make signoff.
+* The top's own cells: 41,643 without buffers and ties, against the
+  34,000 that the specification planned (section 12), mainly through the
+  stitcher; under the sign-off size check's bar of 51,000.
+* Revision B's east region holds 70.2% of its area after routing (64.2%
+  at its start, revision A 60%), and its top rows above the last M8 pair
+  hang from M7 over about 12 um. Both levels of revision B route clean,
+  and its IR figure (1.89%) includes those rows.
+* The engine's power and IR drop rest on the memories' typical-only views
+  and stated power, so they are estimates, and the engine's DRC ran on the
+  windows that the sign-off command draws (36 of 156).
+* Mutants that survive the bench are listed in runs/10_ci.rst with the
+  reason for each; five of them no input can reach.
+* The tops have not been run with sign-off's release bars (``signoff run
+  --release``); both engines passed them on run 36's databases.
+
+The rest of this file is release 1.0's, as it was released.
+
 
 Release 1.0
 ===========

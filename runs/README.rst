@@ -195,6 +195,24 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
                                                                                                record 18 of 18; revision B's own
                                                                                                checks pass but clocks (pending);
                                                                                                check-pins not run
+36   9e90cf0 cfr_engine make       +30.7     0           +5.0     0        0       6,121       SIGNOFF PASS, 29 checks; every
+                        signoff                                                                stage database equal to run 34's
+                                                                                               (36_release.rst)
+36   9e90cf0 cfr_engine make       +23.4     0           +5.2     0        0       6,099       SIGNOFF PASS, 30 checks; every
+             _revb      signoff                                                                stage database equal to run 34's
+36   9e90cf0 cfr_top    make       +16.7     0           +4.2     0        0       9,230       SIGNOFF PASS, 30 checks; every
+                        signoff                                                                stage database equal to run 34's;
+                                                                                               own checks pass, clocks open
+                                                                                               (pending)
+36   9e90cf0 cfr_top    make       +7.5      0           +5.0     0        0       9,248       SIGNOFF PASS, 31 checks, rebuilt 4
+             _revb      signoff                                                                of 4 on run 35's committed views;
+                                                                                               every stage database equal to run
+                                                                                               35's; own checks pass, clocks open
+                                                                                               (pending)
+36   9e90cf0 cfr_engine sign-off   +30.7     0           +5.0     0        0       6,121       SIGNOFF PASS, 30 checks, record 16
+                        --release                                                              of 16 against run 36's figures
+36   9e90cf0 cfr_engine sign-off   +23.4     0           +5.2     0        0       6,099       SIGNOFF PASS, 31 checks, record 16
+             _revb      --release                                                              of 16 against run 36's figures
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
@@ -215,5 +233,5 @@ after the ECO and fill), 33_top_revb_final.png and 33_top_revb_east.png
 voltage files: 26_ir_map.png (run 26), 28_ir_probe_map.png (run 26's
 routed top with the grid of 5a52fce), 28_ir_map.png (run 28) and
 33_ir_map_revb.png (run 33, revision B's top).
-signoff.csv holds the figures that the sign-off command recorded in run 33
-(21aaf3a), the release run, for all four levels.
+signoff.csv holds the figures that the sign-off command recorded in run 36
+(9e90cf0), the release run of 1.1, for all four levels.

@@ -45,17 +45,17 @@ cfr_top,timed_endpoints,57806
 cfr_top,wire_length_um,555660
 cfr_top_revb,bench_latency_cycles,952
 cfr_top_revb,bench_samples_per_cycle,2
-cfr_top_revb,cell_area_um2,9247.73
+cfr_top_revb,cell_area_um2,9248.31
 cfr_top_revb,core_area_um2,132499
 cfr_top_revb,die_area_um2,133715
 cfr_top_revb,excepted_endpoints,1586
 cfr_top_revb,exceptions,19
-cfr_top_revb,hold_slack_ns,0.004965
+cfr_top_revb,hold_slack_ns,0.005026
 cfr_top_revb,latency_spread_cycles,0
 cfr_top_revb,max_delays_ns,13.941
 cfr_top_revb,period_ns,0.941
-cfr_top_revb,power_mw,149.692
-cfr_top_revb,setup_slack_ns,0.004035
+cfr_top_revb,power_mw,149.69
+cfr_top_revb,setup_slack_ns,0.00753
 cfr_top_revb,synth_cells,43921
 cfr_top_revb,timed_endpoints,57806
-cfr_top_revb,wire_length_um,550498
+cfr_top_revb,wire_length_um,550446

@@ -21,87 +21,79 @@ was drawn from run 31's final database, and run 33's final database gives
 the same picture byte for byte (crops: runs/31_top_east.png,
 runs/31_top_engine_pins.png; revision B: runs/33_top_revb_final.png).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit f77665d, tagged v1.0 (doc/release_notes.rst).
-Its layouts, views and sign-off results come from run 33, the release
-run: `make -k -j4 signoff THREADS=8 SIGNOFF_RECORD=--record` from a clean
-checkout of 21aaf3a (runs/33_release.rst). The commits after 21aaf3a
-change no input of a flow stage: they add revision B's top Liberty views
-of run 33 (f9f7bd0), the pending rows' figures, the records and the
-documents.
+Release 1.1 is the commit tagged v1.1 (doc/release_notes.rst). Its
+layouts, views and sign-off results come from run 36, the release run:
+`make -k -j4 signoff THREADS=8 SIGNOFF_RECORD=--record` from a clean
+checkout of 9e90cf0 (runs/36_release.rst). The commits after 9e90cf0
+change no input of a flow stage: the release commit adds runs/signoff.csv
+as run 36 recorded it, the run's record and the documents.
+
+Release 1.0 is commit f77665d, tagged v1.0, from run 33 (make signoff at
+21aaf3a, runs/33_release.rst). In it revision B's top was signed off
+only by the sign-off command run alone on run 33's databases, since make
+signoff's run of it failed its rebuilt check.
 
 ## Status
 
-All four levels are signed off from run 33's databases. cfr_engine,
-cfr_engine_revb and cfr_top have SIGNOFF PASS from make signoff of run 33
-(29, 30 and 30 checks). cfr_top_revb has SIGNOFF PASS (32 checks, its
-record check among them) from the sign-off command run alone on run 33's
-databases at f9f7bd0; make signoff's own run of it passed 30 checks and
-failed only its rebuilt check, because its Liberty views differ from those
-committed after run 32, so revision B's top is not signed off from one
-make signoff. Every own check of run 33 passes at every level, but the
-clock boundary classes of both tops, which stand in signoff/pending after
-three attempts.
-
-After release 1.0, run 34 (make signoff from a clean checkout of 3aaf0ab)
-rebuilt both engines and revision A's top byte for byte, stage by stage,
-with SIGNOFF PASS at all three, and showed why revision B's top does not
-repeat: from the same global placement as run 33, its placement stage
-gave six cells another orientation, since the mirroring step broke ties
-differently in the session of the multi-threaded global placement. From
-e984130 the legal placement and mirroring run in a new session on the
-saved global placement, which gave one result in every probe and left the
-other three levels' placements byte for byte as they were
-(runs/34_placement_repeat.rst). Run 35 built revision B's top at e984130;
-its Liberty views are committed (07f1f01), and the sign-off command run alone on run 35's databases gives SIGNOFF PASS with 32 checks (+7.5 / +5.0 ps, its rebuilt and record checks among them), and revision B's own checks pass on them but the clock boundary classes (check-pins was not run on them). No make signoff
-has yet run at e984130, so that revision B's top now repeats is not shown.
-The target table below is release 1.0's.
+All four levels are signed off from one make signoff. Run 36 gave SIGNOFF
+PASS at cfr_engine (29 checks), cfr_engine_revb (30), cfr_top (30) and
+cfr_top_revb (31), each with its rebuilt check holding the
+committed LEF and Liberty views to the rebuilt ones, and every own check
+of the run passes but the clock boundary classes of both tops, which
+stand in signoff/pending after three attempts. Every stage database of
+run 36 equals that of an earlier run kept on this machine: run 34's for
+both engines and revision A's top, run 35's for revision B's top, whose
+placement has run in two sessions since e984130 (runs/34_placement_repeat.rst).
+Sign-off with its release bars (`signoff run --release`) passed at both
+engines on run 36's databases; the tops were not run with them. The
+target table below is release 1.1's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 2.0 samples per cycle | 2 at every level's bench | run 33, 21aaf3a |
-| Latency | constant, at most 1,200 cycles | 952 in every bench run | run 33, 21aaf3a |
-| Engine A, clk_dsp at SS, 5% OCV | 941 ps, hold at every corner | setup +30.7 ps, hold +5.0 ps | run 33, 21aaf3a |
-| Engine A outline | at most 14,335 um2 | 111.1 x 129 um, 14,332 um2 | run 33, 21aaf3a |
-| Engine A start utilization | 52% | 52.5% | run 33, 21aaf3a |
-| Engine A IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 33, 21aaf3a |
-| Engine A power, TT | near 2 W/mm2 for the block | 15.54 mW | run 33, 21aaf3a |
-| Engine B, clk_dsp at SS, 5% OCV | 941 ps, hold at every corner | setup +23.4 ps, hold +5.2 ps | run 33, 21aaf3a |
-| Engine B outline | at most 13,204 um2 | 111.1 x 118.73 um, 13,191 um2, 57.1% start | run 33, 21aaf3a |
-| Engine B IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 33, 21aaf3a |
-| Engine B power, TT | near 2 W/mm2 for the block | 15.51 mW | run 33, 21aaf3a |
-| Top A outline | at most 144,000 um2 | 992.468 x 145 um, 143,908 um2, 6.8:1 | run 33, 21aaf3a |
-| Top A, signed-off timing | 941 ps, hold at every corner | setup +16.7 ps, hold +4.2 ps, every corner and mode | run 33, 21aaf3a |
-| Top A flat timing | 941 ps, both modes, SS and FF | setup +16.7 ps, hold +1.5 ps at FF (run 26: hold -9.9 ps) | run 33, 21aaf3a |
-| Top A IR drop | at most 2.5% | VDD 1.87%, VSS 1.58%, with the engines' power (run 26: 5.06% and 4.68%) | run 33, 21aaf3a |
-| Top A electrical | no slew, capacitance or fanout miss | 0 pins over at any corner, worst slew 286.6 ps at SS against 320 ps | run 33, 21aaf3a |
-| Top A power, TT | near 2 W/mm2 | 149.9 mW with the eight engines | run 33, 21aaf3a |
-| Top A clock boundary cost | at most 28 ps at SS per class | 84.0 ps on the inputs against the reference, 75.0 ps spine to spine, 43.2 ps spine to engine (open; run 26: 90.9, 79.4 and 67.6 ps) | run 33, 21aaf3a |
-| Top A clock skew | at most 10% of the period | 85.8 ps at SS, 79.0 ps at FF | run 33, 21aaf3a |
-| Top B outline | at most 133,920 um2 | 992.468 x 134.73 um, 133,715 um2 | run 33, 21aaf3a |
-| Top B, signed-off timing | 941 ps, hold at every corner | setup +4.0 ps, hold +5.0 ps, every corner and mode | run 33, 21aaf3a |
-| Top B flat timing | 941 ps, both modes, SS and FF | setup +4.0 ps, hold +5.0 ps at FF | run 33, 21aaf3a |
-| Top B IR drop | at most 2.5% | VDD 1.89%, VSS 1.62%, with the engines' power | run 33, 21aaf3a |
-| Top B electrical | no slew, capacitance or fanout miss | 0 pins over at any corner, worst slew 287.9 ps at SS | run 33, 21aaf3a |
-| Top B power, TT | near 2 W/mm2 | 149.7 mW with the eight engines | run 33, 21aaf3a |
-| Top B clock boundary cost | at most 28 ps at SS per class | 81.6 ps on the inputs, 72.6 ps spine to spine, 45.1 ps spine to engine (open) | run 33, 21aaf3a |
-| Top B clock skew | at most 10% of the period | 76.5 ps at SS, 73.9 ps at FF | run 33, 21aaf3a |
-| Revision B pins | west, east, south equal; north in order and x | equal at both levels, 9 north pins 10.27 um lower | run 33, 21aaf3a |
-| Revision B netlists | equivalent to revision A's | sign-off's equiv and frozen checks pass at both levels | run 33, 21aaf3a |
-| Tops' own cells | at most 34,000 | 41,643 without buffers and ties (open; under the size check's 51,000) | run 33, 21aaf3a |
-| Channels | at most 10 um | 2.084 um, no rows, at both tops | run 33, 21aaf3a |
-| SLVT share | at most 32% of cells | 0.5% at both tops | run 33, 21aaf3a |
-| Mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 95%, top 100% and 100% | run 33, 21aaf3a |
+| Throughput | 2.0 samples per cycle | 2 at every level's bench | run 36, 9e90cf0 |
+| Latency | constant, at most 1,200 cycles | 952 in every bench run | run 36, 9e90cf0 |
+| Engine A, clk_dsp at SS, 5% OCV | 941 ps, hold at every corner | setup +30.7 ps, hold +5.0 ps | run 36, 9e90cf0 |
+| Engine A outline | at most 14,335 um2 | 111.1 x 129 um, 14,332 um2 | run 36, 9e90cf0 |
+| Engine A start utilization | 52% | 52.5% | run 36, 9e90cf0 |
+| Engine A IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 36, 9e90cf0 |
+| Engine A power, TT | near 2 W/mm2 for the block | 15.54 mW | run 36, 9e90cf0 |
+| Engine B, clk_dsp at SS, 5% OCV | 941 ps, hold at every corner | setup +23.4 ps, hold +5.2 ps | run 36, 9e90cf0 |
+| Engine B outline | at most 13,204 um2 | 111.1 x 118.73 um, 13,191 um2, 57.1% start | run 36, 9e90cf0 |
+| Engine B IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 36, 9e90cf0 |
+| Engine B power, TT | near 2 W/mm2 for the block | 15.51 mW | run 36, 9e90cf0 |
+| Top A outline | at most 144,000 um2 | 992.468 x 145 um, 143,908 um2, 6.8:1 | run 36, 9e90cf0 |
+| Top A, signed-off timing | 941 ps, hold at every corner | setup +16.7 ps, hold +4.2 ps, every corner and mode | run 36, 9e90cf0 |
+| Top A flat timing | 941 ps, both modes, SS and FF | setup +16.7 ps, hold +1.5 ps at FF (run 26: hold -9.9 ps) | run 36, 9e90cf0 |
+| Top A IR drop | at most 2.5% | VDD 1.87%, VSS 1.58%, with the engines' power (run 26: 5.06% and 4.68%) | run 36, 9e90cf0 |
+| Top A electrical | no slew, capacitance or fanout miss | 0 pins over at any corner, worst slew 286.6 ps at SS against 320 ps | run 36, 9e90cf0 |
+| Top A power, TT | near 2 W/mm2 | 149.9 mW with the eight engines | run 36, 9e90cf0 |
+| Top A clock boundary cost | at most 28 ps at SS per class | 84.0 ps on the inputs against the reference, 75.0 ps spine to spine, 43.2 ps spine to engine (open; run 26: 90.9, 79.4 and 67.6 ps) | run 36, 9e90cf0 |
+| Top A clock skew | at most 10% of the period | 85.8 ps at SS, 79.0 ps at FF | run 36, 9e90cf0 |
+| Top B outline | at most 133,920 um2 | 992.468 x 134.73 um, 133,715 um2 | run 36, 9e90cf0 |
+| Top B, signed-off timing | 941 ps, hold at every corner | setup +7.5 ps, hold +5.0 ps, every corner and mode (run 33: +4.0 ps) | run 36, 9e90cf0 |
+| Top B flat timing | 941 ps, both modes, SS and FF | setup +7.5 ps, hold +5.0 ps at FF | run 36, 9e90cf0 |
+| Top B IR drop | at most 2.5% | VDD 1.89%, VSS 1.62%, with the engines' power | run 36, 9e90cf0 |
+| Top B electrical | no slew, capacitance or fanout miss | 0 pins over at any corner, worst slew 287.6 ps at SS | run 36, 9e90cf0 |
+| Top B power, TT | near 2 W/mm2 | 149.7 mW with the eight engines | run 36, 9e90cf0 |
+| Top B clock boundary cost | at most 28 ps at SS per class | 81.7 ps on the inputs, 72.6 ps spine to spine, 45.1 ps spine to engine (open) | run 36, 9e90cf0 |
+| Top B clock skew | at most 10% of the period | 76.7 ps at SS, 74.6 ps at FF | run 36, 9e90cf0 |
+| Revision B pins | west, east, south equal; north in order and x | equal at both levels, 9 north pins 10.27 um lower | run 36, 9e90cf0 |
+| Revision B netlists | equivalent to revision A's | sign-off's equiv and frozen checks pass at both levels | run 36, 9e90cf0 |
+| Tops' own cells | at most 34,000 | 41,643 without buffers and ties (open; under the size check's 51,000) | run 36, 9e90cf0 |
+| Channels | at most 10 um | 2.084 um, no rows, at both tops | run 36, 9e90cf0 |
+| SLVT share | at most 32% of cells | 0.5% at both tops | run 36, 9e90cf0 |
+| Mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 95%, top 100% and 100% | run 36, 9e90cf0 |
 
-Open at release 1.0, each with its figure and cause in signoff/pending or
-in runs/33_release.rst:
+Open at release 1.1, each with its figure and cause in signoff/pending or
+in runs/36_release.rst:
 
 * Clock boundary cost at both tops. The project's clock check measures
   the 5% OCV cost on the non-common clock path of every boundary path
   class at SS against the setup uncertainty of 28 ps (specification,
-  section 9.4). No clk_dsp class meets it. In run 33 the inputs against
-  the reference register cost 84.0 ps in revision A and 81.6 ps in
+  section 9.4). No clk_dsp class meets it. In run 36 the inputs against
+  the reference register cost 84.0 ps in revision A and 81.7 ps in
   revision B, spine to spine 75.0 and 72.6 ps, spine to engine 43.2 and
   45.1 ps; the hclk classes pass. Cause: each region hangs on its own
   delay chain from the port, the engines' 266 ps trees lie behind their
@@ -109,17 +101,10 @@ in runs/33_release.rst:
   reference register gets no common-path credit. Three attempts missed it
   (signoff/pending). Sign-off's own timing, with its 28 ps uncertainty and
   5% derate on every path, passes at both tops.
-* Revision B's top did not repeat between runs 32, 33 and 34. Run 34
-  found the cause in its placement stage (six cells' orientation from the
-  same global placement, through the mirroring step in the session of the
-  multi-threaded global placement), and e984130 runs that step in a new
-  session; run 35's views of revision B's top are committed (07f1f01).
-  Until a make signoff at e984130 or later rebuilds them, revision B's
-  top is not signed off from one make signoff (runs/34_placement_repeat.rst).
 * Revision B's ECO at the top stops twice on DRT-1231 (a pin without an
   access point, on cells that repair did not touch: the same two pins in
-  runs 33 and 35) and completes in its second new start, which adds about
-  50 minutes to make signoff.
+  runs 33, 35 and 36) and completes in its second new start, which adds
+  about 50 minutes to make signoff.
 * The top's own cells: 41,643 without buffers and ties, against the
   34,000 that the specification planned (section 12), mainly through the
   stitcher; under the sign-off size check's bar of 51,000.
@@ -129,12 +114,11 @@ in runs/33_release.rst:
   and its IR figure (1.89%) includes those rows.
 * The engine's power and IR drop rest on the memories' typical-only views
   and stated power, so they are estimates, and the engine's DRC ran on the
-  windows that the sign-off command draws.
+  windows that the sign-off command draws (36 of 156).
 * Mutants that survive the bench are listed in runs/10_ci.rst with the
   reason for each; five of them no input can reach.
-* Sign-off ran without its release bars (`signoff run --release`),
-  which the release run does not ask for; no level has been judged by
-  them.
+* The tops have not been run with sign-off's release bars (`signoff run
+  --release`); both engines passed them on run 36's databases.
 
 The RTL is frozen at bd2f8a8. From there an RTL change needs a reason from
 a report, a review or a failing test. The outline was frozen with it at
