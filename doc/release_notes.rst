@@ -5,7 +5,7 @@ Arucast-CFR release notes
 Release 1.1
 ===========
 
-Release 1.1 is the commit tagged v1.1 (its hash is named in the README).
+Release 1.1 is commit f5ebe6d, tagged v1.1.
 Its layouts, views and sign-off results come from run 36: ``make -k -j4
 signoff THREADS=8 SIGNOFF_RECORD=--record`` from a clean checkout of
 9e90cf0 in an empty build folder (runs/36_release.rst). The commits after

@@ -23,7 +23,7 @@ runs/31_top_engine_pins.png; revision B: runs/33_top_revb_final.png).
 
 ## Releases
 
-Release 1.1 is the commit tagged v1.1 (doc/release_notes.rst). Its
+Release 1.1 is commit f5ebe6d, tagged v1.1 (doc/release_notes.rst). Its
 layouts, views and sign-off results come from run 36, the release run:
 `make -k -j4 signoff THREADS=8 SIGNOFF_RECORD=--record` from a clean
 checkout of 9e90cf0 (runs/36_release.rst). The commits after 9e90cf0
