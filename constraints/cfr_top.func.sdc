@@ -110,8 +110,11 @@ set_max_delay -ignore_clock_latency 941 -to [concat $dsp_scan_out $host_scan_out
 # Resets
 # ============================================================================
 
-# rst_dsp_n asserts asynchronously and is released through its synchronizer.
-# The bound of one clk_dsp period keeps the assertion within a cycle everywhere.
+# With test_mode low, rst_dsp_n reaches only the asynchronous clears of the
+# first stages of the two DSP reset synchronizers. Their second stages are
+# plain registers that retime both edges, so no D input sees the raw reset.
+# The bound of one clk_dsp period keeps its arrival at those clears within a
+# cycle.
 set_max_delay -ignore_clock_latency 941 -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]
 

@@ -723,8 +723,13 @@ In scan shift both clocks run at 10 ns.
 ----------
 
 rst_dsp_n and hresetn are asserted asynchronously and released through a
-two-stage synchronizer in their own domain. In test_mode the synchronizers
-are bypassed, so that the scan clocks can shift. The DSP reset is distributed
+two-stage synchronizer in their own domain. Each synchronizer's first stage
+takes the raw reset at its asynchronous clear. The second stage of the two
+DSP synchronizers is a plain register that retimes both edges, so their
+outputs fall at the first clk_dsp edge after rst_dsp_n falls and reach D
+inputs only as registered signals. The host's synchronizer clears both
+stages, and its output reaches asynchronous clears only. In test_mode the
+synchronizers are bypassed, so that the scan clocks can shift. The DSP reset is distributed
 as a synchronous reset (rst_sync_n) along the spine, one register stage per
 engine, so datapath flip-flops are scan flip-flops without asynchronous reset.
 The east region leaves reset with the copy from the last spine stage,

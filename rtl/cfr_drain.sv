@@ -186,18 +186,23 @@ module cfr_drain #(
   logic                  stage2_left;
   logic                  stage2_right;
   logic                  stage2_count;
+  logic                  stage2_first;
   logic [INDEX_BITS-1:0] stage2_index;
 
   // Slots after the record word: the own block's right records, then the
-  // next block's left records, then the count
+  // next block's left records, then the count. The late mark returns in the
+  // slot of word 0, which every block has: cfr_capture sets it when word 0
+  // takes the buffer, so it is in place one cycle later.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stage2_valid <= 1'b0;
       stage2_left  <= 1'b0;
       stage2_right <= 1'b0;
       stage2_count <= 1'b0;
+      stage2_first <= 1'b0;
     end else begin
       stage2_valid <= target_valid;
+      stage2_first <= target_valid && first;
       stage2_right <= target_valid && slot < 7'(RECORDS);
       stage2_left  <= neighbour && slot >= 7'(RECORDS) && slot < 7'(2 * RECORDS);
       stage2_count <= target_valid && slot == 7'(2 * RECORDS);
@@ -236,7 +241,7 @@ module cfr_drain #(
       stage3_record_valid <= (stage2_left && records_valid && left_valid[stage2_index])
                           || (stage2_right && own_records && right_valid[stage2_index]);
       stage3_count        <= (stage2_count && own_records) ? count : 8'd0;
-      stage3_late         <= stage2_count && buffer_late[stage2_buffer];
+      stage3_late         <= stage2_first && buffer_late[stage2_buffer];
     end
   end
 

@@ -23,8 +23,10 @@ module cfr_output_stage (
   logic beat;
   logic count_valid;
 
-  // Both ports fall silent in the first cycle of a reset, whatever the
-  // stitcher still holds.
+  // rst_sync_n comes from registers only (cfr_reset_sync's retimed stage and
+  // the spine's copy), so every port register takes the same value at an
+  // edge. Both ports are zero from the second clk_dsp edge after rst_dsp_n
+  // falls, whatever the stitcher still holds.
   assign beat        = out_valid & rst_sync_n;
   assign count_valid = out_count_valid & rst_sync_n;
 

@@ -109,6 +109,11 @@ module cfr_stitcher (
 
   assign count_slot = tag_valid && tag_word == 7'(COUNT);
 
+  // An abandoned block's late mark comes in the slot of its word 0
+  logic first_slot;
+
+  assign first_slot = tag_valid && tag_word == '0;
+
   logic head_seen;
   logic tail_seen;
   logic head_start;
@@ -613,7 +618,7 @@ module cfr_stitcher (
       out_valid        <= valid_pipe[CANCEL];
       out_last         <= leaving;
       out_count_valid  <= leaving;
-      block_late_event <= count_slot && ret_late;
+      block_late_event <= first_slot && ret_late;
     end
   end
 

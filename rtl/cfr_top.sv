@@ -151,7 +151,7 @@ module cfr_top (
   // West region
   // --------------------------------------------------------------------------
 
-  cfr_reset_sync u_dsp_reset_sync (
+  cfr_reset_sync #(.ASYNC_ASSERT(1'b0)) u_dsp_reset_sync (
     .clk          (clk_dsp),
     .reset_n      (rst_dsp_n),
     .test_mode    (test_mode),
@@ -956,7 +956,7 @@ module cfr_top (
   // The east region leaves reset with the spine's copy, in step with the
   // data, but enters it with a local synchronizer. Without it the output
   // ports would go on for ten cycles after rst_dsp_n is asserted.
-  cfr_reset_sync u_east_reset_sync (
+  cfr_reset_sync #(.ASYNC_ASSERT(1'b0)) u_east_reset_sync (
     .clk          (clk_dsp),
     .reset_n      (rst_dsp_n),
     .test_mode    (test_mode),
@@ -1038,9 +1038,7 @@ module cfr_top (
   );
 
   // DSP control
-  // The DSP control takes the spine's copy alone. The local synchronizer
-  // asserts asynchronously, and a pulse write taken in that cycle could be
-  // acknowledged without being sent.
+  // The DSP control takes the spine's copy alone.
   cfr_dsp_control u_dsp_control (
     .clk_dsp            (clk_dsp),
     .rst_sync_n         (rst_east_copy_n),

@@ -151,7 +151,7 @@ reason = "released synchronously to hclk by the AHB master, and bounded in the S
 scheme = "reset"
 from   = ["rst_dsp_n", "hresetn"]
 modes  = ["func"]
-reason = "asserted asynchronously and released through cfr_reset_sync"
+reason = "asserted asynchronously at the first stage of cfr_reset_sync and released through it"
 
 [[crossing]]
 scheme = "other"
