@@ -520,6 +520,9 @@ clocks-final: $(ENGINE)/final.odb $(TOP)/final.odb
 	$(TOP_ENV) DB=$(TOP)/final.odb SPEF=$(TOP)/eco.spef THREADS=$(THREADS) PLANT=long_leaf \
 	  EXPECT_FAIL=boundary/hclk_inputs_vs_reference $(OPENROAD) scripts/check_clocks.tcl > $(TOP)/clocks_planted.log
 	@tail -1 $(TOP)/clocks_planted.log
+	$(TOP_ENV) DB=$(TOP)/final.odb SPEF=$(TOP)/eco.spef THREADS=$(THREADS) PLANT=lost_class \
+	  EXPECT_FAIL=boundary/spine_to_east/paths $(OPENROAD) scripts/check_clocks.tcl > $(TOP)/clocks_lost.log
+	@tail -1 $(TOP)/clocks_lost.log
 	$(TOP_ENV) DB=$(TOP)/final.odb SPEF=$(TOP)/eco.spef THREADS=$(THREADS) $(OPENROAD) scripts/check_clocks.tcl
 
 xcheck-final: $(TOP)/final.v $(ENGINE)/final.v

@@ -261,8 +261,11 @@ proc check_boundary {ports} {
   set result [clock_paths_measure $ports slow]
   foreach class {"spine to engine" "engine to spine" "spine to spine" "spine to east" "west to spine"
                  "clk_dsp inputs vs reference" "hclk inputs vs reference"} {
+    if {$class eq $::lost_class} {
+      dict unset result $class
+    }
     if {![dict exists $result $class]} {
-      cannot_run boundary/[string map {" " _} $class] "no path of this class found"
+      cannot_run boundary/[string map {" " _} $class]/paths "no path of this class found"
     }
   }
   foreach class [lsort [dict keys $result]] {
@@ -343,15 +346,20 @@ proc covered {rows item} {
 set level $::env(LEVEL)
 set database $::env(DB)
 
+# A lost class for the check to catch: one class's paths dropped from the
+# measurement
+set lost_class ""
+
 if {![file isfile $database]} {
   cannot_run database "there is no database $database"
 } elseif {[catch {
   flow_open $database $corners
   if {[info exists ::env(PLANT)]} {
-    if {$::env(PLANT) ne "long_leaf"} {
-      error "unknown PLANT $::env(PLANT)"
+    switch $::env(PLANT) {
+      long_leaf  { plant_long_leaf }
+      lost_class { set ::lost_class "spine to east" }
+      default    { error "unknown PLANT $::env(PLANT)" }
     }
-    plant_long_leaf
   }
 
   # Port delays count from the mean arrival, so the constraints are read
@@ -387,7 +395,8 @@ if {![file isfile $database]} {
 }
 
 set expect [expr {[info exists ::env(EXPECT_FAIL)] ? $::env(EXPECT_FAIL) : ""}]
-set rows [expr {$expect eq "" ? [open_items $level] : {}}]
+# A planted fault must fail through the open items too
+set rows [open_items $level]
 set failed {}
 set still_open {}
 set passed 0

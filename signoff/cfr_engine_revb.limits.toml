@@ -3,7 +3,7 @@
 # clock, budgets, Vt mix and latency stay as they are.
 kind = "block"
 kit = "asap7"
-cells = 52000                        # twice the planned 26,000 of one engine
+cells = 26000                        # the planned 26,000 cells of one engine
 
 [limits]
 ir_drop_pct = 0.5                    # the engine's share of 3% per rail; the top holds 2.5%

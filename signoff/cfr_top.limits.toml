@@ -1,7 +1,7 @@
 # Arucast-CFR top level: the specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 34000                        # twice the planned 17,000 of the top's own logic
+cells = 17000                        # the planned 17,000 cells of the top's own logic
 
 [limits]
 ir_drop_pct = 2.5                    # the top's share of 3% per rail; each engine holds 0.5%

@@ -3,7 +3,7 @@
 # clock, budgets, Vt mix and latency stay as they are.
 kind = "block"
 kit = "asap7"
-cells = 34000                        # twice the planned 17,000 of the top's own logic
+cells = 17000                        # the planned 17,000 cells of the top's own logic
 
 [limits]
 ir_drop_pct = 2.5                    # the top's share of 3% per rail; each engine holds 0.5%
