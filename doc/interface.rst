@@ -43,7 +43,7 @@ scan_out              out    48   south             scan chain outputs
 
 The stream has no tready. m_axis_tdata, m_axis_tlast, peak_count and
 ahb_hrdata are zero whenever they carry nothing (tvalid low, peak_valid low,
-no read completing).
+no read completing with OKAY).
 
 2 Stream
 ========
@@ -96,8 +96,10 @@ STATUS has the bits below.
 Bit   Name         Meaning
 ===== ============ ==============================================================
 0     IDLE         the datapath is idle (specification, section 5.4) and no
-                   control set was written in the last 32 clk_dsp cycles
-1     BLOCK_LATE   sticky: an engine abandoned a block
+                   control set was written (the re-send after a reset
+                   included) in the last 32 clk_dsp cycles
+1     BLOCK_LATE   sticky: an engine abandoned a block, reads 1 by the time
+                   the block's word 0 has left m_axis
 2     EDGE_LATE    sticky: a stitcher pulse lost taps
 ===== ============ ==============================================================
 
@@ -120,22 +122,24 @@ low) when
 * ahb_hsize is not 2 (word) or ahb_haddr[1:0] is not 0,
 * the address is not in the map,
 * it writes a read-only register or reads STATUS_CLEAR,
-* it accesses a DSP register while the DSP domain is in reset, or
+* it accesses a DSP register while the DSP domain is in reset (section 6.2), or
 * it writes PULSE[k] while the datapath is not idle.
 
 Host registers answer with no wait state. A DSP register inserts wait states
 (ahb_hreadyout low) until the access has completed in the clk_dsp domain and
-its answer has returned. With no re-send pending, a read or a write of CTRL,
-THRESHOLD or STATUS_CLEAR holds ahb_hreadyout low for 5 to 7 hclk cycles,
-and a PULSE write for 16 to 18. A PULSE read shares the stitcher's product
-pair, which the tail correction lane and a stitcher pulse hold for up to 97
-clk_dsp cycles in one stretch while blocks pass, so it holds ahb_hreadyout
-low for 5 to 54 hclk cycles. A host-decided ERROR starts in the first
-cycle of the data phase, and a DSP register access while the host sees the
-DSP domain in reset gets ERROR after one wait state. A write to
-CTRL or THRESHOLD updates the host copy only when its response is OKAY.
-ahb_hreadyout is high and ahb_hresp low in every cycle that is not the data
-phase of a transfer to this slave.
+its answer has returned. With no re-send pending, a read of CTRL, THRESHOLD,
+STATUS, BLOCK_COUNT or PEAK_COUNT, or a write of CTRL, THRESHOLD or
+STATUS_CLEAR, holds ahb_hreadyout low for 5 to 7 hclk cycles, and a PULSE
+write for 16 to 18 when accepted. A PULSE write refused because the
+datapath is not idle gets its ERROR after 5 to 7 wait states. A PULSE read
+shares the stitcher's product pair, which the tail correction lane and a
+stitcher pulse hold for up to 97 clk_dsp cycles in one stretch while blocks
+pass, so it holds ahb_hreadyout low for 5 to 54 hclk cycles. A host-decided
+ERROR starts in the first cycle of the data phase, and a DSP register access
+while the host sees the DSP domain in reset gets ERROR after one wait state.
+A write to CTRL or THRESHOLD updates the host copy only when its response is
+OKAY. ahb_hreadyout is high and ahb_hresp low in every cycle that is not the
+data phase of a transfer to this slave.
 
 5 Crossings
 ===========
@@ -162,9 +166,10 @@ While hresetn is low the host registers are at their reset values and
 ahb_hreadyout is high with OKAY. The DSP domain goes on with the control set
 that it had. When hresetn has been released and the DSP domain is out of
 reset, the host interface sends its register values (the reset values) to
-the DSP domain again, so cancellation stops at the next block. Each re-sent
-write carries both fields of the control set, so every block uses either
-the old set or the defaults.
+the DSP domain again, so cancellation stops at the next block. The re-sent
+set takes effect at the splitter at most 11 hclk cycles and 14 clk_dsp
+cycles after hresetn is released. Each re-sent write carries both fields of
+the control set, so every block uses either the old set or the defaults.
 
 The address-phase registers are reset directly by hresetn, whose release is
 synchronous to hclk as AHB requires. A transfer in the first cycle after the
@@ -182,33 +187,39 @@ set to its reset values.
 -------------------
 
 While rst_dsp_n is low, or until its release has passed the synchronizer,
-s_axis is ignored, m_axis_tvalid and peak_valid are low, and every access to
-a DSP register gets ERROR. Words in flight when rst_dsp_n falls are lost, and
-m_axis_tvalid and peak_valid are low from the second clk_dsp edge after
-rst_dsp_n falls. s_axis is accepted from the third clk_dsp edge after
-rst_dsp_n rises. A DSP register access answers ERROR until at most 32 hclk
-cycles after the later of the two reset releases, and normally after that. Host registers keep answering. The pending control
-set returns to enable 0 and threshold 0x4000, and the sticky status bits and
-counters clear. The SRAM contents and the stitcher's pulse copy keep their
-values.
+s_axis is ignored, m_axis_tvalid and peak_valid are low, and an access to a
+DSP register gets ERROR. An access whose address phase begins less than two
+hclk cycles after rst_dsp_n falls may still complete as if it had come
+before the fall, and a PULSE write then leaves tap k undefined. Words in
+flight when rst_dsp_n falls are lost, and m_axis_tvalid and peak_valid are
+low from the second clk_dsp edge after rst_dsp_n falls. s_axis is accepted
+from the third clk_dsp edge after rst_dsp_n rises. A DSP register access
+answers ERROR until at most 32 hclk cycles after the later of the two reset
+releases, and normally after that. Host registers keep answering. The
+pending control set returns to enable 0 and threshold 0x4000, and the
+sticky status bits and counters clear. The SRAM contents and the stitcher's
+pulse copy keep their values.
 
 At power-up rst_dsp_n must be held low for at least 16 clk_dsp cycles with
 the clock running. After rst_dsp_n rises, the host sees the DSP domain in
 reset for the reset's way along the spine plus 16 clk_dsp cycles and 2 to 3
-hclk cycles, about 30 ns. The DSP reset state reaches the host through a synchronizer after being
-stretched to at least 3 hclk cycles, so even a short reset is seen. When the
-DSP domain has left reset, the host interface sends its CTRL and THRESHOLD
-values again. Until that has completed, accesses to DSP registers are held
-with wait states, so register readback and the datapath always agree. A
-request that was already pending when the DSP domain left reset is ignored
-by it, and the host then repeats nothing: the access gets ERROR, as it was
-made while the DSP domain was in reset.
+hclk cycles, about 30 ns. The DSP reset state reaches the host through a
+synchronizer after being stretched to at least 3 hclk cycles, so even a
+short reset is seen. When the DSP domain has left reset, the host interface
+sends its CTRL and THRESHOLD values again, and the set takes effect at the
+splitter at most 4 hclk cycles and 42 clk_dsp cycles after rst_dsp_n rises.
+Until that has completed, accesses to DSP registers are held with wait
+states, so register readback and the datapath always agree. A request that
+was already pending when the DSP domain left reset is ignored by it, and
+the host then repeats nothing: the access gets ERROR, as it was made while
+the DSP domain was in reset.
 
 6.3 Both resets
 ---------------
 
 Either release order ends in the same state: host registers at their reset
-values, sent to the DSP domain once both are out of reset.
+values, sent to the DSP domain once both are out of reset. The re-sent set
+takes effect by the later of the two times that sections 6.1 and 6.2 give.
 
 7 Requests that meet
 ====================
@@ -225,7 +236,9 @@ PULSE write met by a DSP reset              ERROR; tap k is undefined in the sto
                                             the stitcher copy until written again
 CTRL write clearing ENABLE, then PULSE      ERROR until IDLE reads 1 (at least L cycles
 write at once                               after the last enabled word entered)
-Access to a DSP register during DSP reset   ERROR, nothing changes
+Access to a DSP register during DSP reset,  ERROR, nothing changes
+its address phase beginning at least two
+hclk cycles after rst_dsp_n falls
 Access in the first cycle after hresetn     captured, waits, then completes normally
 release
 Access in the first cycle after the DSP     waits for the re-send, then completes normally

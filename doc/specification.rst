@@ -8,9 +8,10 @@ Arucast-CFR crest-factor reduction block
 Arucast-CFR lowers the peak-to-average ratio of one transmit chain of the
 radio unit. It sits between the channel filter and the digital predistortion
 (DPD) block. Samples are 16-bit I/Q, two per cycle, on a 64-bit AXI4-Stream
-without backpressure. The block returns the stream in the same format, with
-each peak above a programmable threshold cancelled by a scaled copy of a
-64-tap complex pulse, after a constant latency of L = 952 cycles of clk_dsp.
+without backpressure. The block returns the stream in the same format after
+a constant latency of L = 952 cycles of clk_dsp, with the peaks above a
+programmable threshold that its pulse generators can take (sections 2.3 and
+2.5) cancelled by a scaled copy of a 64-tap complex pulse.
 
 The stream is cut into blocks of 256 samples (128 words). Each block is
 extended by 32 samples on both sides to a window of 320 samples (160 words)
@@ -272,17 +273,19 @@ ret_count           8       engine peak count of the drained block
 ret_late            1       the drained block was abandoned (section 6.4)
 =================== ======= =============================================================
 
-Records and counts travel in fixed slots, named by the drain strobe that
-occupies the same cycle. The slots of block b are the first drain strobes of
-that block, as in the table below. The right records come first because the
-stitcher needs them longest before their samples (section 4.3).
+Records, counts and late marks travel in fixed slots, named by the drain
+strobe that occupies the same cycle. The slots of block b are the first
+drain strobes of that block, as in the table below. The right records come
+first because the stitcher needs them longest before their samples
+(section 4.3).
 
 ================ ================ ======================================================
 Drain strobe     Driven by        Content
 ================ ================ ======================================================
+(b, 0)           engine b%8       ret_late of block b
 (b, 0 .. 2G-1)   engine b%8       right record i of block b, for word i
 (b, 2G .. 4G-1)  engine (b+1)%8   left record i-2G of block b+1, for word i
-(b, 4G)          engine b%8       ret_count and ret_late of block b
+(b, 4G)          engine b%8       ret_count of block b
 ================ ================ ======================================================
 
 The top knows which slot each return cycle holds from the drain tags, which
@@ -373,16 +376,18 @@ without checking the buffer states (section 6.6). D <= 880 is needed, and D = 87
 ------------------
 
 The contract is that every 32 consecutive cycles carry at least 29 valid
-words, counted from the first word of a sequence. The nominal input
-(1966.08 MS/s on a bus of 2.125 GS/s) has a word in 92.5% of the cycles
-(37 of every 40). Spread evenly it has at most 3 idle cycles in 32, so it
-keeps the contract.
+words, counted from the first word of a sequence to its last. The nominal
+input (1966.08 MS/s on a bus of 2.125 GS/s) has a word in 92.5% of the
+cycles (37 of every 40). Spread evenly it has at most 3 idle cycles in 32,
+so it keeps the contract.
 
 Outside the contract the latency stays exactly L and every valid output word
 carries its input word's samples, changed only by cancellation pulses.
-Cancellation may be incomplete. An engine that has not finished a block's
-passes when the block's first drain strobe arrives abandons the block
-(section 6.4) and sets the sticky status bit BLOCK_LATE. A stitcher pulse
+Cancellation may be incomplete. A block whose own words and those of the
+two blocks before and after it keep the contract is still processed as
+section 2 states. An engine that has not finished a block's passes when the
+block's first drain strobe arrives abandons the block and marks it late,
+which sets the sticky status bit BLOCK_LATE (section 6.4). A stitcher pulse
 whose first samples have already left when the pulse is claimed loses those
 taps and sets the sticky status bit EDGE_LATE.
 
@@ -515,12 +520,14 @@ A block with enable 0 is not processed. Its buffer is drained as captured.
 
 When a block's first drain strobe (word 0) arrives and its passes have not
 ended, the engine stops them, drops the write-backs still pending, and marks
-the block late. Its count slot then carries ret_late = 1. Its records are
-those claimed so far. A block whose window is still being captured at that
-strobe is never processed. Its capture goes on until the window ends, with
-its words split over both buffers (section 6.6), so every drained word
-carries its own input samples. A block with enable 0 has no passes, so it is
-never abandoned and never sets BLOCK_LATE.
+the block late. Its word 0 then returns with ret_late = 1, and the stitcher
+passes the mark to the DSP control, which sets BLOCK_LATE 890 cycles after
+that word was sampled on s_axis, 62 cycles before it leaves m_axis. Its
+records are those claimed so far. A block whose window is still being
+captured at that strobe is never processed. Its capture goes on until the
+window ends, with its words split over both buffers (section 6.6), so every
+drained word carries its own input samples. A block with enable 0 has no
+passes, so it is never abandoned and never sets BLOCK_LATE.
 
 6.5 Pulse generators
 --------------------
@@ -735,11 +742,11 @@ engine, so datapath flip-flops are scan flip-flops without asynchronous reset.
 The east region leaves reset with the copy from the last spine stage,
 registered once more, but enters it through a second synchronizer of its
 own, so that the output stops two edges after rst_dsp_n falls rather than
-after the spine's ten. The spine's copy always releases later than either
-synchronizer, so the release order is fixed. The spine's reset copies have
-no reset of their own, so at power-up rst_dsp_n must be held low for at
-least 16 cycles of a running clk_dsp. A later reset of any length reaches
-every stage.
+at the eleventh, as the spine's copy alone would give. The spine's copy
+always releases later than either synchronizer, so the release order is
+fixed. The spine's reset copies have no reset of their own, so at power-up
+rst_dsp_n must be held low for at least 16 cycles of a running clk_dsp. A
+later reset of any length reaches every stage.
 Only the synchronizers and the host interface's address-phase registers see a
 raw reset.
 
@@ -764,6 +771,30 @@ host reset state      2 flops
 The held registers change only while their handshake is idle in both
 domains, so a reset on one side can never change them while the other side
 captures. Section 6 of the interface specification gives the outcomes.
+
+The DSP control takes the spine's copy of the DSP reset, which falls at the
+tenth clk_dsp edge after rst_dsp_n falls. The host toggles a request two
+hclk cycles after the address phase of its access begins. The DSP control
+takes the request three clk_dsp edges after the edge that samples the
+toggle. It answers a write of CTRL, THRESHOLD or STATUS_CLEAR at that edge
+and a read one edge later, so such a write is still answered OKAY when its
+toggle is sampled by the seventh edge after the fall, that is when its
+address phase begins up to 7 x 0.941 - 4 = 2.59 ns after the fall
+(1.65 ns for a read). A late arrival of rst_dsp_n, bounded to one clk_dsp
+period, adds at most 0.94 ns, so the window stays below two hclk cycles.
+
+After a DSP reset, the spine's copy releases the DSP control at the
+eleventh clk_dsp edge after rst_dsp_n rises, or the twelfth if the
+synchronizer's first stage resolves late, and dsp_in_reset falls 16 edges
+later. The host sees that fall at the second or third hclk edge after it
+and toggles the re-send at the next one. The DSP control samples the toggle
+at the first or second clk_dsp edge after it, takes it three edges later,
+and the configuration chain brings it to the splitter in nine more. The
+re-sent set therefore takes effect at most 4 hclk cycles and 42 clk_dsp
+cycles after rst_dsp_n rises. After a host reset alone, the host interface
+leaves reset at the tenth hclk edge after hresetn is released and toggles
+the re-send at the eleventh, so the set takes effect at most 11 hclk cycles
+and 14 clk_dsp cycles after that release.
 
 9.4 Clock trees
 ---------------

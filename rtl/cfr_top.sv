@@ -955,7 +955,7 @@ module cfr_top (
 
   // The east region leaves reset with the spine's copy, in step with the
   // data, but enters it with a local synchronizer. Without it the output
-  // ports would go on for ten cycles after rst_dsp_n is asserted.
+  // ports would go on for eleven cycles after rst_dsp_n is asserted.
   cfr_reset_sync #(.ASYNC_ASSERT(1'b0)) u_east_reset_sync (
     .clk          (clk_dsp),
     .reset_n      (rst_dsp_n),

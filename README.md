@@ -3,8 +3,9 @@
 Arucast-CFR is the crest-factor reduction block of one transmit chain of an
 mmWave radio unit, in ASAP7 at 1.0625 GHz (clk_dsp, 941 ps). It takes 16-bit
 I/Q samples two per cycle on a 64-bit AXI4-Stream from the channel filter,
-cancels every peak above a programmable threshold with a scaled 64-tap
-complex pulse, and passes the stream on to DPD after a constant 952 cycles.
+cancels the peaks above a programmable threshold that its pulse generators
+can take (specification, section 2.3) with a scaled 64-tap complex pulse,
+and passes the stream on to DPD after a constant 952 cycles.
 The stream is cut into 256-sample blocks that eight identical engine
 partitions process in turn, two passes each, and a stitcher repairs the
 block edges. An AHB-Lite port on hclk (500 MHz) sets the threshold, loads
