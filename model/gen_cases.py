@@ -1224,7 +1224,14 @@ def run_long_pause():
               "the same buffer for block 3 from the right records of block 2, so the lane must "
               "wait for the stream at its second quarter. Blocks 1 and 2 are late, with their "
               "first drain strobes 685 cycles after their windows end, which sets BLOCK_LATE but "
-              "leaves their core words and records final, so every word is checked.")
+              "leaves their core words and records final, so every word is checked. BLOCK_LATE is "
+              "cleared again, cancellation is enabled, and three sequences of 1, 8 and 9 words "
+              "follow at full rate, each a single block with I and Q within 1000 and a pause of "
+              "L + 40 cycles after it. The window of such a block never completes, so its engine "
+              "abandons it at its first drain strobe, and STATUS must read BLOCK_LATE 1 after each "
+              "sequence and 0 after the STATUS_CLEAR 2 that follows. The blocks of 1 and 8 words "
+              "end before their count slot (the drain strobe of word 8), and the block of 9 words "
+              "reaches it.")
     cycle = run.start_up(18000)
     size = model.BLOCK
     blocks = 7
@@ -1265,7 +1272,19 @@ def run_long_pause():
     restart = run.traffic(segment.end + 1100, samples, full_rate, {2 * WORDS + 4: HEAD_PAUSE})
     run.write_for_block(restart, blocks - 1, CTRL, 0)
     run.op(restart.end + 20, WAIT_IDLE, STATUS, 1)
-    end_reads(run, idle_cycle(restart.end))
+    cycle = end_reads(run, idle_cycle(restart.end))
+
+    # Sequences of one short block
+    cycle = run.op(cycle, WRITE, STATUS_CLEAR, 2)
+    cycle = run.op(cycle, READ, STATUS)
+    cycle = run.op(cycle, WRITE, CTRL, 1) + WRITE_EFFECT
+    for length in (1, 8, 9):
+        samples = [(run.rng.randrange(-1000, 1001), run.rng.randrange(-1000, 1001))
+                   for _ in range(2 * length)]
+        short = run.traffic(cycle + 40, samples, full_rate)
+        cycle = run.op(short.end + L + 40, READ, STATUS)
+        cycle = run.op(cycle, WRITE, STATUS_CLEAR, 2)
+        cycle = run.op(cycle, READ, STATUS)
     run.close()
     run.intact = (3 * WORDS, 4 * WORDS)
     return run
