@@ -444,14 +444,15 @@ ci-early-top: $(TOP)/synth.v $(ENGINE)/cfr_engine.lef
 # did. SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_RECORD :=
 SIGNOFF_STEPS  := feed-points check-engine check-top vt-final clocks-final \
-                  xcheck-final scan-engine scan-engine-planted scan-top scan-top-planted flat-timing
+                  xcheck-final resets-final scan-engine scan-engine-planted scan-top scan-top-planted flat-timing
 SIGNOFF_JOBS   := 4
 SIGNOFF_LEVELS := signoff-engine signoff-top
 SIGNOFF_LOGS   := $(BUILD)/signoff_steps
 ENGINE_REPORT  := $(BUILD)/signoff/cfr_engine/report.json
 TOP_REPORT     := $(BUILD)/signoff/cfr_top/report.json
 
-.PHONY: signoff signoff-steps signoff-engine signoff-top feed-points check-top vt-final clocks-final xcheck-final
+.PHONY: signoff signoff-steps signoff-engine signoff-top feed-points check-top vt-final clocks-final xcheck-final \
+        resets-final
 
 signoff-steps: $(ENGINE_REPORT) $(TOP)/final.gds handoff
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -527,6 +528,21 @@ clocks-final: $(ENGINE)/final.odb $(TOP)/final.odb
 
 xcheck-final: $(TOP)/final.v $(ENGINE)/final.v
 	$(MAKE) --no-print-directory xcheck XCHECK_TOP=$(TOP)/final.v XCHECK_ENGINE=$(ENGINE)/final.v
+
+# A synthesized netlist and its engine view can be given as RESETS_TOP and RESETS_ENGINE
+RESETS_TOP       ?= $(TOP)/final.v
+RESETS_ENGINE    ?= $(ENGINE)/handoff/cfr_engine_slow.lib
+RESETS_HIERARCHY ?= $(TOP)/synth.v
+RESETS           := $(BUILD)/resets
+CHECK_RESETS     := sta -no_init -no_splash -exit scripts/check_resets.tcl
+
+# No data input takes a reset's assertion, and retiming stages read as cleared must fail
+resets-final: $(RESETS_TOP) $(RESETS_ENGINE) $(RESETS_HIERARCHY)
+	@mkdir -p $(RESETS)
+	LEVEL=cfr_top NETLIST=$(RESETS_TOP) SYNTH_NETLIST=$(RESETS_HIERARCHY) ENGINE_LIB=$(RESETS_ENGINE) \
+	  PLANT=retimed_as_cleared EXPECT_FAIL=rst_dsp_n $(CHECK_RESETS) > $(RESETS)/cfr_top_planted.log
+	@tail -1 $(RESETS)/cfr_top_planted.log
+	LEVEL=cfr_top NETLIST=$(RESETS_TOP) SYNTH_NETLIST=$(RESETS_HIERARCHY) ENGINE_LIB=$(RESETS_ENGINE) $(CHECK_RESETS)
 
 # ----------------------------------------------------------------------------
 # Revision B

@@ -243,7 +243,7 @@ check-pins: $(ENGINE)/final.odb $(PINS_ENGINE_REVB_DB) $(TOP)/final.odb $(PINS_T
 # ----------------------------------------------------------------------------
 
 .PHONY: check-engine-revb check-top-revb feed-points-revb vt-final-revb clocks-final-revb xcheck-final-revb \
-        scan-engine-revb scan-top-revb flat-timing-revb
+        resets-final-revb scan-engine-revb scan-top-revb flat-timing-revb
 
 check-engine-revb: $(ENGINE_REVB)/place.odb
 	$(PYTHON_ODB) scripts/check_floorplan.py cfr_engine_revb --floorplan $(ENGINE_REVB)/floorplan.odb \
@@ -267,6 +267,14 @@ clocks-final-revb: $(ENGINE_REVB)/final.odb $(TOP_REVB)/final.odb
 
 xcheck-final-revb: $(TOP_REVB)/final.v $(ENGINE_REVB)/final.v
 	python3 scripts/xcheck.py --netlist $(TOP_REVB)/final.v --engine-netlist $(ENGINE_REVB)/final.v --out $(BUILD)/xcheck_revb
+
+# Reset assertion into data inputs, on revision B's final netlist and engine view
+RESETS_TOP_REVB    ?= $(TOP_REVB)/final.v
+RESETS_ENGINE_REVB ?= $(ENGINE_REVB)/handoff/cfr_engine_slow.lib
+
+resets-final-revb: $(RESETS_TOP_REVB) $(RESETS_ENGINE_REVB) $(RESETS_HIERARCHY)
+	LEVEL=cfr_top_revb NETLIST=$(RESETS_TOP_REVB) SYNTH_NETLIST=$(RESETS_HIERARCHY) ENGINE_LIB=$(RESETS_ENGINE_REVB) \
+	  $(CHECK_RESETS)
 
 scan-engine-revb: $(ENGINE_REVB)/final.odb
 	$(SCAN_SHIFT) cfr_engine_revb --database $(ENGINE_REVB)/final.odb --chains $(ENGINE_REVB)/scan_chains.rpt \
@@ -320,7 +328,7 @@ signoff-top-revb: $(TOP_REVB)/final.gds $(TOP_REVB_HANDOFF) $(ENGINE_REVB_REPORT
 # make signoff takes revision B too
 SIGNOFF_LEVELS  += signoff-engine-revb signoff-top-revb
 SIGNOFF_STEPS   += check-pins check-engine-revb check-top-revb feed-points-revb vt-final-revb clocks-final-revb \
-                   xcheck-final-revb scan-engine-revb scan-top-revb flat-timing-revb
+                   xcheck-final-revb resets-final-revb scan-engine-revb scan-top-revb flat-timing-revb
 
 signoff-steps: $(ENGINE_REVB_REPORT) $(TOP_REVB)/final.gds handoff-revb
 signoff: $(ENGINE_REVB_REPORT) $(TOP_REVB_REPORT)
