@@ -66,9 +66,10 @@ R12  medium   G = 1 or 3 gives 24 or 40 SRAMs, and the   Cells are counted as pl
               size rule compared synthesized cells with  stays unless it misses 225,000 placed      and placement in runs/
               a placed size.                             cells by more than 15% and another value
                                                          does not.
-R13  none     Locking the planned 26,000 and 17,000      Not adopted. The locked ceilings bound the cell counts of each level
-              cells was proposed as the size target.     synthesized netlist, and the size target   in runs/
-                                                         is judged as placed cells.
+R13  none     Locking the planned 26,000 and 17,000      Adopted. The lock holds the plan, and the  size check at sign-off,
+              cells was proposed as the size target.     size check holds each level's synthesized  open at every level
+                                                         cells to 1.5 times it. Every level misses  (signoff/pending)
+                                                         it (specification 12).
 ==== ======== ========================================== ========================================== ==========================
 
 2 Cases of the second review

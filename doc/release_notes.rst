@@ -73,9 +73,12 @@ Open items of release 1.1
   access point, on cells that repair did not touch: the same two pins in
   runs 33, 35 and 36) and completes in its second new start, which adds
   about 50 minutes to make signoff.
-* The top's own cells: 41,643 without buffers and ties, against the
-  34,000 that the specification planned (section 12), mainly through the
-  stitcher; under the sign-off size check's bar of 51,000.
+* The top's own cells: 41,643 without buffers and ties, 2.4 times the
+  17,000 that the specification plans (section 12), mainly through the
+  stitcher, and each engine 44,655 cells at synthesis in run 36 against
+  a plan of 26,000. The size check of this release held the levels to
+  1.5 times twice the plan (51,000 and 78,000), so it did not judge the
+  plan.
 * Revision B's east region holds 70.2% of its area after routing (64.2%
   at its start, revision A 60%), and its top rows above the last M8 pair
   hang from M7 over about 12 um. Both levels of revision B route clean,
@@ -195,9 +198,11 @@ Open items
 * Revision B's ECO at the top stops twice on DRT-1231 (a pin without an
   access point, on cells that repair did not touch) and completes in its
   second new start, which adds about 50 minutes to make signoff.
-* The top's own cells: 41,643 without buffers and ties, against the
-  34,000 that the specification planned (section 12), mainly through the
-  stitcher; under the sign-off size check's bar of 51,000.
+* The top's own cells: 41,643 without buffers and ties, 2.4 times the
+  17,000 that the specification plans (section 12), mainly through the
+  stitcher, and each engine about 44,000 cells at synthesis against a
+  plan of 26,000. The size check of this release held the levels to 1.5
+  times twice the plan (51,000 and 78,000), so it did not judge the plan.
 * Revision B's east region holds 70.2% of its area after routing (64.2%
   at its start, revision A 60%), and its top rows above the last M8 pair
   hang from M7 over about 12 um. Both levels of revision B route clean,

@@ -893,9 +893,9 @@ at 10 ns.
 
 The die is a row of eight engines over a spine, with a west region for the
 input stage and splitter and an east region for the stitcher, output stage
-and host interface. The plan's sizes assumed 26,000 cells an engine. The
-first synthesis gave about 44,000 (section 12), so the outlines below are
-derived from the measured netlists.
+and host interface. The plan's sizes assumed 26,000 cells an engine, and
+the engine synthesizes to about 44,000 (section 12), so the outlines below
+are derived from the measured netlists.
 
 An engine's core must hold its scan-inserted cells and macros (1,580 um2) at
 52% start utilization. The first netlist held 5,750 um2 of cells, which takes
@@ -982,52 +982,43 @@ regions and on M7 over the engines. M8 and M9 carry power.
 12 Size
 =======
 
-The plan counted 26,000 cells an engine and 17,000 of the top's own, 225,000
-in all. The counts of the full-size design are listed below (runs 07 and 08
-in runs/, and the top's after the mapping of run 26; the whole design's are
-those of runs 07 and 08).
+The plan counts 26,000 cells an engine and 17,000 of the top's own, about
+225,000 placed cells in all with the 32 SRAMs. The sign-off size check holds
+each level's synthesized cells, buffers and ties aside, to 1.5 times its
+plan, which gives 39,000 for an engine and 25,500 for the top. Every level
+misses both the plan and the check's bar, and the size items stand open.
+The counts of run 37 (commit 3e68db6) are listed below. The synthesized
+counts leave out buffers and ties, with the full count in parentheses.
+Revision B lays out revision A's netlists, so only its placed counts
+differ.
 
-========================= ============ ============ ============
-Level                     Plan         Synthesis    Placed
-========================= ============ ============ ============
-cfr_engine                26,000       43,999       44,644
-cfr_top, own cells        17,000       53,017       53,882
-of which the stitcher                  40,647
-cfr_top, run 26           17,000       43,921       45,158
-of which the stitcher                  34,032
-Whole design              225,000      405,009      411,034
-========================= ============ ============ ============
+========================= ========= ========= ================= =========== ===========
+Level                     Plan      Size bar  Synthesized       Placed, A   Placed, B
+========================= ========= ========= ================= =========== ===========
+cfr_engine                26,000    39,000    43,326 (44,676)   45,111      45,343
+cfr_top, own cells        17,000    25,500    41,717 (43,993)   45,259      45,283
+Whole design              225,000                               406,147     408,027
+========================= ========= ========= ================= =========== ===========
 
-The engine's largest units are the scale unit (13,462 cells), the two pulse
-generators (7,517 each), the peak detector (6,185) and the delay line
-(5,131). The arithmetic is mapped for delay at 941 ps, which keeps the
-engine's worst setup slack positive at placement. The first stitcher held
-95,147 cells (run 04), and its rework brought the top from 107,429 to 53,017.
+The whole design is eight engines and the top's own cells. It holds 80.5%
+more placed cells than the plan in revision A and 81.3% more in revision B.
 
-The top's mapping changed in run 26 (efba6b7). The delay mapping that the
-engine keeps (map -B 0.9) gave the top 53,178 cells at synthesis, 51,217
-of them other than buffers and ties, over the sign-off size check's bar of
-1.5 times the planned 34,000 for the top's own cells. The same RTL, mapped
-by &nf to the same 941 ps bound, gives 43,921 cells, 41,643 of them other
-than buffers and ties, and 45,158 placed cells, with a worst setup slack
-at placement of -39.4 ps against -108.7 ps before. No RTL changed.
+The engine's largest units are the scale unit (13,582 cells), the two pulse
+generators (7,797 and 7,702), the peak detector (6,296) and the delay line
+(5,125), 40,502 cells together in run 37's synthesis. The arithmetic is
+mapped for delay at 941 ps, which keeps the engine's worst setup slack
+positive at placement. The stitcher holds 34,104 of the top's cells, more
+than the top's whole plan. No logic is removed to reach a size.
 
 G stays at 2. G = 2 misses 225,000 placed cells by more than 15%, but so
-does G = 1. Without one pulse generator (7,517 cells) an engine holds about
-36,500 cells, so eight engines and the top's cells outside the stitcher
-(12,370) already come to about 304,000, 35% above 225,000, before the
-stitcher is counted.
-Only G = 2 gives the 32 SRAMs. The planned size is therefore corrected to
-the placed count above. No logic was added or removed to reach a size.
+does G = 1. Without one pulse generator (about 7,700 cells) an engine
+synthesizes to about 37,000 cells, so eight engines come to about 296,000,
+32% above 225,000, before the top is counted. Only G = 2 gives the 32 SRAMs.
 
 Only G <= 2 is supported. The stitcher's head lane takes 32 x 2G cycles for
 the right records of an edge, 128 at G = 2 against the 128 words of a
 block, and 192 at G = 3, which would miss the head of the next block.
 cfr_stitcher stops elaboration for a larger G.
-
-The top's own cells still exceed the planned 17,000 and the ceiling of
-34,000, mainly through the stitcher (31,987 of the 41,643 after the
-mapping of run 26), but lie under the sign-off size check's 51,000.
 
 13 Power
 ========

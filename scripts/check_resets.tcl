@@ -5,8 +5,9 @@
 # A register cleared or set asynchronously from a reset port changes at the
 # reset's own edge, not at a clock edge. Its output may reach a data input
 # only where the register there is the next stage of the same reset
-# synchronizer or is cleared by the same reset. Anywhere else a word can be
-# taken in part, or a flop go metastable, as the reset is asserted.
+# synchronizer, is cleared by the same reset or is the first stage of a
+# crossing synchronizer. Anywhere else a word can be taken in part, or a
+# flop go metastable, as the reset is asserted.
 #
 # Sources are rst_dsp_n, hresetn and every register whose clear or set they
 # reach, directly, through a reset synchronizer's register or through another
@@ -28,6 +29,10 @@ set engine_lib   $::env(ENGINE_LIB)
 set plant        [expr {[info exists ::env(PLANT)] ? $::env(PLANT) : ""}]
 set reset_ports  {rst_dsp_n hresetn}
 set sync_modules {cfr_reset_sync}
+
+# A crossing synchronizer's first stage takes an asynchronous input by
+# design, and its second stage retimes it
+set crossing_modules {cfr_sync}
 
 # A search that returns this many paths may have stopped short
 set path_limit   200000
@@ -92,6 +97,16 @@ proc sync_instances {file top modules} {
     }
   }
   return $found
+}
+
+# The crossing synchronizer that holds a register, or ""
+proc crossing_of {name} {
+  foreach sync $::crossings {
+    if {[string first $sync/ $name] == 0} {
+      return $sync
+    }
+  }
+  return ""
 }
 
 # The synchronizer that holds a register, or ""
@@ -368,6 +383,8 @@ proc judge {} {
       dict set accepted $root scan [get_full_name $pin] 1
     } elseif {$sync ne "" && $sync eq [sync_of $source]} {
       dict set accepted $root stages [get_full_name $pin] 1
+    } elseif {[crossing_of $name] ne ""} {
+      dict set accepted $root crossing [get_full_name $pin] 1
     } elseif {[dict exists $::cleared $name] && $root in [dict get $::cleared $name]} {
       dict set accepted $root cleared [get_full_name $pin] 1
     } else {
@@ -389,12 +406,12 @@ proc judge {} {
     }
     set bad [expr {[dict exists $::findings $root] ? [dict get $::findings $root] : {}}]
     set counts {}
-    foreach class {stages cleared scan} {
+    foreach class {stages cleared scan crossing} {
       lappend counts [expr {[dict exists $accepted $root $class] ? [dict size [dict get $accepted $root $class]] : 0}]
     }
     set text [format "%d registers cleared; accepted data inputs: next synchronizer stage %d,\
-                      cleared with %s %d, held off by scan_en %d" \
-                $sources [lindex $counts 0] $root [lindex $counts 1] [lindex $counts 2]]
+                      cleared with %s %d, held off by scan_en %d, crossing synchronizer %d" \
+                $sources [lindex $counts 0] $root [lindex $counts 1] [lindex $counts 2] [lindex $counts 3]]
     if {[dict size $bad]} {
       set units {}
       foreach pin [dict keys $bad] {
@@ -413,6 +430,7 @@ proc judge {} {
 set started [clock seconds]
 set paths_found 0
 set syncs {}
+set crossings {}
 
 proc run_checks {} {
   global design netlist hierarchy engine_lib sync_modules
@@ -429,8 +447,9 @@ proc run_checks {} {
   check inputs 1 "[file tail $netlist], hierarchy from [file tail $hierarchy], engine view [file tail $engine_lib]"
 
   set ::syncs [sync_instances $hierarchy $design $sync_modules]
-  if {![llength $::syncs]} {
-    cannot_run synchronizers "no instance of $sync_modules in [file tail $hierarchy]"
+  set ::crossings [sync_instances $hierarchy $design $::crossing_modules]
+  if {![llength $::syncs] || ![llength $::crossings]} {
+    cannot_run synchronizers "no instance of $sync_modules or $::crossing_modules in [file tail $hierarchy]"
     return
   }
   if {![read_netlist] || ![set_mode]} {
@@ -456,12 +475,38 @@ foreach item [concat {inputs link mode synchronizers} $reset_ports] {
   }
 }
 
+# Misses stand in the project's list of open items under keys such as
+# check_resets/cfr_top/hresetn, and a row that covers nothing fails
+set rows {}
+foreach path {signoff/pending tb/pending} {
+  if {[file isfile $path]} {
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+      set key [lindex [split [string trim $line]] 0]
+      if {[string match "check_resets/$level/*" $key]} {
+        lappend rows [string range $key [string length "check_resets/$level/"] end]
+      }
+    }
+    close $handle
+  }
+}
+
 set failed {}
+set still_open {}
 foreach result $results {
   lassign $result item ok text
-  puts [format "%-5s %s:%-14s %s" [expr {$ok ? "PASS" : "FAIL"}] $level $item $text]
-  if {!$ok} {
+  set open [expr {!$ok && $item in $rows}]
+  puts [format "%-5s %s:%-14s %s" [expr {$ok ? "PASS" : $open ? "OPEN" : "FAIL"}] $level $item $text]
+  if {$open} {
+    lappend still_open $item
+  } elseif {!$ok} {
     lappend failed $item
+  }
+}
+foreach row $rows {
+  if {$row ni $still_open} {
+    puts [format "FAIL  %s:%-14s check_resets/%s/%s covers nothing that fails; remove the row" $level pending $level $row]
+    lappend failed pending
   }
 }
 foreach root $reset_ports {
@@ -483,6 +528,8 @@ puts ""
 puts "$paths_found paths searched, $elapsed s"
 if {[llength $failed]} {
   puts "RESETS FAIL $level; failed: [join $failed {, }]"
+} elseif {[llength $still_open]} {
+  puts "RESETS OPEN $level; open: [join $still_open {, }]"
 } else {
   puts "RESETS PASS $level"
 }
