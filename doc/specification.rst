@@ -902,8 +902,9 @@ An engine's core must hold its scan-inserted cells and macros (1,580 um2) at
 14,096 um2. Growing the width alone would stretch the die to about 10:1, so
 the height grows too and the die stays near 7:1. With an engine height of 129
 um the core is 127.71 um high on the row grid and 110.0 um wide, 14,048 um2.
-The netlist of run 14 holds 5,794 um2 of cells, so the start is 52.5%, half a
-point above the requirement's 52%. The engines stand on the spine at y = 15
+The netlist of run 37 holds 5,797 um2 of cells, so the start is 52.51%,
+just over half a point above the requirement's 52%, which the project's
+floorplan check allows (an open item). The engines stand on the spine at y = 15
 um, and the top keeps a 1 um margin above them, so the die is 16 um higher
 than an engine. The spine was 10 um high in run 14, where the top's global
 routing ended with 7,370 overflows, all on horizontal layers inside the spine.
