@@ -55,9 +55,19 @@ module cfr_top_tag_pipe (
   assign tag_first = first_pipe[DEPTH-1];
 
 `ifndef SYNTHESIS
-  // Early decode against the last stage
+  // Early decode against the last stage, once a reset has acted. At power-up
+  // the retimed reset synchronizer keeps its start value until the first edge.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk_dsp) begin
+    if (!rst_sync_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk_dsp) begin
-    if (rst_sync_n && tag_valid)
+    if (reset_seen && rst_sync_n && tag_valid)
       assert (tag_head == (tag_word < 7'(cfr_pkg::OVERLAP_WORDS)) &&
               tag_tail == (tag_word >= 7'(cfr_pkg::BLOCK_WORDS - cfr_pkg::OVERLAP_WORDS)))
       else $error("tag pipe: edge flags %b %b disagree with word %0d", tag_head, tag_tail, tag_word);
