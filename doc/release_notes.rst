@@ -2,6 +2,33 @@
 Arucast-CFR release notes
 ==============================
 
+Changes after release 1.1
+=========================
+
+These commits are not released. Their layouts and sign-off results come
+from run 37 (runs/37_rtl_mends.rst).
+
+* BLOCK_LATE is set after every enabled abandoned block, whatever its
+  length (3e68db6). An abandoned block of eight words or fewer never set
+  it in release 1.1, since the engine returned the late mark only in the
+  slot of drain word 8. The bit now reads 1 by the time the block's word
+  0 has left m_axis (interface specification, section 3).
+* The second stage of the two DSP reset synchronizers is a plain
+  register (3e68db6). In release 1.1 rst_dsp_n's asynchronous fall
+  reached the D inputs of the output-port registers and of 403 other
+  registers without a reset, so an edge could take part of a word. The
+  ports are still zero from the second clk_dsp edge after rst_dsp_n
+  falls, and release timing is unchanged.
+* The interface specification gives the wait states of every DSP
+  register access, the window in which an access made as rst_dsp_n falls
+  still completes, and when the control set re-sent after a reset takes
+  effect.
+* The lock holds the specification's planned sizes, and every level
+  misses them (signoff/pending), so no level is signed off.
+* New own check: scripts/check_resets.tcl (make resets-final) on each
+  top's final netlist. It finds 42 held request registers of the host
+  interface that take hresetn's assertion (open).
+
 Release 1.1
 ===========
 

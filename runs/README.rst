@@ -213,6 +213,27 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
                         --release                                                              of 16 against run 36's figures
 36   9e90cf0 cfr_engine sign-off   +23.4     0           +5.2     0        0       6,099       SIGNOFF PASS, 31 checks, record 16
              _revb      --release                                                              of 16 against run 36's figures
+37   3e68db6 cfr_engine ECO        +30.6     0           +4.4     0        0       6,115       BLOCK_LATE and DSP reset mends;
+                                                                                               make handoff handoff-revb from a
+                                                                                               clean checkout (37_rtl_mends.rst)
+37   3e68db6 cfr_engine ECO        +30.2     0           +5.2     0        0       6,149       same make
+             _revb
+37   3e68db6 cfr_top    ECO        +10.8     0           +4.8     0        0       9,230       same make; router markers 0
+37   3e68db6 cfr_top    ECO        +23.3     0           +5.0     0        0       9,254       same make; router markers 0, no
+             _revb                                                                             DRT-1231 restart
+37   18dc081 cfr_engine make       +30.6     0           +4.4     0        0       6,115       SIGNOFF OPEN, 28 passed, size open;
+                        signoff                                                                own checks pass but the start
+                                                                                               utilization (pending)
+37   18dc081 cfr_engine make       +30.2     0           +5.2     0        0       6,149       SIGNOFF OPEN, 29 passed, size open
+             _revb      signoff
+37   14e16a6 cfr_top    sign-off   +10.8     0           +4.8     0        0       9,230       SIGNOFF OPEN, 27 passed; size,
+                        (alone)                                                                clock slew at TT and levels open;
+                                                                                               own checks pass but clocks and
+                                                                                               resets (pending)
+37   14e16a6 cfr_top    sign-off   +23.3     0           +5.0     0        0       9,254       SIGNOFF OPEN, 29 passed; size and
+             _revb      (alone)                                                                levels open; own checks pass but
+                                                                                               clocks (skew at FF) and resets
+                                                                                               (pending)
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
@@ -229,9 +250,10 @@ fill) with the crops 31_top_east.png and 31_top_engine_pins.png (run 33's
 final database draws 31_top_final.png and 31_top_east.png byte for byte),
 32_top_revb_final.png and 32_top_revb_east.png (run 32, revision B's top
 after the ECO and fill), 33_top_revb_final.png and 33_top_revb_east.png
-(run 33, the same). IR maps by scripts/ir_map.py from sign-off's
+(run 33, the same), 37_top_final.png and 37_top_east.png (run 37, revision A's top after the ECO and fill) and 37_top_revb_final.png (run 37, revision B's top). IR maps by scripts/ir_map.py from sign-off's
 voltage files: 26_ir_map.png (run 26), 28_ir_probe_map.png (run 26's
 routed top with the grid of 5a52fce), 28_ir_map.png (run 28) and
 33_ir_map_revb.png (run 33, revision B's top).
-signoff.csv holds the figures that the sign-off command recorded in run 36
-(9e90cf0), the release run of 1.1, for all four levels.
+signoff.csv holds the figures that the sign-off command recorded in run 37:
+the engines' from make signoff at 18dc081, the tops' from their sign-offs
+alone at 14e16a6.
