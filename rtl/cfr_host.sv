@@ -58,7 +58,9 @@ module cfr_host
   logic dsp_read_seen;
   logic dsp_reset_seen;
 
-  cfr_reset_sync u_reset_sync (
+  cfr_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_reset_sync (
     .clk          (hclk),
     .reset_n      (hresetn),
     .test_mode    (test_mode),
@@ -116,6 +118,12 @@ module cfr_host
   // --------------------------------------------------------------------------
 
   logic        access_valid;
+  logic        error_second;
+  logic        data_phase;
+  logic        host_reset_seen_n;
+  logic        transfer_seen;
+  logic        transfer_seen_2;
+  logic        released;
   logic        access_refused;
   logic        access_latency;
   logic        access_write;
@@ -140,7 +148,7 @@ module cfr_host
   logic [31:0] response_data;
   logic [31:0] write_value;
 
-  assign host_ready     = !host_in_reset;
+  assign host_ready     = host_reset_n && !host_in_reset;
   assign access_dsp     = access_valid && !access_refused && !access_latency;
   assign write_done     = write_pending && host_write_toggle == dsp_write_seen;
   assign read_done      = read_pending && host_read_toggle == dsp_read_seen;
@@ -189,14 +197,17 @@ module cfr_host
   end
 
   // --------------------------------------------------------------------------
-  // Address phase and response registers
+  // Response registers
   // --------------------------------------------------------------------------
 
-  // These registers take the raw hresetn, so a transfer in the first cycle
-  // after its release is captured. It waits until host_in_reset has cleared.
+  // These take the raw hresetn, so that the port answers OKAY while it is low
+  // and a transfer in the first cycle after its release is captured. They
+  // feed only the port: the request logic below sees the reset after the
+  // synchronizer has retimed it, so that its assertion reaches the held
+  // request registers only at a clock edge.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      access_valid  <= 1'b0;
+      data_phase    <= 1'b0;
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= '0;
@@ -210,13 +221,13 @@ module cfr_host
         ahb_hresp <= 1'b1;
 
       // Data phase with wait states
-      end else if (access_valid) begin
+      end else if (data_phase) begin
         if (respond_error) begin
-          access_valid  <= 1'b0;
+          data_phase    <= 1'b0;
           ahb_hreadyout <= 1'b0;
           ahb_hresp     <= 1'b1;
         end else if (respond_okay) begin
-          access_valid  <= 1'b0;
+          data_phase    <= 1'b0;
           ahb_hrdata    <= response_data;
         end else begin
           ahb_hreadyout <= 1'b0;
@@ -230,7 +241,7 @@ module cfr_host
           ahb_hreadyout <= 1'b0;
           ahb_hresp     <= 1'b1;
         end else begin
-          access_valid  <= 1'b1;
+          data_phase    <= 1'b1;
           ahb_hreadyout <= 1'b0;
         end
       end
@@ -256,7 +267,7 @@ module cfr_host
   // before a handshake is trusted again.
   logic [2:0] reset_hold;
 
-  always_ff @(posedge hclk or negedge host_reset_n) begin
+  always_ff @(posedge hclk) begin
     if (!host_reset_n) begin
       reset_hold    <= '1;
       host_in_reset <= 1'b1;
@@ -272,8 +283,21 @@ module cfr_host
   // Handshakes and host copies
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge hclk or negedge host_reset_n) begin
+  // A transfer that the response registers took in the two cycles after
+  // hresetn rose, while this side was still in reset, is taken up here once
+  // the synchronizer releases
+  always_ff @(posedge hclk) begin
+    host_reset_seen_n <= host_reset_n;
+    transfer_seen     <= transfer;
+    transfer_seen_2   <= transfer_seen;
+  end
+
+  assign released = host_reset_n && !host_reset_seen_n;
+
+  always_ff @(posedge hclk) begin
     if (!host_reset_n) begin
+      access_valid      <= 1'b0;
+      error_second      <= 1'b0;
       host_write_toggle <= 1'b0;
       host_read_toggle  <= 1'b0;
       write_pending     <= 1'b0;
@@ -283,6 +307,21 @@ module cfr_host
       enable_copy       <= 1'b0;
       threshold_copy    <= THRESHOLD_RESET;
     end else begin
+
+      // Data phase, in step with the response registers
+      if (released && (transfer_seen || transfer_seen_2)) begin
+        access_valid <= 1'b1;
+      end else if (access_valid) begin
+        if (respond_error || respond_okay) begin
+          access_valid <= 1'b0;
+        end
+      end else if (transfer && !error_second
+                   && !(host_ready && (latency_read || transfer_refused))) begin
+        access_valid <= 1'b1;
+      end
+      error_second <= respond_error
+                      || (transfer && !access_valid && !error_second && host_ready && transfer_refused);
+
       if (resend_issue || (access_issue && access_write)) begin
         host_write_toggle <= !host_write_toggle;
         write_pending     <= 1'b1;
