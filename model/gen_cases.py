@@ -1130,8 +1130,9 @@ def run_contract():
               "strobe, so it is abandoned and STATUS.BLOCK_LATE is set. The output valid pattern "
               "and the latency stay exact. BLOCK_LATE then stays set through STATUS_CLEAR 4, "
               "writes of THRESHOLD 18002 and CTRL 2 (both with bit 1 set) and two host resets, "
-              "and clears with STATUS_CLEAR 2. A second sequence of four blocks has a peak at "
-              "sample 251 of block 1, in a quiet stretch, followed by an idle run of 836 cycles. "
+              "and clears with STATUS_CLEAR 2. The bench adds an access in the first hclk cycle "
+              "after the first host release and in the second hclk cycle after the second. A "
+              "second sequence of four blocks has a peak at sample 251 of block 1, in a quiet stretch, followed by an idle run of 836 cycles. "
               "Block 1 is abandoned unprocessed, and the stitcher can only detect the peak once "
               "sample 252 arrives, after the pulse's first samples have left, so the pulse loses "
               "taps and STATUS.EDGE_LATE is set as well. EDGE_LATE then stays set through "
@@ -1157,11 +1158,11 @@ def run_contract():
     # BLOCK_LATE survives other writes with bit 1 set, and host resets
     cycle = run.op(cycle, WRITE, STATUS_CLEAR, 4)
     duration = 30
-    for _ in range(2):
+    for second_cycle in (0, 1):
         cycle = run.op(cycle, WRITE, THRESHOLD, 18002)
         cycle = run.op(cycle, WRITE, CTRL, 2)
         cycle = run.op(cycle + CONTROL_SETTLE, READ, STATUS)
-        run.op(cycle + 4, HOST_RESET, 0, duration)
+        run.op(cycle + 4, HOST_RESET, second_cycle, duration)
         cycle += 4 + math.ceil(duration * HCLK_CYCLES) + 3 + RESEND_EFFECT + DSP_ACCESS
         cycle = run.op(cycle, READ, STATUS)
     cycle = run.op(cycle, WRITE, STATUS_CLEAR, 2)
@@ -1435,7 +1436,9 @@ Op   Action
 03   write data to address, response ERROR
 04   poll STATUS until bit 0 (IDLE) reads 1
 05   hold rst_dsp_n low for data clk_dsp cycles, without holding up later ops
-06   hold hresetn low for data hclk cycles, without holding up later ops
+06   hold hresetn low for data hclk cycles, without holding up later ops. The
+     bench's first access after the release begins its address phase in the
+     first hclk cycle, or in the second when address is 1
 ==== ============================================================================
 
 A late block (info.txt, pass timing) is one whose passes are still running at

@@ -724,8 +724,9 @@ module cfr_tb;
   endtask
 
   // hresetn low from edge start for length hclk cycles, released on an hclk
-  // edge together with the address phase of the first access.
-  task automatic host_reset(input int start, input int length);
+  // edge. The address phase of the first access begins at that edge, or one
+  // hclk cycle later with second_cycle set.
+  task automatic host_reset(input int start, input int length, input bit second_cycle);
     int        id;
     int        issue_cycle;
     bit        dsp_low_at_issue;
@@ -743,14 +744,17 @@ module cfr_tb;
     repeat (length) @(posedge hclk);
     #(HCLK_PERIOD_PS / 2000.0);
     if (!u_master.idle()) fail("bus not idle at the end of the host reset");
-    u_master.push(1'b1, TRANS_NONSEQ, 1'b0, ADDRESS_THRESHOLD, 3'd2, 32'h0, -1, id);
+    if (!second_cycle) u_master.push(1'b1, TRANS_NONSEQ, 1'b0, ADDRESS_THRESHOLD, 3'd2, 32'h0, -1, id);
     @(posedge hclk);
     #(RELEASE_DELAY_PS / 1000.0);
     hresetn = 1'b1;
     last_release_cycle = cycle;
     issue_cycle        = cycle;
     dsp_low_at_issue   = !rst_dsp_n;
-    $display("NOTE %0t hresetn high", $realtime);
+    $display("NOTE %0t hresetn high, first access in hclk cycle %0d after the release", $realtime, second_cycle ? 2 : 1);
+
+    // Pushed after the release edge, so the master drives it from the next edge
+    if (second_cycle) u_master.push(1'b1, TRANS_NONSEQ, 1'b0, ADDRESS_THRESHOLD, 3'd2, 32'h0, -1, id);
 
     finish_access(id, 1'b0, ADDRESS_THRESHOLD, 3'd2, 32'h0, done, error, rdata);
     if (done) begin
@@ -1046,8 +1050,9 @@ module cfr_tb;
 
     // Resets and holds at their own cycles
     for (int i = 0; i < ops; i++) begin
-      automatic int start  = op_cycle(i);
-      automatic int length = int'(op_data(i));
+      automatic int start        = op_cycle(i);
+      automatic int length       = int'(op_data(i));
+      automatic bit second_cycle = op_address(i) != 0;
 
       if (op_code(i) == OP_DSP_RESET) begin
         resets_pending++;
@@ -1055,7 +1060,7 @@ module cfr_tb;
       end
       if (op_code(i) == OP_HOST_RESET) begin
         resets_pending++;
-        fork host_reset(start, length); join_none
+        fork host_reset(start, length, second_cycle); join_none
       end
     end
 
