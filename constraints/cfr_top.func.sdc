@@ -118,7 +118,7 @@ set_max_delay -ignore_clock_latency 941 -to [concat $dsp_scan_out $host_scan_out
 set_max_delay -ignore_clock_latency 941 -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]
 
-# hresetn is released on hclk by the AHB master and reaches the address-phase
+# hresetn is released on hclk by the AHB master and reaches the response
 # registers directly. The bound leaves the master 1000 ps of the cycle, as on
 # every other AHB input.
 set_max_delay -ignore_clock_latency 1000 -from [get_ports hresetn]

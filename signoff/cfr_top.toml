@@ -122,12 +122,12 @@ scheme = "qualified"
 from   = ["u_dsp_control.dsp_error_reg", "u_dsp_control.dsp_read_data[*]_reg"]
 reason = "held while an acknowledge is pending and taken when its synchronized toggle changes"
 
-# The AHB master releases hresetn on hclk, so the address-phase registers
-# take it raw and capture a transfer in the first cycle after the release.
+# The AHB master releases hresetn on hclk, so the response registers take
+# it raw and capture a transfer in the first cycle after the release.
 [[crossing]]
 scheme = "other"
 from   = ["hresetn"]
-to     = ["u_host.access_valid_reg", "u_host.ahb_hreadyout_reg", "u_host.ahb_hresp_reg", "u_host.ahb_hrdata[*]_reg"]
+to     = ["u_host.data_phase_reg", "u_host.ahb_hreadyout_reg", "u_host.ahb_hresp_reg", "u_host.ahb_hrdata[*]_reg"]
 modes  = ["func"]
 reason = "released synchronously to hclk by the AHB master, and bounded in the SDC"
 
