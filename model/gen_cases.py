@@ -42,6 +42,11 @@ DSP_RESET    = 0x05
 HOST_RESET   = 0x06
 PAUSE        = 0x07
 
+# First access after a host release, in the address of op 06
+FIRST_CYCLE   = 0
+SECOND_CYCLE  = 1
+LATENCY_FIRST = 2
+
 # ----------------------------------------------------------------------------
 # Bench timing, in clk_dsp cycles
 # ----------------------------------------------------------------------------
@@ -150,6 +155,9 @@ def derive(stim, ops, generators=model.GENERATORS):
     dsp_resets = [(op.cycle, op.cycle + op.data) for op in ops if op.code == DSP_RESET]
     host_resets = [(op.cycle, op.cycle + math.ceil(op.data * HCLK_CYCLES) + 3)
                    for op in ops if op.code == HOST_RESET]
+    if any(op.code == HOST_RESET and op.address not in (FIRST_CYCLE, SECOND_CYCLE, LATENCY_FIRST)
+           for op in ops):
+        raise CaseError("a host reset names no first access")
 
     def last_dsp_reset(cycle):
         starts = [a for a, _ in dsp_resets if a <= cycle]
@@ -1051,7 +1059,10 @@ def run_host_reset():
               "of the two blocks after the release is the first disabled one is not fixed, so the "
               "words that differ between the two outcomes are skipped. The registers then read "
               "their defaults, and cancellation is enabled again. The bench adds an access in the "
-              "first hclk cycle after the release, since that cycle is known only in hclk.")
+              "first hclk cycle after the release, since that cycle is known only in hclk. After "
+              "the stream, hresetn is held low across a single hclk edge. The LATENCY read that "
+              "the bench places in the first hclk cycle after that release must wait for the host "
+              "interface to leave reset, and CTRL and THRESHOLD then read their defaults.")
     run.skips = True
     cycle = run.start_up(18000)
     blocks = 15
@@ -1060,7 +1071,7 @@ def run_host_reset():
     segment = run.traffic(cycle, samples, nominal)
     duration = 30
     release = segment.block_start(5) + 8
-    run.op(release - math.ceil(duration * HCLK_CYCLES) - 3, HOST_RESET, 0, duration)
+    run.op(release - math.ceil(duration * HCLK_CYCLES) - 3, HOST_RESET, FIRST_CYCLE, duration)
     cycle = release + RESEND_EFFECT + DSP_ACCESS
     for address in (CTRL, THRESHOLD, PULSE + 4 * 32):
         cycle = run.op(cycle, READ, address)
@@ -1068,7 +1079,13 @@ def run_host_reset():
     run.write_for_block(segment, 11, CTRL, 1)
     run.write_for_block(segment, blocks - 1, CTRL, 0)
     run.op(segment.end + 20, WAIT_IDLE, STATUS, 1)
-    end_reads(run, idle_cycle(segment.end), (STATUS, BLOCK_COUNT))
+    cycle = end_reads(run, idle_cycle(segment.end), (STATUS, BLOCK_COUNT))
+
+    # hresetn across one hclk edge, LATENCY read in the first cycle after it
+    run.op(cycle + 4, HOST_RESET, LATENCY_FIRST, 0)
+    cycle += 4 + 3 + RESEND_EFFECT + DSP_ACCESS
+    for address in (CTRL, THRESHOLD):
+        cycle = run.op(cycle, READ, address)
     run.close()
     return run
 
@@ -1087,7 +1104,7 @@ def run_both_resets():
     first = run.traffic(cycle, make_signal(run.rng, 3 * size, random_peaks(run.rng, range(3), 2),
                                            run.pulse, strict=False), nominal)
     host_first = first.block_start(2) + 40
-    run.op(host_first, HOST_RESET, 0, 40)
+    run.op(host_first, HOST_RESET, FIRST_CYCLE, 40)
     run.op(host_first + 10, DSP_RESET, 0, 150)
     release = host_first + 160
     cycle = release + DSP_RESEND + 40
@@ -1104,7 +1121,7 @@ def run_both_resets():
     for t in range(dsp_first + 26, len(run.stim)):
         run.stim[t] = (0, 0)
     run.op(dsp_first, DSP_RESET, 0, 30)
-    run.op(dsp_first + 10, HOST_RESET, 0, 80)
+    run.op(dsp_first + 10, HOST_RESET, FIRST_CYCLE, 80)
     release = dsp_first + 10 + math.ceil(80 * HCLK_CYCLES) + 3
     cycle = release + RESEND_EFFECT + DSP_ACCESS
     for address in (CTRL, THRESHOLD, PULSE + 4 * 32, STATUS):
@@ -1158,11 +1175,11 @@ def run_contract():
     # BLOCK_LATE survives other writes with bit 1 set, and host resets
     cycle = run.op(cycle, WRITE, STATUS_CLEAR, 4)
     duration = 30
-    for second_cycle in (0, 1):
+    for first_access in (FIRST_CYCLE, SECOND_CYCLE):
         cycle = run.op(cycle, WRITE, THRESHOLD, 18002)
         cycle = run.op(cycle, WRITE, CTRL, 2)
         cycle = run.op(cycle + CONTROL_SETTLE, READ, STATUS)
-        run.op(cycle + 4, HOST_RESET, second_cycle, duration)
+        run.op(cycle + 4, HOST_RESET, first_access, duration)
         cycle += 4 + math.ceil(duration * HCLK_CYCLES) + 3 + RESEND_EFFECT + DSP_ACCESS
         cycle = run.op(cycle, READ, STATUS)
     cycle = run.op(cycle, WRITE, STATUS_CLEAR, 2)
@@ -1436,9 +1453,11 @@ Op   Action
 03   write data to address, response ERROR
 04   poll STATUS until bit 0 (IDLE) reads 1
 05   hold rst_dsp_n low for data clk_dsp cycles, without holding up later ops
-06   hold hresetn low for data hclk cycles, without holding up later ops. The
-     bench's first access after the release begins its address phase in the
-     first hclk cycle, or in the second when address is 1
+06   hold hresetn low for data hclk cycles, or across a single hclk edge when
+     data is 0, without holding up later ops. The bench's first access after
+     the release reads THRESHOLD with its address phase in the first hclk
+     cycle (address 0) or in the second (address 1), or reads LATENCY in the
+     first (address 2)
 ==== ============================================================================
 
 A late block (info.txt, pass timing) is one whose passes are still running at

@@ -23,6 +23,7 @@ module cfr_tb;
   localparam int LATE_CYCLES       = 8;         // an operation starting later than this fails
   localparam int CLAIM_CYCLES      = 24;        // hclk cycles the bench keeps the bus before a DSP release
   localparam int READ_WAITS        = 7;         // most wait states of a DSP register read that finds the DSP side free
+  localparam int REFUSED_WAITS     = 2;         // hready low cycles of a DSP register access refused in a DSP reset
   localparam int PAIR_READS_MIN    = 8;         // workload PULSE reads that must wait for the product pair
 
   // Register map
@@ -297,6 +298,8 @@ module cfr_tb;
   // ---------------------------------------------------------------------------
   // One transfer of this slave; checks what every response must satisfy and
   // keeps the register copy. done is low when a host reset cut it off.
+  // captured marks a transfer in the first hclk cycle after hresetn rose,
+  // which waits for the host interface to leave reset even at LATENCY.
   task automatic access(input bit write, input bit [11:0] address, input bit [2:0] size, input bit [31:0] wdata,
                         output bit done, output bit error, output bit [31:0] rdata);
     int id;
@@ -306,7 +309,8 @@ module cfr_tb;
   endtask
 
   task automatic finish_access(input int id, input bit write, input bit [11:0] address, input bit [2:0] size,
-                               input bit [31:0] wdata, output bit done, output bit error, output bit [31:0] rdata);
+                               input bit [31:0] wdata, output bit done, output bit error, output bit [31:0] rdata,
+                               input bit captured = 1'b0);
     bit timed_out;
     bit aborted;
     int waits;
@@ -331,7 +335,11 @@ module cfr_tb;
       fail($sformatf("write to read-only %h: OKAY, expected ERROR", address));
     end
     if (!error && !write && address == ADDRESS_STATUS_CLEAR) fail("read of STATUS_CLEAR: OKAY, expected ERROR");
-    if (!error && address == ADDRESS_LATENCY && waits != 0) fail($sformatf("LATENCY answered after %0d wait states", waits));
+    if (!error && address == ADDRESS_LATENCY && waits != 0 && !captured) begin
+      fail($sformatf("LATENCY answered after %0d wait states", waits));
+    end
+    if (captured && waits == 0) fail($sformatf("%s %h in the first cycle after hresetn rose answered without a wait state",
+                                               write ? "write" : "read", address));
     if (!error && dsp_register(address) && waits == 0) fail($sformatf("DSP register %h answered without a wait state", address));
     if (!error && !write && address == ADDRESS_LATENCY && rdata != LATENCY) fail($sformatf("LATENCY reads %0d", rdata));
 
@@ -660,6 +668,13 @@ module cfr_tb;
     for (attempts = 1; attempts <= RESEND_LIMIT && !answered; attempts++) begin
       finish_access(id, 1'b0, ADDRESS_THRESHOLD, 3'd2, 32'h0, done, error, rdata);
       if (!done) return;
+
+      // The first read may have left before the host saw the DSP reset. A
+      // later one is refused when the host takes it up, after one wait state.
+      if (error && attempts > 1 && u_master.result_waits[id] != REFUSED_WAITS) begin
+        fail($sformatf("THRESHOLD read %0d %s: ERROR after %0d cycles with hready low, expected %0d", attempts, after,
+                       u_master.result_waits[id], REFUSED_WAITS));
+      end
       answered = !error;
       id       = next_id;
       if (error) u_master.push(1'b1, TRANS_NONSEQ, 1'b0, ADDRESS_THRESHOLD, 3'd2, 32'h0, -1, next_id);
@@ -724,27 +739,35 @@ module cfr_tb;
   endtask
 
   // hresetn low from edge start for length hclk cycles, released on an hclk
-  // edge. The address phase of the first access begins at that edge, or one
-  // hclk cycle later with second_cycle set.
-  task automatic host_reset(input int start, input int length, input bit second_cycle);
+  // edge, or across a single hclk edge with length 0. The address phase of
+  // the first access begins at the release edge, or one hclk cycle later
+  // with second_cycle set. It reads THRESHOLD, or LATENCY with latency_first.
+  task automatic host_reset(input int start, input int length, input bit second_cycle, input bit latency_first);
     int        id;
     int        issue_cycle;
     bit        dsp_low_at_issue;
     bit        done;
     bit        error;
     bit [31:0] rdata;
+    bit [11:0] first_address;
 
+    first_address = latency_first ? ADDRESS_LATENCY : ADDRESS_THRESHOLD;
     wait_cycle(start);
     #(ASSERT_OFFSET_PS / 1000.0);
+
+    // A reset across one edge falls half a cycle before it, clear of the edge
+    if (length == 0) @(negedge hclk);
     hresetn = 1'b0;
     bus_claims++;
     host_reset_copy();
     $display("NOTE %0t hresetn low after edge %0d for %0d hclk cycles", $realtime, cycle, length);
 
-    repeat (length) @(posedge hclk);
-    #(HCLK_PERIOD_PS / 2000.0);
+    if (length > 0) begin
+      repeat (length) @(posedge hclk);
+      #(HCLK_PERIOD_PS / 2000.0);
+    end
     if (!u_master.idle()) fail("bus not idle at the end of the host reset");
-    if (!second_cycle) u_master.push(1'b1, TRANS_NONSEQ, 1'b0, ADDRESS_THRESHOLD, 3'd2, 32'h0, -1, id);
+    if (!second_cycle) u_master.push(1'b1, TRANS_NONSEQ, 1'b0, first_address, 3'd2, 32'h0, -1, id);
     @(posedge hclk);
     #(RELEASE_DELAY_PS / 1000.0);
     hresetn = 1'b1;
@@ -754,10 +777,22 @@ module cfr_tb;
     $display("NOTE %0t hresetn high, first access in hclk cycle %0d after the release", $realtime, second_cycle ? 2 : 1);
 
     // Pushed after the release edge, so the master drives it from the next edge
-    if (second_cycle) u_master.push(1'b1, TRANS_NONSEQ, 1'b0, ADDRESS_THRESHOLD, 3'd2, 32'h0, -1, id);
+    if (second_cycle) u_master.push(1'b1, TRANS_NONSEQ, 1'b0, first_address, 3'd2, 32'h0, -1, id);
 
-    finish_access(id, 1'b0, ADDRESS_THRESHOLD, 3'd2, 32'h0, done, error, rdata);
-    if (done) begin
+    // A host register answers whatever the DSP domain does
+    if (latency_first) begin
+      finish_access(id, 1'b0, ADDRESS_LATENCY, 3'd2, 32'h0, done, error, rdata, !second_cycle);
+      if (done && error) fail("first access after hresetn: LATENCY read got ERROR");
+      if (done) $display("NOTE first access after hresetn read LATENCY after %0d cycles with hready low",
+                         u_master.result_waits[id]);
+      if (done && rst_dsp_n) begin
+        u_master.push(1'b1, TRANS_NONSEQ, 1'b0, ADDRESS_THRESHOLD, 3'd2, 32'h0, -1, id);
+        read_until_okay(id, "after the host reset");
+      end
+    end else begin
+      finish_access(id, 1'b0, ADDRESS_THRESHOLD, 3'd2, 32'h0, done, error, rdata, !second_cycle);
+    end
+    if (done && !latency_first) begin
       // DSP domain settled on one side of its reset during the whole access
       if (!error && dsp_low_at_issue && !rst_dsp_n && dsp_release_cycle < issue_cycle) begin
         fail("first access after hresetn got OKAY while the DSP domain was in reset");
@@ -1050,17 +1085,19 @@ module cfr_tb;
 
     // Resets and holds at their own cycles
     for (int i = 0; i < ops; i++) begin
-      automatic int start        = op_cycle(i);
-      automatic int length       = int'(op_data(i));
-      automatic bit second_cycle = op_address(i) != 0;
+      automatic int start         = op_cycle(i);
+      automatic int length        = int'(op_data(i));
+      automatic bit second_cycle  = op_address(i) == 1;
+      automatic bit latency_first = op_address(i) == 2;
 
       if (op_code(i) == OP_DSP_RESET) begin
         resets_pending++;
         fork dsp_reset(start, length); join_none
       end
       if (op_code(i) == OP_HOST_RESET) begin
+        if (op_address(i) > 2) fail($sformatf("operation %0d: host reset with unknown first access %0d", i, op_address(i)));
         resets_pending++;
-        fork host_reset(start, length, second_cycle); join_none
+        fork host_reset(start, length, second_cycle, latency_first); join_none
       end
     end
 
