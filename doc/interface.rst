@@ -162,26 +162,32 @@ whatever the later words of the block.
 6.1 Host reset alone
 --------------------
 
-While hresetn is low the host registers are at their reset values and
-ahb_hreadyout is high with OKAY. The DSP domain goes on with the control set
-that it had. When hresetn has been released and the DSP domain is out of
+While hresetn is low, ahb_hreadyout is high with OKAY, and from the second
+hclk edge after hresetn falls the host registers are at their reset values.
+hclk must run while hresetn is low. The DSP domain goes on with the control
+set that it had. When hresetn has been released and the DSP domain is out of
 reset, the host interface sends its register values (the reset values) to
 the DSP domain again, so cancellation stops at the next block. The re-sent
 set takes effect at the splitter at most 11 hclk cycles and 14 clk_dsp
 cycles after hresetn is released. Each re-sent write carries both fields of
 the control set, so every block uses either the old set or the defaults.
 
-The address-phase registers are reset directly by hresetn, whose release is
-synchronous to hclk as AHB requires. A transfer in the first cycle after the
-release is therefore captured. The rest of the host interface stays in reset
-for 10 hclk cycles, and the captured transfer waits. A DSP register access
-that has waited is decided when the host interface takes it up: ERROR if the
-DSP domain is then seen in reset, otherwise it waits for the re-send and
+The response registers (ahb_hreadyout, ahb_hresp, ahb_hrdata) are reset
+directly by hresetn, whose release is synchronous to hclk as AHB requires. A
+transfer in the first or second cycle after the release is therefore
+captured. The rest of the host interface enters reset at the second hclk
+edge after hresetn falls and stays in reset for 10 hclk cycles after the
+release, and a transfer captured before then waits, a LATENCY read too. A DSP register access that has
+waited is decided when the host interface takes it up: ERROR if the DSP
+domain is then seen in reset, otherwise it waits for the re-send and
 completes normally.
 
 A host reset in the middle of an access abandons it, and its write may or
-may not take effect in the DSP domain. The re-send then restores the control
-set to its reset values.
+may not take effect in the DSP domain. A request can still leave at the
+first hclk edge after hresetn falls, and the held address and data never
+change while a request is pending, so the DSP domain takes either the whole
+write or nothing. The re-send then restores the control set to its reset
+values.
 
 6.2 DSP reset alone
 -------------------
@@ -239,8 +245,8 @@ write at once                               after the last enabled word entered)
 Access to a DSP register during DSP reset,  ERROR, nothing changes
 its address phase beginning at least two
 hclk cycles after rst_dsp_n falls
-Access in the first cycle after hresetn     captured, waits, then completes normally
-release
+Access in the first or second cycle after   captured, waits, then completes normally
+hresetn release
 Access in the first cycle after the DSP     waits for the re-send, then completes normally
 reset is seen released
 PULSE read while the stitcher uses its      waits until the product pair is free (at most

@@ -731,11 +731,16 @@ In scan shift both clocks run at 10 ns.
 
 rst_dsp_n and hresetn are asserted asynchronously and released through a
 two-stage synchronizer in their own domain. Each synchronizer's first stage
-takes the raw reset at its asynchronous clear. The second stage of the two
-DSP synchronizers is a plain register that retimes both edges, so their
-outputs fall at the first clk_dsp edge after rst_dsp_n falls and reach D
-inputs only as registered signals. The host's synchronizer clears both
-stages, and its output reaches asynchronous clears only. In test_mode the
+takes the raw reset at its asynchronous clear. The second stage is a plain
+register that retimes both edges, so each output falls at the first edge of
+its clock after the raw reset falls and reaches D inputs only as a
+registered signal. The host's output is the synchronous reset of the host
+interface's request side (handshakes, held-request control, host copies and
+reset hold). The host's response registers (ahb_hreadyout, ahb_hresp,
+ahb_hrdata) and its data_phase flag take hresetn raw, so that the port
+answers OKAY while hresetn is low and captures a transfer in the first cycle
+after the release. The request side takes such a transfer over when its own
+reset releases, and reads none of the raw-reset registers. In test_mode the
 synchronizers are bypassed, so that the scan clocks can shift. The DSP reset is distributed
 as a synchronous reset (rst_sync_n) along the spine, one register stage per
 engine, so datapath flip-flops are scan flip-flops without asynchronous reset.
@@ -747,8 +752,12 @@ always releases later than either synchronizer, so the release order is
 fixed. The spine's reset copies have no reset of their own, so at power-up
 rst_dsp_n must be held low for at least 16 cycles of a running clk_dsp. A
 later reset of any length reaches every stage.
-Only the synchronizers and the host interface's address-phase registers see a
-raw reset.
+Only the synchronizers' first stages and the host interface's response
+registers and data_phase see a raw reset. Note that each second stage
+samples its first stage's asynchronous fall, and its output reaches the
+registers it resets within the same cycle, so a second stage that resolves
+late has one clock period less that logic's delay to settle. This rests on
+reasoning only. No simulation with back-annotated delays covers it.
 
 The SRAM contents and the stitcher's pulse copy are not reset.
 
@@ -770,7 +779,9 @@ host reset state      2 flops
 
 The held registers change only while their handshake is idle in both
 domains, so a reset on one side can never change them while the other side
-captures. Section 6 of the interface specification gives the outcomes.
+captures. The host's toggles, held-request control and host_in_reset take
+hresetn at the second hclk edge after it falls, through the synchronizer's
+retiming stage, so they change only at clock edges. Section 6 of the interface specification gives the outcomes.
 
 The DSP control takes the spine's copy of the DSP reset, which falls at the
 tenth clk_dsp edge after rst_dsp_n falls. The host toggles a request two
