@@ -439,9 +439,15 @@ ci-early-top: $(TOP)/synth.v $(ENGINE)/cfr_engine.lef
 # make signoff runs under -j4, and a top's sign-off no longer waits for the
 # other revision's flow. Once every level has its GDS and views, the
 # project's own checks on the final databases run SIGNOFF_JOBS at a time,
-# each with its log in build/signoff_steps, beside the tops' sign-offs.
-# Every step runs even when another fails, and the target fails if any
-# did. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# each with its log in build/signoff_steps. Every step runs even when
+# another fails, and the target fails if any did. SIGNOFF_RECORD=--record
+# renews runs/signoff.csv.
+#
+# The two tops' sign-offs side by side, with or without the own checks
+# beside them, filled the 48 GB machine until the OOM killer ended them
+# (run 37). Each top's sign-off and the batch of own checks therefore hold
+# one lock, so that only one of the three runs at a time.
+MEMORY_LOCK    := flock $(abspath $(BUILD))/memory.lock
 SIGNOFF_RECORD :=
 SIGNOFF_STEPS  := feed-points check-engine check-top vt-final clocks-final \
                   xcheck-final resets-final scan-engine scan-engine-planted scan-top scan-top-planted flat-timing
@@ -457,7 +463,7 @@ TOP_REPORT     := $(BUILD)/signoff/cfr_top/report.json
 signoff-steps: $(ENGINE_REPORT) $(TOP)/final.gds handoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for step in $(SIGNOFF_STEPS); do rm -f $(SIGNOFF_LOGS)/$$step.log $(SIGNOFF_LOGS)/$$step.rc; done; \
-	printf '%s\n' $(SIGNOFF_STEPS) | xargs -P $(SIGNOFF_JOBS) -I STEP sh -c \
+	printf '%s\n' $(SIGNOFF_STEPS) | $(MEMORY_LOCK) xargs -P $(SIGNOFF_JOBS) -I STEP sh -c \
 	  '$(MAKE) --no-print-directory STEP > $(SIGNOFF_LOGS)/STEP.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/STEP.rc'
 
 signoff: signoff-steps $(ENGINE_REPORT) $(TOP_REPORT)
@@ -491,7 +497,7 @@ signoff-engine: $(ENGINE_HANDOFF)
 $(TOP_REPORT): $(TOP)/final.gds $(TOP_HANDOFF) $(ENGINE_REPORT)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: cfr_top"
-	@$(SIGNOFF) signoff/cfr_top.toml $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/signoff-top.log 2>&1; \
+	@$(MEMORY_LOCK) $(SIGNOFF) signoff/cfr_top.toml $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/signoff-top.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/signoff-top.rc; tail -n 3 $(SIGNOFF_LOGS)/signoff-top.log
 	@test -f $@ || { echo "signoff: the top's sign-off wrote no $@"; exit 1; }
 

@@ -318,7 +318,7 @@ signoff-engine-revb: $(ENGINE_REVB_HANDOFF)
 $(TOP_REVB_REPORT): $(TOP_REVB)/final.gds $(TOP_REVB_HANDOFF) $(ENGINE_REVB_REPORT)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: cfr_top_revb"
-	@$(SIGNOFF) signoff/cfr_top_revb.toml $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/signoff-top-revb.log 2>&1; \
+	@$(MEMORY_LOCK) $(SIGNOFF) signoff/cfr_top_revb.toml $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/signoff-top-revb.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/signoff-top-revb.rc; tail -n 3 $(SIGNOFF_LOGS)/signoff-top-revb.log
 	@test -f $@ || { echo "signoff: the top's sign-off wrote no $@"; exit 1; }
 
