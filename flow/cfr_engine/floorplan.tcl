@@ -6,11 +6,13 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# Two rows of margin keep the rails inside the outline
+# Two rows of margin keep the rails inside the outline. The core takes the
+# nearest whole number of rows, so up to half a row of the top margin joins it.
 set margin [expr {2 * $kit_row_height}]
+set rows [expr {round(($level_height - 2 * $margin) / $kit_row_height)}]
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $level_width $level_height] \
-  -core_area [list $margin $margin [expr {$level_width - $margin}] [expr {$level_height - $margin}]]
+  -core_area [list $margin $margin [expr {$level_width - $margin}] [expr {$margin + $rows * $kit_row_height}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
 lassign [flow_core] core_x1 core_y1 core_x2 core_y2
