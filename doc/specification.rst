@@ -820,21 +820,31 @@ insertion of 266 ps from the pin to its flops (run 14).
 At the top, clk_dsp enters at the middle of the south edge and runs east and
 west along the spine as a trunk with a buffer every 60 um. The flops of
 each region (west, the eight spine stages, east) hang on the nearest trunk
-buffer through a tap buffer with a tree of their own, and a region that is
-reached early gets delay buffers ahead of its tap, so that every region's
-mean arrival lies within half a buffer delay of the latest region that
-needs none. Each engine's pin is fed through a tap buffer from the clock
-path of the spine stage that faces it (the region with the most registers
-on the engine's paths), at the net whose arrival is the top flops' mean
-arrival less the insertion in the engine's slow view, so that the engines'
-flops are clocked with the top's and share as much clock path with their
-spine stage as the arrival allows. hclk has its own tree
-in the east region. The tree builder alone, over the 7:1 die, spread the
+buffer through a tap buffer with a tree of their own. The east region,
+which holds about three quarters of the flops, has four taps, one for each
+quarter of its pins, and its 88 clock gates a fifth, so that the gated
+flops, two tree levels below their gate, arrive with the others. The west
+region, 10 um wide and the die's height tall, has a tap for each half. A
+region that is reached early gets delay buffers ahead of its tap, so that
+its mean arrival, counted at the flops behind a clock gate, lies within
+half a buffer delay of the mean arrival of all the top's flops. Each
+engine's pin is fed through a tap buffer from the clock path of the spine
+stage that faces it (the region with the most registers on the engine's
+paths), at the net within 100 um of the pin whose arrival is nearest the
+top flops' mean arrival less the insertion in the engine's slow view, so
+that the engines' flops are clocked with the top's and share as much clock
+path with their spine stage as the arrival allows. The engines at the ends
+of the row are reached later than that, since the trunk gets there at
+about 320 ps at SS. hclk has its own tree in the east region. The tree builder alone, over the 7:1 die, spread the
 top's flops from 586 to 901 ps. Any net of the builder's wider than 80 um
 (half-perimeter of its sinks and driver) is cut at its sinks' median x and
 given a twin buffer fed from the same net, since each spine region's last
 leaf had gathered its scattered flops over up to 118 um and their clock
-slew at TT exceeded 60 ps (the run of 35f81c5).
+slew at TT exceeded 60 ps (the run of 35f81c5). The placement estimate
+reads a routed leaf's slew far too low (29 ps at SS for a pin that read
+65.9 ps at SS and 60.9 ps at TT routed, in run 37), so the ECO gives every
+leaf whose slowest pin exceeds 60 ps at SS on the routed parasitics a twin
+driver for the half of its sinks farthest from the driver.
 
 The 5% derates time a setup check's launch clock late and its capture clock
 early. Clock reconvergence pessimism removal gives back the derate on the
@@ -912,10 +922,10 @@ An engine's core must hold its scan-inserted cells and macros (1,580 um2) at
 52% start utilization. The first netlist held 5,750 um2 of cells, which takes
 14,096 um2. Growing the width alone would stretch the die to about 10:1, so
 the height grows too and the die stays near 7:1. With an engine height of 129
-um the core is 127.71 um high on the row grid and 110.0 um wide, 14,048 um2.
-The netlist of run 37 holds 5,797 um2 of cells, so the start is 52.51%,
-just over half a point above the requirement's 52%, which the project's
-floorplan check allows (an open item). The engines stand on the spine at y = 15
+um and two rows of margin, the core takes the nearest whole number of rows,
+474 (127.98 um), and is 110.0 um wide, 14,077.5 um2. The netlist of run 37
+holds 5,797 um2 of cells, so the start is 52.4%, within the half point
+that the project's floorplan check allows. The engines stand on the spine at y = 15
 um, and the top keeps a 1 um margin above them, so the die is 16 um higher
 than an engine. The spine was 10 um high in run 14, where the top's global
 routing ended with 7,370 overflows, all on horizontal layers inside the spine.
@@ -933,7 +943,7 @@ the engines' places and the channels to the numbers of this section.
 The sizes of both revisions are listed below. Revision B takes 7% of the
 height off the north edge, rounded down to the 0.27 um row grid, and every
 engine loses the same height. The spine and the margin keep theirs, so an
-engine loses 8.0% of its height and starts at 57.1% rather than the 56% that
+engine loses 8.0% of its height and starts at 57.0% rather than the 56% that
 the requirements expect. The 15 um spine accounts for 0.3 points of that.
 The east region keeps revision A's width, so its cells start at 64.2% of
 its area in revision B against 59.6% in revision A, and revision B's
@@ -950,7 +960,7 @@ Item               Revision A              Revision B
 Die height         145 um                  134.73 um
 Die width          992.468 um              as revision A
 Engine outline     111.1 x 129 um          111.1 x 118.73 um
-Engine start util. 52.5%                   57.1%
+Engine start util. 52.4%                   57.0%
 West region width  10 um                   10 um
 East region width  79.0 um                 as revision A
 Spine height       15 um                   15 um

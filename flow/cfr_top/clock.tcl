@@ -50,7 +50,9 @@ proc top_centre {iterms} {
 # ----------------------------------------------------------------------------
 
 # Every clock pin on the port's net joins the region whose box holds it, or
-# the nearest one. The engines' pins are kept apart.
+# the nearest one. The engines' pins are kept apart, and so are the clock
+# gates', since their flops arrive two levels later than the others of the
+# region: a tap of their own can start their tree that much earlier.
 set root_net [[$block findBTerm clk_dsp] getNet]
 set regions {}
 foreach region [$block getRegions] {
@@ -74,7 +76,58 @@ foreach iterm [$root_net getITerms] {
       set best_distance $distance
     }
   }
-  dict lappend region_pins $best $iterm
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend region_pins ${best}_gates $iterm
+  } else {
+    dict lappend region_pins $best $iterm
+  }
+}
+
+# The east region holds most of the flops. On one tap its tree took seven
+# levels and arrivals from 470 to 646 ps, the latest of the die, which every
+# other region was delayed to meet. A region of more than top_tap_sinks pins
+# is therefore served by four taps, one for each quarter about its pins'
+# median x and then each half's median y. The west region is 10 um wide and
+# the die's height tall, and on one tap its flops in the south corner came
+# 45 ps after its mean, so a region whose pins span more than top_tap_height
+# um in y gets a tap for each half about their median y.
+set top_tap_sinks  4000
+set top_tap_height 100.0
+
+proc top_halves {iterms axis} {
+  set keyed [lmap iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    list [expr {$axis eq "x" ? $x : $y}] $iterm
+  }]
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  return [list [lmap item [lrange $keyed 0 $half-1] {lindex $item 1}] \
+               [lmap item [lrange $keyed $half end] {lindex $item 1}]]
+}
+
+foreach region [dict keys $region_pins] {
+  set iterms [dict get $region_pins $region]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {[llength $iterms] > $top_tap_sinks} {
+    set parts {}
+    foreach half [top_halves $iterms x] {
+      lappend parts {*}[top_halves $half y]
+    }
+    set name quarter
+  } elseif {$height > $top_tap_height} {
+    set parts [top_halves $iterms y]
+    set name half
+  } else {
+    continue
+  }
+  dict unset region_pins $region
+  set index 0
+  foreach part $parts {
+    dict set region_pins ${region}_${name}_$index $part
+    incr index
+  }
+  puts "clock: $region served by [llength $parts] taps of [join [lmap part $parts {llength $part}] {, }] pins"
 }
 
 # ----------------------------------------------------------------------------
@@ -250,24 +303,56 @@ proc top_mean_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# A clock gate counts by the flops behind it
+proc top_gated_pins {iterm} {
+  set pins {}
+  set queue [list [[[$iterm getInst] findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set inst [$sink getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$sink getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
 proc top_region_arrivals {} {
   set result [dict create]
   dict for {region iterms} $::region_pins {
-    set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set pins {}
+    foreach iterm $iterms {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins {*}[top_gated_pins $iterm]
+      } else {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
     dict set result $region [top_mean_arrival $pins]
   }
   return $result
 }
 
 # Regions reached early get delay buffers ahead of their tap, so that every
-# region's mean arrival comes within half a buffer's delay of the latest
-# one. A buffer's delay is measured on the first chain and the chains are
-# rebuilt twice.
+# region's mean arrival comes within half a buffer's delay of the target. A
+# buffer's delay is measured on the first chain and the chains are rebuilt
+# three times, and a chain may shrink again.
 #
-# The target is the latest region that has no delay buffers, and a chain may
-# shrink again. Aimed at the latest region of each round instead, every
-# overshoot raised the target for all: the east region, reached last with no
-# delay, arrived at 597.8 ps, and all regions ended near 640 ps (run 26).
+# The target is the mean arrival of all the top's flops, against which port
+# budgets and scan chain ends are judged. The east region's undelayed trees
+# hold most of the flops and so set it. Aimed at the latest undelayed region
+# instead, the west region ended 20 ps after the mean, and the ends of its
+# scan chain outside sign-off's 5% of the period.
 proc top_delay_chain {region count} {
   global block delay_master tap_buffers delay_chains
   set tap [dict get $tap_buffers $region]
@@ -296,43 +381,45 @@ proc top_delay_chain {region count} {
   dict set delay_chains $region $chain
 }
 
+proc top_flop_mean {} {
+  set pins {}
+  foreach pin [all_registers -clock clk_dsp -clock_pins] {
+    if {![string match u_engine_* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return [top_mean_arrival $pins]
+}
+
 set delay_chains [dict create]
 set base [top_region_arrivals]
-set latest [tcl::mathfunc::max {*}[dict values $base]]
+set target [top_flop_mean]
 set counts [dict create]
 set buffer_delay 25.0
 dict for {region arrival} $base {
-  dict set counts $region [expr {max(0, int(floor(($latest - $arrival) / $buffer_delay + 0.5)))}]
+  dict set counts $region [expr {max(0, int(floor(($target - $arrival) / $buffer_delay + 0.5)))}]
 }
 set top_splits 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   dict for {region count} $counts {
     top_delay_chain $region $count
   }
   estimate_parasitics -placement
   set arrivals [top_region_arrivals]
-  set undelayed {}
-  dict for {region count} $counts {
-    if {$count == 0} {
-      lappend undelayed [dict get $arrivals $region]
-    }
-  }
-  if {[llength $undelayed]} {
-    set latest [tcl::mathfunc::max {*}$undelayed]
-  }
+  set target [top_flop_mean]
   dict for {region count} $counts {
     set arrival [dict get $arrivals $region]
     set step $buffer_delay
     if {$count > 0} {
       set step [expr {max(5.0, ($arrival - [dict get $base $region]) / $count)}]
     }
-    dict set counts $region [expr {max(0, $count + int(floor(($latest - $arrival) / $step + 0.5)))}]
-    puts [format "clock: round %d %-10s %3d delay buffers, %.1f ps" $round $region $count $arrival]
+    dict set counts $region [expr {max(0, $count + int(floor(($target - $arrival) / $step + 0.5)))}]
+    puts [format "clock: round %d %-14s %3d delay buffers, %.1f ps against %.1f" $round $region $count $arrival $target]
   }
 }
 estimate_parasitics -placement
 dict for {region arrival} [top_region_arrivals] {
-  puts [format "clock: %-10s mean arrival %.1f ps" $region $arrival]
+  puts [format "clock: %-14s mean arrival %.1f ps" $region $arrival]
 }
 
 # ----------------------------------------------------------------------------
@@ -418,9 +505,14 @@ proc top_region_path {region} {
   return $path
 }
 
+# A source farther than top_engine_feed_um from the pin is not taken. The
+# engines at the ends of the row want their clock before the trunk reaches
+# them, and fed over 270 um from a trunk buffer nearer the port, engine 0's
+# wire slowed that buffer by 50 ps after the regions had been balanced.
 set flop_regions [top_region_of_flops]
 set tap_delay 25.0
 set wire_ps_per_um 0.3
+set top_engine_feed_um 100.0
 foreach iterm $engine_pins {
   lassign [$iterm getAvgXY] ok pin_x pin_y
   set region [top_facing_region [$iterm getInst] $flop_regions]
@@ -429,14 +521,26 @@ foreach iterm $engine_pins {
   }
   set best ""
   set best_cost 1e9
+  set nearest ""
+  set nearest_distance 1e9
   foreach tap [top_region_path $region] {
     lassign $tap net arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($unit)}]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+    if {$distance > $top_engine_feed_um} {
+      continue
+    }
     set cost [expr {abs($arrival + $tap_delay + $wire_ps_per_um * $distance - $target) + 0.05 * $distance}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
+  }
+  if {$best eq ""} {
+    set best $nearest
   }
   set engine [[$iterm getInst] getName]
   set net [top_clock_net ${engine}_clk_dsp]

@@ -8,9 +8,9 @@ set level_rtl           [concat rtl/cfr_pkg.sv [lsearch -all -inline -not -exact
 set level_black_boxes   {cfr_engine}
 set level_period_ps     941
 
-# Mapping script of synthesis (flow/). map -B 0.9 left 51,217 cells without
-# buffers and ties, over the size check's 1.5 times the planned 34,000;
-# &nf maps the same RTL to 41,643 (abc_nf.script)
+# Mapping script of synthesis (flow/). In run 26, map -B 0.9 left 51,217
+# cells without buffers and ties and &nf 41,643 (abc_nf.script). Both miss
+# the size check's 25,500, 1.5 times the planned 17,000.
 set level_abc_script    abc_nf.script
 
 # ----------------------------------------------------------------------------
@@ -147,6 +147,10 @@ set level_hold_pins       {u_engine_*/clk_dsp 13}
 # run 28's sign-off read 8 spine pins up to 340.5 ps against 320 ps after
 # the routing stage's repair on global-route parasitics
 set level_eco_slew_margin 10
+
+# Sign-off's 60 ps of clock slew at TT read 65.9 ps at SS on run 37's worst
+# leaf, so 60 ps at SS leaves about 5 ps at TT
+set level_eco_clock_slew_ps 60
 
 set level_antenna_rounds  5
 set level_antenna_margin  30

@@ -37,6 +37,68 @@ proc eco_read_sdc_again {} {
     puts "eco: port budgets of $clock start at $pin"
   }
 }
+# Sign-off judges clock slew at TT, which no stage repairs, and the tree
+# stage's estimate reads a routed leaf far too fast: run 37's worst clock pin
+# read 29.3 ps at SS on the estimate, and 65.9 ps at SS and 60.9 ps at TT
+# routed. A leaf whose slowest pin exceeds the level's limit at SS
+# (level_eco_clock_slew_ps) gets a twin driver for the half of its sinks
+# farthest from the driver, and both leaf nets are routed again.
+proc eco_clock_slew {} {
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc eco_split_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      set net [sta::sta_to_db_net [$pin net]]
+      dict set leaves [$net getName] $net
+    }
+  }
+  set nets {}
+  dict for {name net} $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "eco: clock net $name has no buffer to split"
+      continue
+    }
+    set buffer [$driver getInst]
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+      }
+    }
+    set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+    set twin_net [odb::dbNet_create $block ${name}_twin]
+    $twin_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      lassign $sink distance x y iterm
+      $iterm disconnect
+      $iterm connect $twin_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_twin]
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    lappend nets $net
+    puts [format "eco: clock net %s split, %d of %d sinks to %s" $name [llength $far] [llength $sinks] [$twin getName]]
+  }
+  return $nets
+}
+
 set top_layer [lindex $level_route_layers 1]
 set_routing_layers -signal $level_signal_bottom-$top_layer -clock $level_clock_bottom-$top_layer
 foreach {layer adjustment} $level_layer_adjustment {
@@ -61,6 +123,12 @@ if {!$eco_retry} {
   }
 
   global_route -start_incremental
+
+  set split_nets {}
+  if {[info exists level_eco_clock_slew_ps]} {
+    puts [format "eco: worst clock slew %.1f ps at SS" [eco_clock_slew]]
+    set split_nets [eco_split_clock_leaves $level_eco_clock_slew_ps]
+  }
 
   # Hold is repaired with scan_en free, as in the earlier stages, and only
   # where the routed wires took the margin that those stages left. The margin
@@ -135,6 +203,9 @@ if {!$eco_retry} {
         dict set touched [$net getName] $net
       }
     }
+  }
+  foreach net $split_nets {
+    dict set touched [$net getName] $net
   }
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -246,4 +317,5 @@ report_line_to $handle "%-28s %10d" "cells added or resized" $changed_count
 report_line_to $handle "%-28s %10d" "nets routed again" [llength [lsort -unique $touched]]
 report_line_to $handle "%-28s %10d" "router markers" $markers
 report_line_to $handle "%-28s %10d" "routing restarts" $retries
+report_line_to $handle "%-28s %10.1f" "worst clock slew, SS (ps)" [eco_clock_slew]
 close $handle
