@@ -98,13 +98,15 @@ S3   medium   An input pause of about 836 cycles in a    Capture moves to the ot
               wrong.                                     drops to 874 cycles, so every drain of a
                                                          block ends before the next window starts
                                                          (specification 4.1, 6.6).
-S4   medium   An AHB write in the first cycle after      The address-phase registers are reset by   host_reset, both_resets:
-              hresetn is accepted by the bus but missed  hresetn itself, and the data phase waits   access in the first cycle
-              by address-phase registers still held in   until the host interface is out of reset   after release
+S4   medium   An AHB write in the first cycle after      The response registers are reset by        host_reset, both_resets:
+              hresetn is accepted by the bus but missed  hresetn itself, and the data phase waits   access in the first or
+              by address-phase registers still held in   until the host interface is out of reset   second cycle after release
               reset.                                     (interface 6.1).
 S5   medium   A host reset clears the held address and   The held registers have no reset and       host_reset: reset during a
-              data while the DSP side captures them.     change only while both sides of the        write
-                                                         handshake are idle (specification 9.3).
+              data while the DSP side captures them.     change only while both sides of the        write; resets-final on the
+                                                         handshake are idle, and the request side   final netlists
+                                                         takes hresetn only through the retiming
+                                                         stage (specification 9.2, 9.3).
 S6   medium   With the stream stopped in mid-block, no   A pause of L cycles starts a new sequence  pulse: stream stopped,
               block start latches the disable, so IDLE   with the pending set, and IDLE needs only  disable, IDLE, pulse load
               never rises and the pulse can't be loaded. a disabled pending set and no enabled
