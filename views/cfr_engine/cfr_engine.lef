@@ -2329,29 +2329,29 @@ MACRO cfr_engine
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0.54 0 110.538 128.273 ;
+     RECT  0.54 0 110.538 128.579 ;
     LAYER LVTP ;
-     RECT  0.54 0 110.538 128.273 ;
+     RECT  0.54 0 110.538 128.579 ;
     LAYER RVTN ;
-     RECT  0.54 0 110.538 128.273 ;
+     RECT  0.54 0 110.538 128.579 ;
     LAYER RVTP ;
-     RECT  0.54 0 110.538 128.273 ;
+     RECT  0.54 0 110.538 128.579 ;
     LAYER SLVTN ;
-     RECT  0.54 0 110.538 128.273 ;
+     RECT  0.54 0 110.538 128.579 ;
     LAYER SLVTP ;
-     RECT  0.54 0 110.538 128.273 ;
+     RECT  0.54 0 110.538 128.579 ;
     LAYER M1 ;
-     RECT  0.54 0 110.538 128.273 ;
+     RECT  0.54 0 110.538 128.579 ;
     LAYER M2 ;
-     RECT  0.54 0 110.538 128.273 ;
+     RECT  0.54 0 110.538 128.579 ;
     LAYER M3 ;
-     RECT  0.54 0 110.538 128.273 ;
+     RECT  0.54 0 110.538 128.579 ;
     LAYER M4 ;
-     RECT  0.54 0 110.538 128.273 ;
+     RECT  0.54 0 110.538 128.579 ;
     LAYER M5 ;
-     RECT  0.54 0 110.538 128.273 ;
+     RECT  0.54 0 110.538 128.579 ;
     LAYER M6 ;
-     RECT  0.54 0 110.538 128.273 ;
+     RECT  0.54 0 110.538 128.579 ;
   END
 END cfr_engine
 END LIBRARY

@@ -2325,29 +2325,29 @@ MACRO cfr_engine
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0.54 0 110.538 118.013 ;
+     RECT  0.54 0 110.538 118.283 ;
     LAYER LVTP ;
-     RECT  0.54 0 110.538 118.013 ;
+     RECT  0.54 0 110.538 118.283 ;
     LAYER RVTN ;
-     RECT  0.54 0 110.538 118.013 ;
+     RECT  0.54 0 110.538 118.283 ;
     LAYER RVTP ;
-     RECT  0.54 0 110.538 118.013 ;
+     RECT  0.54 0 110.538 118.283 ;
     LAYER SLVTN ;
-     RECT  0.54 0 110.538 118.013 ;
+     RECT  0.54 0 110.538 118.283 ;
     LAYER SLVTP ;
-     RECT  0.54 0 110.538 118.013 ;
+     RECT  0.54 0 110.538 118.283 ;
     LAYER M1 ;
-     RECT  0.54 0 110.538 118.013 ;
+     RECT  0.54 0 110.538 118.283 ;
     LAYER M2 ;
-     RECT  0.54 0 110.538 118.013 ;
+     RECT  0.54 0 110.538 118.283 ;
     LAYER M3 ;
-     RECT  0.54 0 110.538 118.013 ;
+     RECT  0.54 0 110.538 118.283 ;
     LAYER M4 ;
-     RECT  0.54 0 110.538 118.013 ;
+     RECT  0.54 0 110.538 118.283 ;
     LAYER M5 ;
-     RECT  0.54 0 110.538 118.013 ;
+     RECT  0.54 0 110.538 118.283 ;
     LAYER M6 ;
-     RECT  0.54 0 110.538 118.013 ;
+     RECT  0.54 0 110.538 118.283 ;
   END
 END cfr_engine
 END LIBRARY
