@@ -147,10 +147,10 @@ share of 0.7 V, with the engines' power in the top's figure:
 =================== ============= =============== ====================
 Level               Share         VDD / VSS       Run, commit
 =================== ============= =============== ====================
-cfr_engine          0.5%          0.384 / 0.433%  run 37, 18dc081
-cfr_engine_revb     0.5%          0.373 / 0.381%  run 37, 18dc081
-cfr_top             2.5%          1.83 / 1.58%    run 37, 14e16a6
-cfr_top_revb        2.5%          1.94 / 1.64%    run 37, 14e16a6
+cfr_engine          0.5%          0.373 / 0.381%  run 38, 6c34353
+cfr_engine_revb     0.5%          0.373 / 0.381%  run 38, 6c34353
+cfr_top             2.5%          1.80 / 1.58%    run 38, 6c34353
+cfr_top_revb        2.5%          1.88 / 1.63%    run 38, 6c34353
 =================== ============= =============== ====================
 
 Revision B's top rows above the last M8 pair hang from M7 over about
@@ -184,42 +184,38 @@ Times are in ps and capacitances in fF, as in the kit's libraries.
 A level is signed off only where the sign-off command reports SIGNOFF
 PASS. No level is signed off now. The size check holds each level to the
 specification's plan, every level misses it (section 12 of the
-specification), and run 37's sign-offs read SIGNOFF OPEN at both engines
+specification), and run 38's sign-offs read SIGNOFF OPEN at both engines
 and at both tops. These items stay open; each one with a figure names the
 run that measured it:
 
 * Size at every level. The engine synthesizes to 43,326 cells without
   buffers and ties against the size check's 39,000, the top's own logic
-  to 41,717 against 25,500, and the whole design holds 406,147 placed
-  cells in revision A against about 225,000 planned (run 37).
+  to 41,755 against 25,500, and the whole design holds 405,739 placed
+  cells in revision A against about 225,000 planned (run 38).
 * Clock boundary cost at both tops. The project's clock check measures
   the 5% OCV cost on the non-common clock path of every boundary path
   class at SS against the setup uncertainty of 28 ps (specification,
-  section 9.4). No clk_dsp class meets it. In run 37 the inputs against
-  the reference register cost 85.3 ps in revision A and 83.6 ps in
-  revision B, spine to spine 76.1 and 72.9 ps; the hclk classes pass.
-  Sign-off's own timing, with its 28 ps uncertainty and 5% derate on
-  every path, passes at both tops.
-* Revision B's clk_dsp skew at FF is 94.5 ps against 94.1 ps (run 37).
-* One clock pin of revision A's top reads 60.869 ps of slew at TT against
-  sign-off's 60 ps; SS and FF pass (run 37).
-* The engine's start utilization is 52.51% against 52%, just over the
-  half point that the project's floorplan check allows (run 37).
-* The host reset's assertion reaches the D logic of the host interface's
-  42 held request registers, which have no reset. A request that the DSP
-  side takes as hresetn falls just before an hclk edge can change under
-  it (scripts/check_resets.tcl, run 37).
-* Revision B's east region holds 70.2% of its area after routing (65.1%
-  in revision A), and its top rows above the last M8 pair hang from M7
-  over about 12 um. Both levels of revision B route clean, and its IR
-  figure includes those rows.
+  section 9.4). No clk_dsp class meets it. In run 38 the inputs against
+  the reference register cost 81.0 ps in revision A and
+  76.3 ps in revision B, spine to spine 73.3 and 71.5 ps;
+  the hclk classes pass. Sign-off's own timing, with its 28 ps uncertainty
+  and 5% derate on every path, passes at both tops.
+* Revision B's east region holds 70.4% of its area after the ECO (65.4%
+  in revision A, run 38), and its top rows above the last M8 pair hang
+  from M7 over about 12 um. Both levels of revision B route clean, and
+  its IR figure includes those rows.
+* The second stage of each reset synchronizer samples its first stage's
+  asynchronous fall and resets registers within the same cycle, so a late
+  resolution has one clock period less that logic's delay to settle
+  (specification, section 9.2). This rests on reasoning; no simulation
+  with back-annotated delays covers it.
 * The engine's power and IR drop rest on the memories' typical-only views
   and stated power, so they are estimates, and the engine's DRC ran on the
-  windows that the sign-off command draws (36 of 156).
+  windows that the sign-off command draws.
 * Mutants that survive the bench are listed in runs/37_rtl_mends.rst with
   the reason for each; no input can reach them.
 * No level has been run with sign-off's release bars (``signoff run
-  --release``) on run 37's databases.
+  --release``) on run 38's databases.
 
 Appendix A Pins
 ===============

@@ -6,7 +6,7 @@ Changes after release 1.1
 =========================
 
 These commits are not released. Their layouts and sign-off results come
-from run 37 (runs/37_rtl_mends.rst).
+from run 38 (runs/38_host_reset_clock.rst).
 
 * BLOCK_LATE is set after every enabled abandoned block, whatever its
   length (3e68db6). An abandoned block of eight words or fewer never set
@@ -25,9 +25,24 @@ from run 37 (runs/37_rtl_mends.rst).
   effect.
 * The lock holds the specification's planned sizes, and every level
   misses them (signoff/pending), so no level is signed off.
+* The host interface's request side takes hresetn only through the
+  retiming stage of its synchronizer, as a synchronous reset (a6c5d25).
+  Before, hresetn's asynchronous assertion reached the load enables of the
+  42 held request registers, so a reset just before an hclk edge could
+  change a request that the DSP side was taking. The port still answers
+  OKAY while hresetn is low and captures a transfer in the first cycle
+  after the release (interface specification, section 6.1).
 * New own check: scripts/check_resets.tcl (make resets-final) on each
-  top's final netlist. It finds 42 held request registers of the host
-  interface that take hresetn's assertion (open).
+  top's final netlist. It passes for both resets.
+* The engine's core takes the nearest whole number of rows, so it starts
+  at 52.4% in the same outline (1fdfad1).
+* The top's clock stage gives the east region four taps and its clock
+  gates a fifth, the west region two, and balances every region to the
+  flops' mean arrival. The ECO splits a clock leaf over 60 ps of slew at
+  SS, and the finish stage removes pieces of the supply grid that reach
+  nothing (3b68a62, 6c34353).
+* make signoff runs the tops' sign-offs and the own checks one at a time
+  under a lock, so that it fits a 48 GB machine (39e0752).
 
 Release 1.1
 ===========
