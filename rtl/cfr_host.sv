@@ -146,6 +146,8 @@ module cfr_host
   logic        respond_error;
   logic        respond_okay;
   logic [31:0] response_data;
+  logic [31:0] write_data;
+  logic        write_data_taken;
   logic [31:0] write_value;
 
   assign host_ready     = host_reset_n && !host_in_reset;
@@ -160,7 +162,8 @@ module cfr_host
   // The re-send goes first, and no request leaves while the DSP side is in reset
   assign resend_issue   = host_ready && resend_needed && !dsp_reset_seen && handshake_idle;
   assign access_issue   = host_ready && access_dsp && !access_issued && !resend_needed
-                          && !dsp_reset_seen && handshake_idle;
+                          && !dsp_reset_seen && handshake_idle
+                          && (!access_write || write_data_taken);
   assign access_reject  = host_ready && access_dsp && !access_issued && dsp_reset_seen;
   assign access_done    = access_issued && (write_done || read_done);
 
@@ -188,11 +191,11 @@ module cfr_host
   // A control set always crosses whole, enable in bit 16
   always_comb begin
     if (access_word == 10'(CTRL_WORD)) begin
-      write_value = {15'b0, ahb_hwdata[0], threshold_copy};
+      write_value = {15'b0, write_data[0], threshold_copy};
     end else if (access_word == 10'(THRESHOLD_WORD)) begin
-      write_value = {15'b0, enable_copy, ahb_hwdata[15:0]};
+      write_value = {15'b0, enable_copy, write_data[15:0]};
     end else begin
-      write_value = ahb_hwdata;
+      write_value = write_data;
     end
   end
 
@@ -298,6 +301,7 @@ module cfr_host
     if (!host_reset_n) begin
       access_valid      <= 1'b0;
       error_second      <= 1'b0;
+      write_data_taken  <= 1'b0;
       host_write_toggle <= 1'b0;
       host_read_toggle  <= 1'b0;
       write_pending     <= 1'b0;
@@ -321,6 +325,7 @@ module cfr_host
       end
       error_second <= respond_error
                       || (transfer && !access_valid && !error_second && host_ready && transfer_refused);
+      write_data_taken <= access_valid;
 
       if (resend_issue || (access_issue && access_write)) begin
         host_write_toggle <= !host_write_toggle;
@@ -354,6 +359,19 @@ module cfr_host
         enable_copy    <= host_write_data[16];
         threshold_copy <= host_write_data[15:0];
       end
+    end
+  end
+
+  // Write data, taken in the data phase
+  //
+  // A write request leaves at least one edge after its data were taken.
+  // hresetn can fall in the data phase and the master's data change with it,
+  // and the synchronizer shows the fall to this side one edge later, in time
+  // to hold the request back. The master keeps ahb_hwdata through the wait
+  // states.
+  always_ff @(posedge hclk) begin
+    if (access_valid && !access_issued) begin
+      write_data <= ahb_hwdata;
     end
   end
 
