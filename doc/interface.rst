@@ -184,10 +184,13 @@ completes normally.
 
 A host reset in the middle of an access abandons it, and its write may or
 may not take effect in the DSP domain. A request can still leave at the
-first hclk edge after hresetn falls, and the held address and data never
-change while a request is pending, so the DSP domain takes either the whole
-write or nothing. The re-send then restores the control set to its reset
-values.
+first hclk edge after hresetn falls, but it carries only what the bus
+presented before the fall: the address phase's values, and write data
+taken in the data phase at an earlier edge. A fall before that edge holds
+the write back, whatever the master drives after the fall. The held
+address and data never change while a request is pending, so the DSP
+domain takes either the whole write with the host's data or nothing. The
+re-send then restores the control set to its reset values.
 
 6.2 DSP reset alone
 -------------------

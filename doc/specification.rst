@@ -756,8 +756,14 @@ Only the synchronizers' first stages and the host interface's response
 registers and data_phase see a raw reset. Note that each second stage
 samples its first stage's asynchronous fall, and its output reaches the
 registers it resets within the same cycle, so a second stage that resolves
-late has one clock period less that logic's delay to settle. This rests on
-reasoning only. No simulation with back-annotated delays covers it.
+late has one clock period less that logic's delay to settle. Note also that
+a fall of hresetn so close to the hclk edge that takes a write's data that
+the second stage misses it at that edge, while the data register already
+takes the master's changed ahb_hwdata, would let the write leave with that
+data one edge later. Whether this can happen depends on the master's
+reset-to-output delay against the first stage's clear-to-output delay, and
+no analysis bounds it. Both points rest on reasoning only. No simulation
+with back-annotated delays covers them.
 
 The SRAM contents and the stitcher's pulse copy are not reset.
 
@@ -781,18 +787,25 @@ The held registers change only while their handshake is idle in both
 domains, so a reset on one side can never change them while the other side
 captures. The host's toggles, held-request control and host_in_reset take
 hresetn at the second hclk edge after it falls, through the synchronizer's
-retiming stage, so they change only at clock edges. Section 6 of the interface specification gives the outcomes.
+retiming stage, so they change only at clock edges. A write's data are
+taken from ahb_hwdata in the data phase into a register of the request
+side, and the write leaves at least one edge later. A master that is reset
+with hresetn may change ahb_hwdata as soon as it falls, and a fall before
+the edge that took the data reaches the request side in time to hold the
+write back. Section 6 of the interface specification gives the outcomes.
 
 The DSP control takes the spine's copy of the DSP reset, which falls at the
-tenth clk_dsp edge after rst_dsp_n falls. The host toggles a request two
-hclk cycles after the address phase of its access begins. The DSP control
-takes the request three clk_dsp edges after the edge that samples the
-toggle. It answers a write of CTRL, THRESHOLD or STATUS_CLEAR at that edge
-and a read one edge later, so such a write is still answered OKAY when its
-toggle is sampled by the seventh edge after the fall, that is when its
-address phase begins up to 7 x 0.941 - 4 = 2.59 ns after the fall
-(1.65 ns for a read). A late arrival of rst_dsp_n, bounded to one clk_dsp
-period, adds at most 0.94 ns, so the window stays below two hclk cycles.
+tenth clk_dsp edge after rst_dsp_n falls. The host toggles a read request
+two hclk cycles after the address phase of its access begins, and a write
+request three. The DSP control takes the request three clk_dsp edges after
+the edge that samples the toggle. It answers a write of CTRL, THRESHOLD or
+STATUS_CLEAR at that edge and a read one edge later, so such a write is
+still answered OKAY when its toggle is sampled by the seventh edge after
+the fall, that is when its address phase begins up to
+7 x 0.941 - 6 = 0.59 ns after the fall, and a read up to
+6 x 0.941 - 4 = 1.65 ns. A late arrival of rst_dsp_n, bounded to one
+clk_dsp period, adds at most 0.94 ns, so the window stays below two hclk
+cycles.
 
 After a DSP reset, the spine's copy releases the DSP control at the
 eleventh clk_dsp edge after rst_dsp_n rises, or the twelfth if the
