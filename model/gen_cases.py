@@ -41,6 +41,12 @@ WAIT_IDLE    = 0x04
 DSP_RESET    = 0x05
 HOST_RESET   = 0x06
 PAUSE        = 0x07
+CUT_WRITE    = 0x08
+
+# Address of op 08: register in bits 11:0, and bit 12 set when the master
+# drives the inverse of the write data after hresetn falls
+ADDRESS_MASK  = 0xFFF
+INVERTED_DATA = 0x1000
 
 # First access after a host release, in the address of op 06
 FIRST_CYCLE   = 0
@@ -69,6 +75,7 @@ EDGE_LATE_SPAN = 120       # past the stitcher's 62 cycles and the scale unit's 
 CORE_WRITTEN   = 680       # slack of a late block whose core words and records are final
 HEAD_PAUSE     = 46        # pause at word 4 of a block that makes the head lane wait
 CONTROL_SETTLE = 40        # a control write keeps STATUS.IDLE low for 32 cycles
+CUT_HOLD       = 150       # hclk cycles of hresetn low after a cut write
 
 
 class Op(NamedTuple):
@@ -91,6 +98,17 @@ def pulse_index(address):
 def is_mapped(address):
     return (address in (CTRL, THRESHOLD, STATUS_CLEAR) + READ_ONLY
             or pulse_index(address) is not None)
+
+
+def host_release(op):
+    """Earliest and latest cycle at which hresetn rises after op 06 or op 08."""
+    if op.code == HOST_RESET:
+        release = op.cycle + math.ceil(op.data * HCLK_CYCLES) + 3
+        return release - 3, release
+    # The bench reads a tap before it writes it
+    before = DSP_ACCESS if pulse_index(op.address & ADDRESS_MASK) is not None else 0
+    return (op.cycle + math.ceil((CUT_HOLD + 1) * HCLK_CYCLES),
+            op.cycle + before + math.ceil((CUT_HOLD + 5) * HCLK_CYCLES) + 3)
 
 
 def access_cycles(code, address):
@@ -153,8 +171,10 @@ def derive(stim, ops, generators=model.GENERATORS):
     expected_index = {t: i for i, t in enumerate(valid_cycles)}
 
     dsp_resets = [(op.cycle, op.cycle + op.data) for op in ops if op.code == DSP_RESET]
-    host_resets = [(op.cycle, op.cycle + math.ceil(op.data * HCLK_CYCLES) + 3)
-                   for op in ops if op.code == HOST_RESET]
+    # A cut write is a bus operation, so the ones before it have ended when it starts
+    host_resets = [(op.cycle, op.cycle - (DSP_ACCESS if op.code == HOST_RESET else 0),
+                    host_release(op)[1], number)
+                   for number, op in enumerate(ops) if op.code in (HOST_RESET, CUT_WRITE)]
     if any(op.code == HOST_RESET and op.address not in (FIRST_CYCLE, SECOND_CYCLE, LATENCY_FIRST)
            for op in ops):
         raise CaseError("a host reset names no first access")
@@ -202,10 +222,9 @@ def derive(stim, ops, generators=model.GENERATORS):
         elif op.code == DSP_RESET:
             points.append((op.cycle, 0, number, "dsp assert", op))
             points.append((op.cycle + op.data, 0, number, "dsp release", op))
-        elif op.code == HOST_RESET:
+        elif op.code in (HOST_RESET, CUT_WRITE):
             points.append((op.cycle, 0, number, "host assert", op))
-            points.append((op.cycle + math.ceil(op.data * HCLK_CYCLES) + 3, 0, number,
-                           "host release", op))
+            points.append((host_release(op)[1], 0, number, "host release", op))
     points.sort(key=lambda point: point[:3])
 
     host = list(DEFAULT_SET)
@@ -219,8 +238,8 @@ def derive(stim, ops, generators=model.GENERATORS):
             for a, release in dsp_resets:
                 if a - DSP_ACCESS <= cycle < release + DSP_RESEND:
                     raise CaseError("control write at %d meets a DSP reset" % cycle)
-            for h, release in host_resets:
-                if h - DSP_ACCESS <= cycle < release + RESEND_EFFECT:
+            for _, guard, release, _ in host_resets:
+                if guard <= cycle < release + RESEND_EFFECT:
                     raise CaseError("control write at %d meets a host reset" % cycle)
             if op.address == CTRL:
                 host[0] = op.data & 1
@@ -236,13 +255,20 @@ def derive(stim, ops, generators=model.GENERATORS):
             if not host_down:
                 events.append((cycle, cycle + DSP_RESEND, tuple(host), "resend", cycle))
         elif kind == "host assert":
+            # The model cannot follow a set that may or may not arrive, so a
+            # cut write must repeat the set that the DSP domain has
+            address = op.address & ADDRESS_MASK
+            if op.code == CUT_WRITE and ((address == CTRL and (op.data & 1) != host[0])
+                                         or (address == THRESHOLD and (op.data & 0xFFFF) != host[1])):
+                raise CaseError("cut write at %d changes the control set" % cycle)
             host_down = True
             host = list(DEFAULT_SET)
             host_history.append((cycle, tuple(host)))
         else:
             host_down = False
             if not dsp_down:
-                events.append((cycle - 3, cycle + RESEND_EFFECT, tuple(host), "resend", cycle))
+                events.append((host_release(op)[0], cycle + RESEND_EFFECT, tuple(host), "resend",
+                               cycle))
 
     options = []
     before = []
@@ -269,8 +295,14 @@ def derive(stim, ops, generators=model.GENERATORS):
         return value
 
     # Pulse writes
-    pulse_writes = [(op.cycle, pulse_index(op.address), model.tap_from_register(op.data))
-                    for op in ops if op.code == WRITE and pulse_index(op.address) is not None]
+    pulse_writes = []
+    for op in ops:
+        if op.code == WRITE and pulse_index(op.address) is not None:
+            pulse_writes.append((op.cycle, pulse_index(op.address), model.tap_from_register(op.data)))
+
+        # A cut write leaves its tap undecided until the next write
+        if op.code == CUT_WRITE and pulse_index(op.address & ADDRESS_MASK) is not None:
+            pulse_writes.append((op.cycle, pulse_index(op.address & ADDRESS_MASK), None))
 
     def pulse_at(cycle):
         taps = [None] * model.TAPS
@@ -313,7 +345,8 @@ def derive(stim, ops, generators=model.GENERATORS):
                 enable, threshold = control_at(start)
                 pulse = pulse_at(start)
                 if enable and None in pulse:
-                    raise CaseError("enabled block at %d before the pulse is loaded" % start)
+                    raise CaseError("enabled block at %d with a tap not loaded or not decided"
+                                    % start)
                 controls.append(model.Control(enable, threshold, pulse))
             timing = model.block_timing(sequence.cycles)
             abandoned = {b for b, (kind, _) in enumerate(timing) if kind == "abandoned"}
@@ -485,8 +518,8 @@ def derive(stim, ops, generators=model.GENERATORS):
             refused = op.code == WRITE_ERROR and a + 20 <= c < release - 4
             if a - DSP_ACCESS <= c < release + DSP_RESEND and not refused:
                 raise CaseError("op at %d meets the DSP reset at %d" % (c, a))
-        for h, release in host_resets:
-            if h - DSP_ACCESS <= c < release + RESEND_EFFECT:
+        for h, guard, release, own in host_resets:
+            if guard <= c < release + RESEND_EFFECT and own != number:
                 raise CaseError("op at %d meets the host reset at %d" % (c, h))
         duration = access_cycles(op.code, op.address)
         k = pulse_index(op.address)
@@ -514,7 +547,7 @@ def derive(stim, ops, generators=model.GENERATORS):
             elif k is not None:
                 tap = register_pulse(c, k)
                 if tap is None:
-                    raise CaseError("read at %d of a pulse tap never written" % c)
+                    raise CaseError("read at %d of a pulse tap not written or not decided" % c)
                 value = model.tap_to_register(tap)
             elif op.address == STATUS:
                 if enable_moves(c):
@@ -530,6 +563,13 @@ def derive(stim, ops, generators=model.GENERATORS):
             reads[number] = value & 0xFFFFFFFF
         elif op.code == WAIT_IDLE:
             duration = idle_from(c) - c + 2 * DSP_ACCESS + SENSE_AFTER
+        elif op.code == CUT_WRITE:
+            k = pulse_index(op.address & ADDRESS_MASK)
+            if k is None and op.address & ADDRESS_MASK not in (CTRL, THRESHOLD):
+                raise CaseError("cut write at %d to 0x%03x" % (c, op.address))
+            if k is not None and (enable_moves(c) or sense(idle, c) != 1):
+                raise CaseError("cut pulse write at %d while not idle" % c)
+            duration = host_release(op)[1] + RESEND_EFFECT - c
         else:
             raise CaseError("unknown op %02x" % op.code)
         bench_end = c + duration
@@ -737,6 +777,12 @@ class Run:
         for k in range(model.TAPS):
             cycle = self.op(cycle, WRITE, PULSE + 4 * k, model.tap_to_register(pulse[k]))
         return cycle
+
+    def cut_write(self, cycle, address, data, inverted=False):
+        """Write met by a host reset; returns the first cycle after its re-send."""
+        op = Op(cycle, CUT_WRITE, address | (INVERTED_DATA if inverted else 0), data)
+        self.ops.append(op)
+        return host_release(op)[1] + RESEND_EFFECT
 
     def write_for_block(self, segment, b, address, data):
         """Control write that the segment's block b (b > 0) is the first to use."""
@@ -1062,7 +1108,15 @@ def run_host_reset():
               "first hclk cycle after the release, since that cycle is known only in hclk. After "
               "the stream, hresetn is held low across a single hclk edge. The LATENCY read that "
               "the bench places in the first hclk cycle after that release must wait for the host "
-              "interface to leave reset, and CTRL and THRESHOLD then read their defaults.")
+              "interface to leave reset, and CTRL and THRESHOLD then read their defaults. Three "
+              "writes then meet a host reset of 150 hclk cycles that falls in their first "
+              "data-phase cycle, after which the master drives other write data. PULSE[5] = "
+              "0x0ABCDEF0, with 0 after the fall and the datapath idle, must leave the tap with "
+              "its old or its new value. A second sequence runs with enable 1 and threshold 18000"
+              " and peaks in every block. THRESHOLD = 18000, with 0 after the fall, and later "
+              "CTRL = 0 while enable is 0, with the inverse after the fall, repeat the set that "
+              "the DSP domain has, so every block must use that set or the defaults that the "
+              "re-send brings, and blocks pass while hresetn is low.")
     run.skips = True
     cycle = run.start_up(18000)
     blocks = 15
@@ -1084,6 +1138,24 @@ def run_host_reset():
     # hresetn across one hclk edge, LATENCY read in the first cycle after it
     run.op(cycle + 4, HOST_RESET, LATENCY_FIRST, 0)
     cycle += 4 + 3 + RESEND_EFFECT + DSP_ACCESS
+    for address in (CTRL, THRESHOLD):
+        cycle = run.op(cycle, READ, address)
+
+    # Tap write cut by a host reset, then the tap written again for the stream
+    tap = 5
+    cycle = run.cut_write(cycle, PULSE + 4 * tap, 0x0ABCDEF0)
+    cycle = run.op(cycle, WRITE, PULSE + 4 * tap, model.tap_to_register(run.pulse[tap]))
+    cycle = run.op(cycle, READ, PULSE + 4 * tap)
+    cycle = run.op(cycle, WRITE, THRESHOLD, 18000)
+    cycle = run.op(cycle, WRITE, CTRL, 1)
+
+    # Control writes cut by host resets while blocks pass
+    blocks = 10
+    samples = make_signal(run.rng, blocks * model.BLOCK,
+                          random_peaks(run.rng, range(blocks), 3), run.pulse, strict=False)
+    segment = run.traffic(cycle + WRITE_EFFECT + 40, samples, nominal)
+    cycle = run.cut_write(segment.block_start(1) + 20, THRESHOLD, 18000)
+    cycle = run.cut_write(cycle, CTRL, 0, inverted=True)
     for address in (CTRL, THRESHOLD):
         cycle = run.op(cycle, READ, address)
     run.close()
@@ -1442,8 +1514,9 @@ cycles leave room for each access to end before the next one starts: 36
 cycles for a DSP register (17 hclk cycles), 46 for a PULSE write (21 hclk
 cycles), 136 for a PULSE read, which may wait up to about 100 cycles for the
 stitcher's product pair while blocks pass, 10 for a host register or a
-decoded ERROR, and the time of each poll. The bench fails a run in which an
-operation starts more than 8 cycles after its own cycle.
+decoded ERROR, the time of each poll, and for op 08 the host reset and 250
+cycles after its release. The bench fails a run in which an operation starts
+more than 8 cycles after its own cycle.
 
 ==== ============================================================================
 Op   Action
@@ -1458,6 +1531,13 @@ Op   Action
      the release reads THRESHOLD with its address phase in the first hclk
      cycle (address 0) or in the second (address 1), or reads LATENCY in the
      first (address 2)
+08   write data to address bits 11:0 with hresetn falling 735 ps after the
+     hclk edge that takes the address phase, and hold hresetn low for 150 hclk
+     cycles. From the fall on, the master drives ahb_hwdata with 0, or with the
+     inverse of data when address bit 12 is set. After the release the bench
+     reads THRESHOLD until it answers OKAY. A PULSE tap is read before the
+     write and after the release, and must then hold data or its earlier
+     value. A CTRL or THRESHOLD write repeats the value that the register holds
 ==== ============================================================================
 
 A late block (info.txt, pass timing) is one whose passes are still running at

@@ -265,6 +265,51 @@ def test_generator_refuses_an_op_inside_a_pulse_read():
 
 
 # ----------------------------------------------------------------------------
+# Writes cut by a host reset
+# ----------------------------------------------------------------------------
+def cut_writes(run):
+    return [i for i, op in enumerate(run.ops) if op.code == gen_cases.CUT_WRITE]
+
+
+def test_generator_refuses_a_cut_write_that_changes_the_set():
+    run = gen_cases.run_host_reset()
+    number = next(i for i in cut_writes(run) if run.ops[i].address == gen_cases.THRESHOLD)
+    run.ops[number] = run.ops[number]._replace(data=18001)
+    with pytest.raises(gen_cases.CaseError, match="changes the control set"):
+        gen_cases.derive(run.stim, run.ops)
+
+
+def test_cut_tap_must_be_written_again_before_use():
+    run = gen_cases.run_host_reset()
+    cut = run.ops[cut_writes(run)[0]]
+    rewrite = next(i for i, op in enumerate(run.ops) if op.code == gen_cases.WRITE
+                   and op.address == cut.address and op.cycle > cut.cycle)
+    del run.ops[rewrite]
+    with pytest.raises(gen_cases.CaseError, match="not loaded or not decided"):
+        gen_cases.derive(run.stim, run.ops)
+
+
+def test_generator_refuses_a_cut_tap_write_while_not_idle():
+    run = gen_cases.Run("cut_busy", 4, "")
+    cycle = run.start_up(18000)
+    samples = gen_cases.make_signal(run.rng, 3 * model.BLOCK, [], run.pulse)
+    segment = run.traffic(cycle, samples, gen_cases.nominal)
+    run.write_for_block(segment, 2, gen_cases.CTRL, 0)
+    run.cut_write(segment.end + 20, gen_cases.PULSE + 4 * 5, 0x0ABCDEF0)
+    run.close()
+    with pytest.raises(gen_cases.CaseError, match="cut pulse write .* while not idle"):
+        gen_cases.derive(run.stim, run.ops)
+
+
+def test_generator_refuses_a_cut_write_to_another_register():
+    run = gen_cases.run_host_reset()
+    number = cut_writes(run)[-1]
+    run.ops[number] = run.ops[number]._replace(address=gen_cases.STATUS_CLEAR)
+    with pytest.raises(gen_cases.CaseError, match="cut write at .* to 0x00c"):
+        gen_cases.derive(run.stim, run.ops)
+
+
+# ----------------------------------------------------------------------------
 # Committed cases
 # ----------------------------------------------------------------------------
 def case_folders():

@@ -25,6 +25,8 @@ module cfr_tb;
   localparam int READ_WAITS        = 7;         // most wait states of a DSP register read that finds the DSP side free
   localparam int REFUSED_WAITS     = 2;         // hready low cycles of a DSP register access refused in a DSP reset
   localparam int PAIR_READS_MIN    = 8;         // workload PULSE reads that must wait for the product pair
+  localparam int CUT_HOLD          = 150;       // hclk cycles of hresetn low after a cut write
+  localparam int CUT_FALL_PS       = 735;       // hresetn falls this long after the edge that takes the address phase
 
   // Register map
   localparam bit [11:0] ADDRESS_CTRL         = 12'h000;
@@ -46,6 +48,7 @@ module cfr_tb;
   localparam bit [7:0] OP_DSP_RESET   = 8'h05;
   localparam bit [7:0] OP_HOST_RESET  = 8'h06;
   localparam bit [7:0] OP_HOLD_INPUT  = 8'h07;
+  localparam bit [7:0] OP_CUT_WRITE   = 8'h08;
 
   localparam bit [1:0] TRANS_IDLE   = 2'b00;
   localparam bit [1:0] TRANS_BUSY   = 2'b01;
@@ -288,6 +291,42 @@ module cfr_tb;
     return address <= ADDRESS_PEAK_COUNT || address >= ADDRESS_PULSE;
   endfunction
 
+  // Wait states of OKAY accesses by kind
+  localparam int WAIT_KINDS = 4;
+  localparam int WAIT_BINS  = 64;
+
+  int wait_counts [WAIT_KINDS][WAIT_BINS];
+
+  initial foreach (wait_counts[i, j]) wait_counts[i][j] = 0;
+
+  function automatic int wait_kind(input bit write, input bit [11:0] address);
+    if (address >= ADDRESS_PULSE) return write ? 3 : 2;
+    if (write && (address == ADDRESS_CTRL || address == ADDRESS_THRESHOLD || address == ADDRESS_STATUS_CLEAR)) return 0;
+    if (!write && address <= ADDRESS_PEAK_COUNT) return 1;
+    return -1;
+  endfunction
+
+  function automatic string wait_kind_name(input int kind);
+    case (kind)
+      0:       return "CTRL, THRESHOLD and STATUS_CLEAR writes";
+      1:       return "reads of CTRL to PEAK_COUNT";
+      2:       return "PULSE reads";
+      default: return "accepted PULSE writes";
+    endcase
+  endfunction
+
+  task automatic report_waits();
+    string text;
+
+    for (int kind = 0; kind < WAIT_KINDS; kind++) begin
+      text = "";
+      for (int waits = 0; waits < WAIT_BINS; waits++) begin
+        if (wait_counts[kind][waits] > 0) text = {text, $sformatf(" %0d (%0d)", waits, wait_counts[kind][waits])};
+      end
+      $display("NOTE wait states of %s, as wait states (accesses):%s", wait_kind_name(kind), text == "" ? " none" : text);
+    end
+  endtask
+
   function automatic bit mapped(input bit [11:0] address);
     if (address[1:0] != 2'b00) return 1'b0;
     return address <= ADDRESS_LATENCY || (address >= ADDRESS_PULSE && address < ADDRESS_PULSE + 12'h100);
@@ -343,6 +382,13 @@ module cfr_tb;
     if (!error && dsp_register(address) && waits == 0) fail($sformatf("DSP register %h answered without a wait state", address));
     if (!error && !write && address == ADDRESS_LATENCY && rdata != LATENCY) fail($sformatf("LATENCY reads %0d", rdata));
 
+    // An access that ends soon after a reset release may have waited for the
+    // re-send, so it is left out of the wait-state figures
+    if (!error && !captured && cycle > last_release_cycle + STARTUP_CYCLES && mapped(address) && size == 3'd2
+        && wait_kind(write, address) >= 0) begin
+      wait_counts[wait_kind(write, address)][waits < WAIT_BINS ? waits : WAIT_BINS - 1]++;
+    end
+
     // PULSE reads that found the stitcher's product pair busy
     if (!error && !write && address >= ADDRESS_PULSE && waits > READ_WAITS) begin
       pair_waits++;
@@ -385,6 +431,11 @@ module cfr_tb;
 
   function automatic bit [31:0] op_data(input int index);
     return host_ops[index][31:0];
+  endfunction
+
+  // Op 08 only: the master drives the inverse of the data after the fall
+  function automatic bit op_inverted(input int index);
+    return host_ops[index][44];
   endfunction
 
   task automatic load_case();
@@ -602,13 +653,13 @@ module cfr_tb;
       start = op_cycle(i);
       code  = op_code(i);
       if (code == OP_DSP_RESET || code == OP_HOST_RESET || code == OP_HOLD_INPUT) continue;
-      if (code != OP_WRITE && code != OP_READ && code != OP_WRITE_ERROR && code != OP_POLL_IDLE) begin
+      if (code != OP_WRITE && code != OP_READ && code != OP_WRITE_ERROR && code != OP_POLL_IDLE && code != OP_CUT_WRITE) begin
         fail($sformatf("operation %0d: unknown code %h", i, code));
         continue;
       end
 
       // Wait for the cycle, finishing the operation in flight if there is time
-      if (pending_index >= 0 && (cycle < start || code == OP_POLL_IDLE || bus_claims > 0)) begin
+      if (pending_index >= 0 && (cycle < start || code == OP_POLL_IDLE || code == OP_CUT_WRITE || bus_claims > 0)) begin
         check_operation(pending_index, pending_id);
         pending_index = -1;
       end
@@ -627,6 +678,10 @@ module cfr_tb;
 
       if (code == OP_POLL_IDLE) begin
         poll_idle(i);
+        continue;
+      end
+      if (code == OP_CUT_WRITE) begin
+        cut_write(i);
         continue;
       end
       u_master.push(1'b1, TRANS_NONSEQ, code != OP_READ, op_address(i), 3'd2, code == OP_READ ? 32'h0 : op_data(i), -1, id);
@@ -809,6 +864,71 @@ module cfr_tb;
     end
     bus_claims--;
     resets_pending--;
+  endtask
+
+  // Op 08: hresetn falls in the first data-phase cycle of a write, and the
+  // master drives other data from the fall on. The DSP domain takes the
+  // whole write or nothing, so a tap holds the written value or the one
+  // read before, and the stream checks the control set of every block.
+  task automatic cut_write(input int index);
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [31:0] earlier;
+    bit [31:0] readback;
+    bit [31:0] rdata;
+    bit        pulse;
+    bit        done;
+    bit        error;
+    int        id;
+
+    address = op_address(index);
+    data    = op_data(index);
+    pulse   = address >= ADDRESS_PULSE;
+    if (pulse) begin
+      access(1'b0, address, 3'd2, 32'h0, done, error, earlier);
+      if (!done || error) fail($sformatf("operation %0d: read %h before the cut write got ERROR", index, address));
+    end
+
+    // Address phase from the next edge, fall in the first data-phase cycle
+    @(posedge hclk);
+    #0.01;
+    u_master.reset_wdata = op_inverted(index) ? ~data : 32'h0;
+    u_master.push(1'b1, TRANS_NONSEQ, 1'b1, address, 3'd2, data, -1, id);
+    repeat (2) @(posedge hclk);
+    #(CUT_FALL_PS / 1000.0);
+    if (u_master.data_id != id) fail($sformatf("operation %0d: write %h not in its data phase at the fall", index, address));
+    hresetn = 1'b0;
+    host_reset_copy();
+    $display("NOTE %0t hresetn low in the data phase of write %h = %h, ahb_hwdata %h from the fall", $realtime,
+             address, data, u_master.reset_wdata);
+
+    // Release on an hclk edge
+    repeat (CUT_HOLD) @(posedge hclk);
+    #(HCLK_PERIOD_PS / 2000.0);
+    @(posedge hclk);
+    #(RELEASE_DELAY_PS / 1000.0);
+    hresetn = 1'b1;
+    u_master.reset_wdata = '0;
+    last_release_cycle   = cycle;
+    finish_access(id, 1'b1, address, 3'd2, data, done, error, rdata);
+
+    u_master.push(1'b1, TRANS_NONSEQ, 1'b0, ADDRESS_THRESHOLD, 3'd2, 32'h0, -1, id);
+    read_until_okay(id, "after the cut write");
+
+    // Tap readback
+    if (pulse) begin
+      access(1'b0, address, 3'd2, 32'h0, done, error, readback);
+      if (!done || error) begin
+        fail($sformatf("operation %0d: read %h after the cut write got ERROR", index, address));
+      end else if (readback == {4'b0, data[27:0]}) begin
+        $display("NOTE PULSE %h took the cut write", address);
+      end else if (readback == earlier) begin
+        $display("NOTE PULSE %h kept %h through the cut write", address, earlier);
+      end else begin
+        fail($sformatf("PULSE %h reads %h after the cut write, expected %h (written) or %h (before)", address, readback,
+                       {4'b0, data[27:0]}, earlier));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1120,6 +1240,7 @@ module cfr_tb;
     end
     $display("NOTE host operations started at most %0d cycles after their cycles", latest_start);
     $display("NOTE %0d PULSE reads waited for the product pair, the longest %0d hclk cycles", pair_waits, longest_pair_wait);
+    report_waits();
     if (test == "workload" && pair_waits < PAIR_READS_MIN) fail($sformatf("only %0d PULSE reads met the busy product pair", pair_waits));
     $display("test=%s: %0d beats, %0d words and %0d peak counts checked, %0d counter read pairs, %0d AHB wait cycles, %0d error responses",
              test, u_check.beats, u_check.checked_words, u_check.checked_peaks, counter_pairs, u_monitor.wait_cycles,

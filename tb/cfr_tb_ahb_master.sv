@@ -108,6 +108,14 @@ module cfr_tb_ahb_master (
 
   assign ahb_hready = other_phase ? (other_left == 0) : ahb_hreadyout;
 
+  // hresetn resets the write data register asynchronously, to reset_wdata, so
+  // ahb_hwdata changes at the fall itself, within the data phase that it cuts
+  bit [31:0] reset_wdata;
+
+  initial reset_wdata = '0;
+
+  always @(negedge hresetn) ahb_hwdata <= reset_wdata;
+
   initial begin
     ahb_hsel    = 1'b0;
     ahb_haddr   = '0;
@@ -157,7 +165,7 @@ module cfr_tb_ahb_master (
       end
       data_id = -1;
       other_phase <= 1'b0;
-      ahb_hwdata  <= '0;
+      ahb_hwdata  <= reset_wdata;
       drive_next();
     end else if (ahb_hready) begin
       if (data_id >= 0) begin
