@@ -102,11 +102,13 @@ S4   medium   An AHB write in the first cycle after      The response registers 
               hresetn is accepted by the bus but missed  hresetn itself, and the data phase waits   access in the first or
               by address-phase registers still held in   until the host interface is out of reset   second cycle after release
               reset.                                     (interface 6.1).
-S5   medium   A host reset clears the held address and   The held registers have no reset and       host_reset: reset during a
-              data while the DSP side captures them.     change only while both sides of the        write; resets-final on the
-                                                         handshake are idle, and the request side   final netlists
-                                                         takes hresetn only through the retiming
-                                                         stage (specification 9.2, 9.3).
+S5   medium   A host reset clears the held address and   The held registers have no reset and       host_reset: writes cut by
+              data while the DSP side captures them.     change only while both sides of the        a host reset in their
+                                                         handshake are idle, and the request side   first data-phase cycle
+                                                         takes hresetn only through the retiming    (op 08); resets-final on
+                                                         stage. A write leaves only with data       the final netlists
+                                                         taken at an earlier edge (specification
+                                                         9.2, 9.3).
 S6   medium   With the stream stopped in mid-block, no   A pause of L cycles starts a new sequence  pulse: stream stopped,
               block start latches the disable, so IDLE   with the pending set, and IDLE needs only  disable, IDLE, pulse load
               never rises and the pulse can't be loaded. a disabled pending set and no enabled

@@ -32,6 +32,16 @@ from run 38 (runs/38_host_reset_clock.rst).
   change a request that the DSP side was taking. The port still answers
   OKAY while hresetn is low and captures a transfer in the first cycle
   after the release (interface specification, section 6.1).
+* A write request carries data that the request side took from
+  ahb_hwdata at least one hclk edge before the request leaves (90731f1).
+  With a6c5d25 alone, a write met by a fall of hresetn in its first
+  data-phase cycle still left at the next edge with whatever the master,
+  reset with hresetn, then drove, so a PULSE write could set its tap to 0
+  and a THRESHOLD write could send threshold 0. The write now takes
+  effect with the host's data or not at all. Writes hold ahb_hreadyout
+  low one hclk cycle longer (6 cycles, 17 to 18 for an accepted PULSE
+  write), within interface section 4. The testbench's host_reset run cuts
+  a PULSE, a THRESHOLD and a CTRL write this way (op 08).
 * New own check: scripts/check_resets.tcl (make resets-final) on each
   top's final netlist. It passes for both resets.
 * The engine's core takes the nearest whole number of rows, so it starts
