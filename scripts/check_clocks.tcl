@@ -285,9 +285,9 @@ proc check_boundary {ports} {
 # host port register's clock pin
 proc plant_long_leaf {} {
   set block [ord::get_db_block]
-  set flop [$block findInst {u_host/host_write_data\[8\]_reg}]
+  set flop [$block findInst {u_host/write_data\[8\]_reg}]
   if {$flop eq "NULL"} {
-    error "plant long_leaf: no register u_host/host_write_data\[8\]_reg"
+    error "plant long_leaf: no register u_host/write_data\[8\]_reg"
   }
   set pin [$flop findITerm CLK]
   set net [$pin getNet]

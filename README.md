@@ -13,13 +13,13 @@ the pulse and reads status and counters. The same frozen netlist is laid
 out in two outlines: revision A (992.468 x 145 um) and revision B, 7% lower
 (992.468 x 134.73 um).
 
-![cfr_top after its ECO and fill: eight engines over the spine, the east region at the right](runs/38_top_final.png)
+![cfr_top after its ECO and fill: eight engines over the spine, the east region at the right](runs/39_top_final.png)
 
 The picture shows revision A's top after its ECO and fill: the eight
 engine partitions in a row over the spine, the west region at the left
 and the east region with the stitcher and host interface at the right. It
-was drawn from run 38's final database (crop of the east region:
-runs/38_top_east.png; revision B: runs/38_top_revb_final.png).
+was drawn from run 39's final database (crop of the east region:
+runs/39_top_east.png; revision B: runs/39_top_revb_final.png).
 
 ## Releases
 
@@ -27,12 +27,13 @@ Release 1.1 is commit f5ebe6d, tagged v1.1 (doc/release_notes.rst). Its
 layouts, views and sign-off results come from run 36, the release run:
 `make -k -j4 signoff THREADS=8 SIGNOFF_RECORD=--record` from a clean
 checkout of 9e90cf0 (runs/36_release.rst). The commits after it are not
-released. They mend three RTL faults of release 1.1 (BLOCK_LATE after
-short abandoned blocks, and the asynchronous assertion of the DSP reset
+released. They mend four RTL faults of release 1.1 (BLOCK_LATE after
+short abandoned blocks, the asynchronous assertion of the DSP reset
 into the output-port registers and of the host reset into the held
-request registers), rework the top's clock taps, and lay out every level
-again in run 38. No ECO script or metal patch of an earlier layout is
-kept: the flow's ECO and finish stages are generic.
+request registers, and write data taken at the edge at which a host
+reset may already have changed them), rework the top's clock taps, and
+lay out every level again in run 39. No ECO script or metal patch of an
+earlier layout is kept: the flow's ECO and finish stages are generic.
 
 Release 1.0 is commit f77665d, tagged v1.0, from run 33 (make signoff at
 21aaf3a, runs/33_release.rst). In it revision B's top was signed off
