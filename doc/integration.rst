@@ -147,10 +147,10 @@ share of 0.7 V, with the engines' power in the top's figure:
 =================== ============= =============== ====================
 Level               Share         VDD / VSS       Run, commit
 =================== ============= =============== ====================
-cfr_engine          0.5%          0.373 / 0.381%  run 38, 6c34353
-cfr_engine_revb     0.5%          0.373 / 0.381%  run 38, 6c34353
-cfr_top             2.5%          1.80 / 1.58%    run 38, 6c34353
-cfr_top_revb        2.5%          1.88 / 1.63%    run 38, 6c34353
+cfr_engine          0.5%          0.373 / 0.381%  run 39, d7e8a88
+cfr_engine_revb     0.5%          0.373 / 0.381%  run 39, d7e8a88
+cfr_top             2.5%          1.79 / 1.58%    run 39, d7e8a88
+cfr_top_revb        2.5%          1.95 / 1.68%    run 39, d7e8a88
 =================== ============= =============== ====================
 
 Revision B's top rows above the last M8 pair hang from M7 over about
@@ -184,38 +184,41 @@ Times are in ps and capacitances in fF, as in the kit's libraries.
 A level is signed off only where the sign-off command reports SIGNOFF
 PASS. No level is signed off now. The size check holds each level to the
 specification's plan, every level misses it (section 12 of the
-specification), and run 38's sign-offs read SIGNOFF OPEN at both engines
+specification), and run 39's sign-offs read SIGNOFF OPEN at both engines
 and at both tops. These items stay open; each one with a figure names the
 run that measured it:
 
 * Size at every level. The engine synthesizes to 43,326 cells without
   buffers and ties against the size check's 39,000, the top's own logic
-  to 41,755 against 25,500, and the whole design holds 405,739 placed
-  cells in revision A against about 225,000 planned (run 38).
+  to 41,849 against 25,500, and the whole design holds 405,818 placed
+  cells in revision A against about 225,000 planned (run 39).
 * Clock boundary cost at both tops. The project's clock check measures
   the 5% OCV cost on the non-common clock path of every boundary path
   class at SS against the setup uncertainty of 28 ps (specification,
-  section 9.4). No clk_dsp class meets it. In run 38 the inputs against
-  the reference register cost 81.0 ps in revision A and
-  76.3 ps in revision B, spine to spine 73.3 and 71.5 ps;
-  the hclk classes pass. Sign-off's own timing, with its 28 ps uncertainty
+  section 9.4). No clk_dsp class meets it. In run 39 the inputs against
+  the reference register cost 80.6 ps in revision A and 82.6 ps in
+  revision B, spine to spine 73.3 and 73.5 ps; the hclk classes pass. Sign-off's own timing, with its 28 ps uncertainty
   and 5% derate on every path, passes at both tops.
-* Revision B's east region holds 70.4% of its area after the ECO (65.4%
-  in revision A, run 38), and its top rows above the last M8 pair hang
+* Revision B's east region holds 70.6% of its area after the ECO (65.6%
+  in revision A, run 39), and its top rows above the last M8 pair hang
   from M7 over about 12 um. Both levels of revision B route clean, and
   its IR figure includes those rows.
 * The second stage of each reset synchronizer samples its first stage's
   asynchronous fall and resets registers within the same cycle, so a late
-  resolution has one clock period less that logic's delay to settle
-  (specification, section 9.2). This rests on reasoning; no simulation
-  with back-annotated delays covers it.
+  resolution has one clock period less that logic's delay to settle, and
+  a fall of hresetn just at the hclk edge that takes a write's data could
+  let the write leave with the master's changed data (specification,
+  section 9.2). Both rest on reasoning; no simulation with back-annotated
+  delays covers them.
+* Setup margin at the tops is small: +2.4 ps in revision A and +1.3 ps
+  in revision B at sign-off (run 39).
 * The engine's power and IR drop rest on the memories' typical-only views
   and stated power, so they are estimates, and the engine's DRC ran on the
   windows that the sign-off command draws.
 * Mutants that survive the bench are listed in runs/37_rtl_mends.rst with
   the reason for each; no input can reach them.
 * No level has been run with sign-off's release bars (``signoff run
-  --release``) on run 38's databases.
+  --release``) on run 39's databases.
 
 Appendix A Pins
 ===============

@@ -6,7 +6,7 @@ Changes after release 1.1
 =========================
 
 These commits are not released. Their layouts and sign-off results come
-from run 38 (runs/38_host_reset_clock.rst).
+from run 39 (runs/39_write_data.rst).
 
 * BLOCK_LATE is set after every enabled abandoned block, whatever its
   length (3e68db6). An abandoned block of eight words or fewer never set

@@ -936,7 +936,7 @@ An engine's core must hold its scan-inserted cells and macros (1,580 um2) at
 14,096 um2. Growing the width alone would stretch the die to about 10:1, so
 the height grows too and the die stays near 7:1. With an engine height of 129
 um and two rows of margin, the core takes the nearest whole number of rows,
-474 (127.98 um), and is 110.0 um wide, 14,077.5 um2. The netlist of run 38
+474 (127.98 um), and is 110.0 um wide, 14,077.5 um2. The netlist of run 39
 holds 5,797 um2 of cells, so the start is 52.4%, within the half point
 that the project's floorplan check allows. The engines stand on the spine at y = 15
 um, and the top keeps a 1 um margin above them, so the die is 16 um higher
@@ -1022,7 +1022,7 @@ The plan counts 26,000 cells an engine and 17,000 of the top's own, about
 each level's synthesized cells, buffers and ties aside, to 1.5 times its
 plan, which gives 39,000 for an engine and 25,500 for the top. Every level
 misses both the plan and the check's bar, and the size items stand open.
-The counts of run 38 (commit 3b68a62) are listed below. The synthesized
+The counts of run 39 (commit 90731f1) are listed below. The synthesized
 counts leave out buffers and ties, with the full count in parentheses.
 Revision B lays out revision A's netlists, so only its placed counts
 differ.
@@ -1031,16 +1031,16 @@ differ.
 Level                     Plan      Size bar  Synthesized       Placed, A   Placed, B
 ========================= ========= ========= ================= =========== ===========
 cfr_engine                26,000    39,000    43,326 (44,676)   45,062      45,037
-cfr_top, own cells        17,000    25,500    41,755 (44,028)   45,243      45,268
-Whole design              225,000                               405,739     405,564
+cfr_top, own cells        17,000    25,500    41,849 (44,134)   45,322      45,356
+Whole design              225,000                               405,818     405,652
 ========================= ========= ========= ================= =========== ===========
 
-The whole design is eight engines and the top's own cells. It holds 80.3%
+The whole design is eight engines and the top's own cells. It holds 80.3 to 80.4%
 more placed cells than the plan in either revision.
 
 The engine's largest units are the scale unit (13,582 cells), the two pulse
 generators (7,797 and 7,702), the peak detector (6,296) and the delay line
-(5,125), 40,502 cells together in the synthesis of runs 37 and 38. The arithmetic is
+(5,125), 40,502 cells together in the synthesis of runs 37 to 39. The arithmetic is
 mapped for delay at 941 ps, which keeps the engine's worst setup slack
 positive at placement. The stitcher holds 34,077 of the top's cells, more
 than the top's whole plan. No logic is removed to reach a size.

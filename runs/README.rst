@@ -257,6 +257,30 @@ Run  Commit  Level      Stage      WNS (ps)  TNS (ps)    Hold     Overflow DRC  
 38   6c34353 cfr_top    make       +11.4     0           +4.6     0        0       9,258       SIGNOFF OPEN, 29 passed; size and
              _revb      signoff                                                                levels open; own checks pass but
                                                                                                the boundary classes (pending)
+39   90731f1 cfr_engine ECO        +27.2     0           +3.8     0        0       6,130       write data mend; make signoff from
+                                                                                               a clean checkout; engines equal run
+                                                                                               38's (39_write_data.rst)
+39   90731f1 cfr_engine ECO        +30.9     0           +5.0     0        0       6,118       same make
+             _revb
+39   90731f1 cfr_top    ECO        +2.4      0           +4.8     0        0       9,275       same make; router markers 0;
+                                                                                               sign-off failed only rebuilt
+39   90731f1 cfr_top    ECO        +1.3      0           +4.9     0        0       9,281       same make; router markers 0;
+             _revb                                                                             sign-off failed only rebuilt
+39   d7e8a88 cfr_engine make       +27.2     0           +3.8     0        0       6,130       SIGNOFF OPEN, 28 passed, size open
+                        signoff
+39   d7e8a88 cfr_engine make       +30.9     0           +5.0     0        0       6,118       SIGNOFF OPEN, 29 passed, size open
+             _revb      signoff
+39   d7e8a88 cfr_top    make       +2.4      0           +4.8     0        0       9,275       SIGNOFF OPEN, 28 passed; size and
+                        signoff                                                                levels open; own checks pass but
+                                                                                               the boundary classes (pending), two
+                                                                                               above run 38's
+39   d7e8a88 cfr_top    make       +1.3      0           +4.9     0        0       9,281       SIGNOFF OPEN, 29 passed; size and
+             _revb      signoff                                                                levels open; own checks pass but
+                                                                                               the boundary classes (pending), six
+                                                                                               above run 38's
+39   d7e8a88 cfr_top    clock      n/a       n/a         n/a      n/a      n/a     n/a         clock stage alone on run 39's
+             and _revb  trials                                                                 placement: balance target held, or
+                                                                                               counts rounded down; not kept
 ==== ======= ========== ========== ========= =========== ======== ======== ======= =========== ===================================
 
 Layout pictures: 07_engine_place.png (run 07), 08_top_place.png (run 08),
@@ -273,9 +297,9 @@ fill) with the crops 31_top_east.png and 31_top_engine_pins.png (run 33's
 final database draws 31_top_final.png and 31_top_east.png byte for byte),
 32_top_revb_final.png and 32_top_revb_east.png (run 32, revision B's top
 after the ECO and fill), 33_top_revb_final.png and 33_top_revb_east.png
-(run 33, the same), 37_top_final.png and 37_top_east.png (run 37, revision A's top after the ECO and fill) and 37_top_revb_final.png (run 37, revision B's top), 38_top_final.png and 38_top_east.png (run 38, revision A's top after the ECO and fill, at 6c34353) and 38_top_revb_final.png (run 38, revision B's top). IR maps by scripts/ir_map.py from sign-off's
+(run 33, the same), 37_top_final.png and 37_top_east.png (run 37, revision A's top after the ECO and fill) and 37_top_revb_final.png (run 37, revision B's top), 38_top_final.png and 38_top_east.png (run 38, revision A's top after the ECO and fill, at 6c34353) and 38_top_revb_final.png (run 38, revision B's top), 39_top_final.png and 39_top_east.png (run 39, revision A's top after the ECO and fill) and 39_top_revb_final.png (run 39, revision B's top). IR maps by scripts/ir_map.py from sign-off's
 voltage files: 26_ir_map.png (run 26), 28_ir_probe_map.png (run 26's
 routed top with the grid of 5a52fce), 28_ir_map.png (run 28) and
 33_ir_map_revb.png (run 33, revision B's top).
-signoff.csv holds the figures that the sign-off command recorded in run 38,
-from make signoff at 6c34353.
+signoff.csv holds the figures that the sign-off command recorded in run 39,
+from make signoff at d7e8a88.

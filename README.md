@@ -47,90 +47,95 @@ each level to the specification's plan (26,000 cells an engine, 17,000 of
 the top's own), every level misses it, and the four size items stand in
 signoff/pending, so the verdict at every level is SIGNOFF OPEN, not PASS.
 
-Run 38 laid out all four levels from the RTL of 3b68a62 in one make from
-a clean checkout (runs/38_host_reset_clock.rst). Its first sign-off of
-revision B's top failed the grid check on a piece of the supply grid cut
-off above the engines; the finish stage now removes such pieces, every
-level was finished again in the same build at 6c34353, and no earlier
-stage ran again. The sign-off command then gave SIGNOFF OPEN
-at cfr_engine (28 checks passed, size open), cfr_engine_revb (29 passed,
+Run 39 laid out all four levels from the RTL of 90731f1, which mends
+the write data taken at a host reset, in one make from a clean checkout
+(runs/39_write_data.rst). Its engines equal run 38's. Its tops' sign-offs
+failed only their rebuilt checks, since the host's new registers change
+the tops' timing views; those views were committed at d7e8a88 and the
+same make signoff, run again in the same build, redid the sign-offs and
+the own checks and no stage. The sign-off command gave SIGNOFF OPEN at
+cfr_engine (28 checks passed, size open), cfr_engine_revb (29 passed,
 size open), cfr_top (28 passed; size and levels open) and cfr_top_revb
-(29 passed; size and levels open). Every rebuilt check holds the
-committed views to the rebuilt ones, and the tops' levels checks read
-the engines' OPEN as open. make signoff ran the tops' sign-offs and the
-own checks one at a time, and none was ended by the OOM killer. The
-project's own checks of run 38 pass but for the clock boundary classes of
-both tops, which stand in signoff/pending. The target table below is run
-38's.
+(29 passed; size and levels open). The tops' levels checks read the
+engines' OPEN as open. The project's own checks of run 39 pass but for
+the clock boundary classes of both tops, which stand in signoff/pending,
+and eight of those classes read above run 38's figures. The target table
+below is run 39's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 2.0 samples per cycle | 2 at every level's bench | run 38, 6c34353 |
-| Latency | constant, at most 1,200 cycles | 952 in every bench run | run 38, 6c34353 |
-| Whole design size | about 225,000 placed cells and 32 SRAMs | 405,739 (revision A) and 405,564 (revision B) placed cells, 32 SRAMs (open) | run 38, 3b68a62 |
-| Engine size | plan 26,000 cells; size check at most 39,000 synthesized | 43,326 synthesized without buffers and ties (44,676 in all); 45,062 placed (A), 45,037 (B) (open) | run 38, 3b68a62 |
-| Top's own size | plan 17,000 cells; size check at most 25,500 synthesized | 41,755 synthesized without buffers and ties (44,028 in all); 45,243 placed (A), 45,268 (B) (open) | run 38, 3b68a62 |
-| Engine A, clk_dsp at SS, 5% OCV | 941 ps, hold at every corner | setup +27.2 ps, hold +3.8 ps | run 38, 6c34353 |
-| Engine A outline | at most 14,335 um2 | 111.1 x 129 um, 14,332 um2 | run 38, 6c34353 |
-| Engine A start utilization | 52% | 52.4% | run 38, 3b68a62 |
-| Engine A IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 38, 6c34353 |
-| Engine A power, TT | near 2 W/mm2 for the block | 15.57 mW | run 38, 6c34353 |
-| Engine B, clk_dsp at SS, 5% OCV | 941 ps, hold at every corner | setup +30.9 ps, hold +5.0 ps | run 38, 6c34353 |
-| Engine B outline | at most 13,204 um2 | 111.1 x 118.73 um, 13,191 um2, 57.0% start | run 38, 6c34353 |
-| Engine B IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 38, 6c34353 |
-| Engine B power, TT | near 2 W/mm2 for the block | 15.52 mW | run 38, 6c34353 |
-| Top A outline | at most 144,000 um2 | 992.468 x 145 um, 143,908 um2, 6.8:1 | run 38, 6c34353 |
-| Top A, signed-off timing | 941 ps, hold at every corner | setup +17.4 ps, hold +4.8 ps, every corner and mode | run 38, 6c34353 |
-| Top A flat timing | 941 ps, both modes, SS and FF | setup +17.4 ps, hold +4.6 ps at FF | run 38, 6c34353 |
-| Top A IR drop | at most 2.5% | VDD 1.80%, VSS 1.58%, with the engines' power | run 38, 6c34353 |
-| Top A electrical | no slew, capacitance or fanout miss | 0 pins over at any corner, worst slew 291.0 ps at SS against 320 ps | run 38, 6c34353 |
-| Top A power, TT | near 2 W/mm2 | 150.2 mW with the eight engines | run 38, 6c34353 |
-| Top A clock boundary cost | at most 28 ps at SS per class | 81.0 ps on the inputs against the reference, 73.3 ps spine to spine, 49.4 ps spine to east; every class below run 36's figure (open) | run 38, 6c34353 |
-| Top A clock skew | at most 10% of the period | 65.7 ps at SS, 60.7 ps at FF | run 38, 6c34353 |
-| Top A clock slew | at most 60 ps at every clock pin (sign-off) | 43.74 ps at TT at worst | run 38, 6c34353 |
-| Top B outline | at most 133,920 um2 | 992.468 x 134.73 um, 133,715 um2 | run 38, 6c34353 |
-| Top B, signed-off timing | 941 ps, hold at every corner | setup +11.4 ps, hold +4.6 ps, every corner and mode | run 38, 6c34353 |
-| Top B flat timing | 941 ps, both modes, SS and FF | setup +11.4 ps, hold +4.5 ps at FF | run 38, 6c34353 |
-| Top B IR drop | at most 2.5% | VDD 1.88%, VSS 1.63%, with the engines' power | run 38, 6c34353 |
-| Top B electrical | no slew, capacitance or fanout miss | 0 pins over at any corner, worst slew 303.6 ps at SS | run 38, 6c34353 |
-| Top B power, TT | near 2 W/mm2 | 149.7 mW with the eight engines | run 38, 6c34353 |
-| Top B clock boundary cost | at most 28 ps at SS per class | 76.3 ps on the inputs, 71.5 ps spine to spine, 46.3 ps spine to east; every class below run 36's figure (open) | run 38, 6c34353 |
-| Top B clock skew | at most 10% of the period | 68.3 ps at SS, 75.8 ps at FF | run 38, 6c34353 |
-| Top B clock slew | at most 60 ps at every clock pin (sign-off) | 44.93 ps at TT at worst | run 38, 6c34353 |
-| Revision B pins | west, east, south equal; north in order and x | equal at both levels, 9 north pins 10.27 um lower | run 38, 6c34353 |
-| Revision B netlists | equivalent to revision A's | sign-off's equiv and frozen checks pass at both levels | run 38, 6c34353 |
-| Channels | at most 10 um | 2.084 um, no rows, at both tops | run 38, 6c34353 |
-| SLVT share | at most 32% of cells | 0.6% (A) and 0.6% (B) at the tops | run 38, 6c34353 |
-| Mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 95%, top 100% and 100% | run 38, 6c34353 |
+| Throughput | 2.0 samples per cycle | 2 at every level's bench | run 39, d7e8a88 |
+| Latency | constant, at most 1,200 cycles | 952 in every bench run | run 39, d7e8a88 |
+| Whole design size | about 225,000 placed cells and 32 SRAMs | 405,818 (revision A) and 405,652 (revision B) placed cells, 32 SRAMs (open) | run 39, 90731f1 |
+| Engine size | plan 26,000 cells; size check at most 39,000 synthesized | 43,326 synthesized without buffers and ties (44,676 in all); 45,062 placed (A), 45,037 (B) (open) | run 39, 90731f1 |
+| Top's own size | plan 17,000 cells; size check at most 25,500 synthesized | 41,849 synthesized without buffers and ties (44,134 in all); 45,322 placed (A), 45,356 (B) (open) | run 39, 90731f1 |
+| Engine A, clk_dsp at SS, 5% OCV | 941 ps, hold at every corner | setup +27.2 ps, hold +3.8 ps | run 39, d7e8a88 |
+| Engine A outline | at most 14,335 um2 | 111.1 x 129 um, 14,332 um2 | run 39, d7e8a88 |
+| Engine A start utilization | 52% | 52.4% | run 39, 90731f1 |
+| Engine A IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 39, d7e8a88 |
+| Engine A power, TT | near 2 W/mm2 for the block | 15.57 mW | run 39, d7e8a88 |
+| Engine B, clk_dsp at SS, 5% OCV | 941 ps, hold at every corner | setup +30.9 ps, hold +5.0 ps | run 39, d7e8a88 |
+| Engine B outline | at most 13,204 um2 | 111.1 x 118.73 um, 13,191 um2, 57.0% start | run 39, d7e8a88 |
+| Engine B IR drop | at most 0.5% | VDD 0.373%, VSS 0.381% | run 39, d7e8a88 |
+| Engine B power, TT | near 2 W/mm2 for the block | 15.52 mW | run 39, d7e8a88 |
+| Top A outline | at most 144,000 um2 | 992.468 x 145 um, 143,908 um2, 6.8:1 | run 39, d7e8a88 |
+| Top A, signed-off timing | 941 ps, hold at every corner | setup +2.4 ps, hold +4.8 ps, every corner and mode | run 39, d7e8a88 |
+| Top A flat timing | 941 ps, both modes, SS and FF | setup +2.4 ps, hold +1.8 ps at FF | run 39, d7e8a88 |
+| Top A IR drop | at most 2.5% | VDD 1.79%, VSS 1.58%, with the engines' power | run 39, d7e8a88 |
+| Top A electrical | no slew, capacitance or fanout miss | 0 pins over at any corner, worst slew 287.5 ps at SS against 320 ps | run 39, d7e8a88 |
+| Top A power, TT | near 2 W/mm2 | 150.1 mW with the eight engines | run 39, d7e8a88 |
+| Top A clock boundary cost | at most 28 ps at SS per class | 80.6 ps on the inputs against the reference, 73.3 ps spine to spine, 49.1 ps spine to east; spine to west and west to spine 0.9 and 1.1 ps above run 38's (open) | run 39, 05a2972 |
+| Top A clock skew | at most 10% of the period | 79.0 ps at SS, 66.9 ps at FF | run 39, 05a2972 |
+| Top A clock slew | at most 60 ps at every clock pin (sign-off) | 43.79 ps at TT at worst | run 39, d7e8a88 |
+| Top B outline | at most 133,920 um2 | 992.468 x 134.73 um, 133,715 um2 | run 39, d7e8a88 |
+| Top B, signed-off timing | 941 ps, hold at every corner | setup +1.3 ps, hold +4.9 ps, every corner and mode | run 39, d7e8a88 |
+| Top B flat timing | 941 ps, both modes, SS and FF | setup +1.3 ps, hold +1.6 ps at FF | run 39, d7e8a88 |
+| Top B IR drop | at most 2.5% | VDD 1.95%, VSS 1.68%, with the engines' power | run 39, d7e8a88 |
+| Top B electrical | no slew, capacitance or fanout miss | 0 pins over at any corner, worst slew 288.0 ps at SS | run 39, d7e8a88 |
+| Top B power, TT | near 2 W/mm2 | 149.8 mW with the eight engines | run 39, d7e8a88 |
+| Top B clock boundary cost | at most 28 ps at SS per class | 82.6 ps on the inputs, 73.5 ps spine to spine, 50.6 ps spine to east; six classes above run 38's, the inputs by 6.3 ps (open) | run 39, d7e8a88 |
+| Top B clock skew | at most 10% of the period | 71.5 ps at SS, 55.3 ps at FF | run 39, d7e8a88 |
+| Top B clock slew | at most 60 ps at every clock pin (sign-off) | 42.41 ps at TT at worst | run 39, d7e8a88 |
+| Revision B pins | west, east, south equal; north in order and x | equal at both levels, 9 north pins 10.27 um lower | run 39, d7e8a88 |
+| Revision B netlists | equivalent to revision A's | sign-off's equiv and frozen checks pass at both levels | run 39, d7e8a88 |
+| Channels | at most 10 um | 2.084 um, no rows, at both tops | run 39, d7e8a88 |
+| SLVT share | at most 32% of cells | 0.8% (A) and 0.7% (B) at the tops | run 39, d7e8a88 |
+| Mutants | 85% of 30, 70% of 20 in control | engine 86.7% and 95%, top 100% and 100% | run 39, d7e8a88 |
 
-Open after run 38, each with its figure and cause in signoff/pending or
-in runs/38_host_reset_clock.rst:
+Open after run 39, each with its figure and cause in signoff/pending or
+in runs/39_write_data.rst:
 
 * Size at every level. The size check's bars are 39,000 cells an engine
   and 25,500 for the top's own, 1.5 times the specification's plan. The
   engine synthesizes to 43,326 cells without buffers and ties, the top to
-  41,755, and the whole design holds 405,739 placed cells in revision A
+  41,849, and the whole design holds 405,818 placed cells in revision A
   against about 225,000 planned (specification, section 12). The
   arithmetic is mapped for delay at 941 ps, and the stitcher alone holds
   34,077 of the top's cells.
 * Clock boundary cost at both tops. The project's clock check measures
   the 5% OCV cost on the non-common clock path of every boundary path
   class at SS against the setup uncertainty of 28 ps (specification,
-  section 9.4). No clk_dsp class meets it: in run 38 the inputs against
-  the reference register cost 81.0 ps in revision A and
-  76.3 ps in revision B, spine to spine 73.3 and 71.5
-  ps; the hclk classes pass. Every class now reads below run 36's figure, in both revisions. Sign-off's own timing, with its
-  28 ps uncertainty and 5% derate on every path, passes at both tops.
+  section 9.4). No clk_dsp class meets it: in run 39 the inputs against
+  the reference register cost 80.6 ps in revision A and 82.6 ps in
+  revision B, spine to spine 73.3 and 73.5 ps; the hclk classes pass.
+  Run 39's new placement raised two classes of revision A (spine to west
+  and west to spine, by about 1 ps) and six of revision B (the inputs by
+  6.3 ps) above run 38's figures. Sign-off's own timing, with its 28 ps
+  uncertainty and 5% derate on every path, passes at both tops.
 * The second stage of each reset synchronizer samples its first stage's
   asynchronous fall and resets registers within the same cycle, so a late
-  resolution has one clock period less that logic's delay to settle. This
-  rests on reasoning; no simulation with back-annotated delays covers it.
+  resolution has one clock period less that logic's delay to settle. A
+  fall of hresetn just at the hclk edge that takes a write's data could,
+  by the same race, let the write leave with the master's changed data
+  (specification, section 9.2). Both rest on reasoning; no simulation
+  with back-annotated delays covers them.
+* Setup margin at the tops is small: sign-off reads +2.4 ps in revision A
+  and +1.3 ps in revision B (run 38: +17.4 and +11.4 ps).
 * A GDS written by the finish stage carries the time it was written, and
   the top's stages hash the engine's GDS among their inputs, so finishing
-  the engine again reruns the top's whole flow. Run 38's second finish
-  kept its top layouts with make's -o option (runs/38_host_reset_clock.rst).
-* Revision B's east region holds 70.4% of its area after the ECO (65.4%
-  in revision A, run 38), and its top rows above the last M8 pair hang
+  the engine again reruns the top's whole flow.
+* Revision B's east region holds 70.6% of its area after the ECO (65.6%
+  in revision A, run 39), and its top rows above the last M8 pair hang
   from M7 over about 12 um. Both levels of revision B route clean, and
   its IR figure includes those rows.
 * The engine's power and IR drop rest on the memories' typical-only views
@@ -139,7 +144,7 @@ in runs/38_host_reset_clock.rst:
 * Mutants that survive the bench are listed in runs/37_rtl_mends.rst with
   the reason for each; no input can reach them.
 * No level has been run with sign-off's release bars (`signoff run
-  --release`) on run 38's databases, and run 38 has not been repeated
+  --release`) on run 39's databases, and run 39 has not been repeated
   from a clean checkout.
 
 The RTL is frozen at bd2f8a8. From there an RTL change needs a reason from
@@ -212,7 +217,7 @@ its log in build/signoff_steps. It runs every step even when one fails,
 and fails if any did. `SIGNOFF_RECORD=--record` renews runs/signoff.csv.
 On a 48 GB machine the two tops' sign-offs and the own checks do not fit
 together (run 37), so each top's sign-off and the batch of own checks take
-a lock (build/memory.lock) and run one at a time; run 38's make signoff
+a lock (build/memory.lock) and run one at a time; the make signoff of runs 38 and 39
 completed so.
 
 ## Layout of the repository
