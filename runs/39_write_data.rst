@@ -35,8 +35,10 @@ with peaks pass. At efe23fa the run fails::
 
 With the error limit lifted in a scratch copy, it also showed 525 wrong
 words (blocks cancelled with threshold 0 after the THRESHOLD write and
-with enable 1 after the CTRL write) and 5 wrong peak counts. At 90731f1
-all twelve bench runs pass. The three new checks inside op 08 were seen
+with enable 1 after the CTRL write) and 5 wrong peak counts. With the
+mend all twelve bench runs pass, and run 39's sign-offs at d7e8a88 ran
+the bench and the gate-level simulation of the synthesized netlists with
+the new writes. The three new checks inside op 08 were seen
 to fail on planted inputs in scratch copies of the bench (a fall one
 edge early, and a tap read at an unmapped address before and after the
 write).
@@ -228,6 +230,9 @@ Not run
 -------
 
 * Sign-off's release bars at any level.
+* A cut write with hresetn falling at other points of the first
+  data-phase cycle, or in the second: the bench places the fall 735 ps
+  after the address phase only.
 * A second make from a clean checkout to show that run 39 repeats.
 * A gate-level simulation with back-annotated delays of hresetn falling
   at the hclk edge that takes a write's data; the race that it would
@@ -235,3 +240,15 @@ Not run
 * A clock change that brings the eight classes back to run 38's figures:
   the two balance changes above were judged at the clock stage only, and
   neither was laid out.
+
+Weaknesses seen in the bench
+----------------------------
+
+* Under Verilator the bench's now_ps() resolves whole nanoseconds only
+  (it read 6,440,001 ps at 6,440,370 ps). The DSP reset task uses it to
+  keep its release clear of hclk edges, so that release may lie up to
+  1 ns from where the task means to place it. Op 08 does not use it.
+* The generator allows 250 clk_dsp cycles for the re-send after a cut
+  write to take effect, against at most 14 after the release (interface
+  specification, section 6.1), so 168 more words are skipped around the
+  THRESHOLD write's release than the bound needs.
