@@ -249,6 +249,7 @@ Weaknesses seen in the bench
   keep its release clear of hclk edges, so that release may lie up to
   1 ns from where the task means to place it. Op 08 does not use it.
 * The generator allows 250 clk_dsp cycles for the re-send after a cut
-  write to take effect, against at most 14 after the release (interface
-  specification, section 6.1), so 168 more words are skipped around the
-  THRESHOLD write's release than the bound needs.
+  write to take effect, against about 37 after the release (11 hclk and
+  14 clk_dsp cycles, interface specification, section 6.1), so 168 more
+  words are skipped around the THRESHOLD write's release than the bound
+  needs.
