@@ -144,9 +144,19 @@ clk_dsp skew, SS        92.8 ps   68.5 ps   90.1 ps   62.5 ps
 
 Neither brings the inputs class back to run 38's figure, the freeze
 leaves the skew within 2 to 4 ps of its 94.1 ps limit, and neither went
-into the flow. What drives the inputs class from one placement to the
-next, the reference register's own clock path or the gated captures in
-the east region, was not traced.
+into the flow.
+
+A scratch copy of scripts/check_clocks.tcl that prints each class's worst
+pair (not committed) was run on both runs' final databases of revision
+B. The worst inputs pair's non-common insertion grew only from 529.6 +
+534.5 ps to 539.7 + 546.6 ps, but its cost from 76.3 to 82.6 ps, that is
+from 7.2% to 7.6% of that insertion. The new pair launches from the new
+reference register and captures behind a head buffer bank clock gate
+(run 38: u_stitcher/u_head.operand_triple[23], on an ungated leaf), so
+the larger early to late spread of that path adds most of the cost.
+Revision B's spine to west pair grew from 465 to 505 ps of non-common
+insertion and from 34.0 to 36.0 ps, in proportion, which follows the
+later balance target. Why the gated path spreads more was not traced.
 
 Sign-off
 --------
